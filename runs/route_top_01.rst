@@ -70,7 +70,76 @@ the slice's first pass on a tenth of the area:
    [INFO DRT-0199]   Number of violations = 9491.
    [INFO DRT-0267] cpu time = 02:44:11, elapsed time = 00:47:18, memory = 12537.00 (MB), peak = 13350.60 (MB)
 
-The run was still in its second pass when this record was written, and it
-was stopped there, so the top has no routed database, GDS or sign-off run
-yet. After this run, ``flow/back/top_cts.tcl`` changed in comments and
-variable names only.
+The run went on after this record was first written. The router needed seven
+passes (9,491, 1,334, 845, 24, 6, 6 and 0 violations) and 2 h 21 min with
+four threads, and fill, the final stage and the stream followed.
+
+Final stage
+-----------
+
+The first final report read the top's tree far too short (slice clock pins
+at 182 ps, flat skew 210 ps at SS). The tree's own nets were named like the
+buffers that drive them, and the parasitics name a net's nodes NET:N, so the
+reader took those nodes for pins of the buffers (STA-1652, a few hundred
+warnings) and the nets lost their wires. ``flow/back/top_final.tcl`` now
+renames every net named like an instance before it writes and extracts
+(226 nets here), and the tree script names its nets apart. Run again on the
+same filled database:
+
+.. code-block:: text
+
+   stage final: 226 nets renamed apart from instances
+   clock top registers slow: 4465 pins, insertion 500.2 to 580.2 ps, mean 542.9 ps, skew 79.9 ps
+   clock slice pins slow: 8 pins, insertion 341.6 to 367.4 ps, mean 349.7 ps, skew 25.8 ps
+   clock flat slow: slice registers 486.6 to 601.5 ps, all registers 486.6 to 601.5 ps, skew 114.9 ps
+   clock flat fast: slice registers 309.8 to 408.3 ps, all registers 296.3 to 408.3 ps, skew 112.0 ps
+   stage final: setup WNS -40.5 ps TNS -281.7 ps at SS, hold WNS -11.6 ps at FF (13.9 at SS)
+   stage final: 24580 cells, 3647.8 um2, hold buffers 348.0 um2 (9.5%), SLVT 52 (0.2%)
+
+Setup lost 40 ps from the global route's estimate on paths across the strip
+(``g_picker[2]`` to ``g_picker[0]``), whose capture registers hang on a
+clock gate that drove 23 fF with 122 ps of slew.
+
+Sign-off
+--------
+
+``signoff run signoff/txc_top.toml -j 6`` on this database took 80 minutes,
+76 of them in drc. It passed 22 checks, drc, lvs, grid, routing, crossings,
+mutants, coverage, bench, gatesim and power among them, and failed these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - sign-off's line
+     - cause and change
+   * - structure
+     - 22 constant outputs and 18 unread inputs not listed
+     - the update format's reserved bits, register bits 29 and 31, the
+       register port's byte address and upper write data; listed under
+       ``[[allow]]`` with reasons
+   * - equiv, rtl
+     - 64 of 856 macro inputs differ: ``u_slice_*/scan_in``
+     - the RTL tied the slices' scan inputs low and the netlist joined them
+       into chains; the RTL now joins them as the stitching does
+   * - ir
+     - VDD 1.90%, VSS 5.79% (at most 1.8%)
+     - three source points a bump missed every VSS M8 crossing; sources now
+       cover the pad, and the M8 straps stand 8 um apart
+   * - slack
+     - setup -40.5 ps at SS; hold -11.6 ps at FF; hold -30.9 ps from
+       ``mbist_en`` in shift and capture
+     - a larger setup margin at global route; ``mbist_en`` gets a port
+       buffer, which hold repair needs
+   * - clocks
+     - register clock slew up to 138.6 ps at TT, 1,664 of 4,537 pins over
+       60 ps
+     - clock gates drove up to 49 registers without a tree; a gate above
+       16 registers or 30 um now gets one
+   * - electrical
+     - slew over 320 ps on four data pins (355 ps at worst); ``mbist_en``
+       without a port buffer
+     - a slew margin of 35% at global route; the port buffer
+   * - levels, record
+     - the slice's last full run read FAIL; no row in runs/signoff.csv
+     - the slice is signed off again before the top

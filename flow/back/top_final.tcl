@@ -6,6 +6,22 @@ source flow/pnr/timing.tcl
 source flow/pnr/checks.tcl
 source flow/back/top_report.tcl
 
+# A net named like an instance makes the parasitics unreadable: SPEF's node "name:N" then reads
+# as pin N of that instance, and the net loses its wire. Such nets take a suffix of their own.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    set name [$net getName]_net
+    while {[$block findNet $name] ne "NULL"} {
+      append name _
+    }
+    $net rename $name
+    incr renamed
+  }
+}
+puts "stage final: $renamed nets renamed apart from instances"
+
 check_placement -verbose
 check_supply_pins
 check_macros
