@@ -107,8 +107,9 @@ module txc_top
   logic [SLICES-1:0][MACROS_PER_SLICE-1:0] bist_fail;
   logic [SLICES*MACROS_PER_SLICE-1:0]    bist_fail_bits;
 
-  logic [SLICES-1:0][SLICE_CHAINS-1:0]   unused_slice_scan_out;
-  logic [SCAN_PORTS-1:0]                 unused_scan_in;
+  logic [SLICES-1:0][SLICE_CHAINS-1:0]   slice_scan_in;
+  logic [SLICES-1:0][SLICE_CHAINS-1:0]   slice_scan_out;
+  logic [SCAN_PORTS-2*SLICE_CHAINS-1:0]  unused_scan_in;
 
   // reset and test control
   top_test_control u_test_control (
@@ -130,9 +131,21 @@ module txc_top
     .reg_reset      (reg_reset)
   );
 
-  // scan chains are stitched in the netlist
-  assign scan_out = '0;
-  assign unused_scan_in = scan_in;
+  // Scan. The slices' chains are joined here as the netlist's stitching joins them, so that every
+  // slice input is the same in the RTL and in the layout: ports 0 to 7 enter slice 3 and leave
+  // slice 0, ports 8 to 15 enter slice 4 and leave slice 7, each on the slices' chain of the port
+  // number mod 8 (the later shift phase feeds the earlier one). The top's own flops form the
+  // chains of ports 16 to 19, which are stitched in the netlist after placement.
+  assign slice_scan_in[3] = scan_in[SLICE_CHAINS-1:0];
+  assign slice_scan_in[2] = slice_scan_out[3];
+  assign slice_scan_in[1] = slice_scan_out[2];
+  assign slice_scan_in[0] = slice_scan_out[1];
+  assign slice_scan_in[4] = scan_in[2*SLICE_CHAINS-1:SLICE_CHAINS];
+  assign slice_scan_in[5] = slice_scan_out[4];
+  assign slice_scan_in[6] = slice_scan_out[5];
+  assign slice_scan_in[7] = slice_scan_out[6];
+  assign scan_out = {(SCAN_PORTS-2*SLICE_CHAINS)'(0), slice_scan_out[7], slice_scan_out[0]};
+  assign unused_scan_in = scan_in[SCAN_PORTS-1:2*SLICE_CHAINS];
 
   // completion ports
   assign port_valid = {cpl3_valid, cpl2_valid, cpl1_valid, cpl0_valid};
@@ -217,8 +230,8 @@ module txc_top
     .bist_fail     (bist_fail[0]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       ('0),
-    .scan_out      (unused_slice_scan_out[0])
+    .scan_in       (slice_scan_in[0]),
+    .scan_out      (slice_scan_out[0])
   );
 
   txc_slice u_slice_1 (
@@ -249,8 +262,8 @@ module txc_top
     .bist_fail     (bist_fail[1]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       ('0),
-    .scan_out      (unused_slice_scan_out[1])
+    .scan_in       (slice_scan_in[1]),
+    .scan_out      (slice_scan_out[1])
   );
 
   txc_slice u_slice_2 (
@@ -281,8 +294,8 @@ module txc_top
     .bist_fail     (bist_fail[2]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       ('0),
-    .scan_out      (unused_slice_scan_out[2])
+    .scan_in       (slice_scan_in[2]),
+    .scan_out      (slice_scan_out[2])
   );
 
   txc_slice u_slice_3 (
@@ -313,8 +326,8 @@ module txc_top
     .bist_fail     (bist_fail[3]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       ('0),
-    .scan_out      (unused_slice_scan_out[3])
+    .scan_in       (slice_scan_in[3]),
+    .scan_out      (slice_scan_out[3])
   );
 
   txc_slice u_slice_4 (
@@ -345,8 +358,8 @@ module txc_top
     .bist_fail     (bist_fail[4]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       ('0),
-    .scan_out      (unused_slice_scan_out[4])
+    .scan_in       (slice_scan_in[4]),
+    .scan_out      (slice_scan_out[4])
   );
 
   txc_slice u_slice_5 (
@@ -377,8 +390,8 @@ module txc_top
     .bist_fail     (bist_fail[5]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       ('0),
-    .scan_out      (unused_slice_scan_out[5])
+    .scan_in       (slice_scan_in[5]),
+    .scan_out      (slice_scan_out[5])
   );
 
   txc_slice u_slice_6 (
@@ -409,8 +422,8 @@ module txc_top
     .bist_fail     (bist_fail[6]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       ('0),
-    .scan_out      (unused_slice_scan_out[6])
+    .scan_in       (slice_scan_in[6]),
+    .scan_out      (slice_scan_out[6])
   );
 
   txc_slice u_slice_7 (
@@ -441,8 +454,8 @@ module txc_top
     .bist_fail     (bist_fail[7]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       ('0),
-    .scan_out      (unused_slice_scan_out[7])
+    .scan_in       (slice_scan_in[7]),
+    .scan_out      (slice_scan_out[7])
   );
 
   // reclaim merge, coalescer and update stream

@@ -20,6 +20,32 @@ lef = "build/flow/txc_slice/txc_slice.lef"
 gds = "build/flow/txc_slice/6_final.gds"
 lib = { slow = "build/flow/txc_slice/txc_slice_slow.lib", typical = "build/flow/txc_slice/txc_slice_typical.lib", fast = "build/flow/txc_slice/txc_slice_fast.lib" }
 
+# ports that the register map and the update format keep but never use
+[[allow]]
+what = "constant_output"
+names = ["upd_data[26]", "upd_data[27]", "upd_data[28]", "upd_data[29]", "upd_data[30]",
+  "upd_data[58]", "upd_data[59]", "upd_data[60]", "upd_data[61]", "upd_data[62]", "upd_data[90]",
+  "upd_data[91]", "upd_data[92]", "upd_data[93]", "upd_data[94]", "upd_data[122]", "upd_data[123]",
+  "upd_data[124]", "upd_data[125]", "upd_data[126]"]
+reason = "each 32-bit update of a beat holds a valid bit, five reserved bits and the queue and head; the reserved bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[29]", "reg_rdata[31]"]
+reason = "no register sets bit 29 or 31: the identification value has them clear and every other register is 28 bits wide or less"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words, so the register port takes the word address reg_addr[11:2]"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+  "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+  "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the writable registers, the coalescer's thresholds and the slices' counters, are 16 bits wide"
+
 # modes
 [[mode]]
 name = "func"
