@@ -70,8 +70,14 @@ $(TOP_BACK_OUT)/6_final.png: $(TOP_BACK_OUT)/6_final.odb flow/pnr/picture.py
 	PICTURE_DEF=$(TOP_BACK_OUT)/6_final.def PICTURE=$@ PICTURE_LEFS=$(TOP_VIEWS)/txc_slice.lef PICTURE_WIDTH=3000 \
 	  klayout -zz -r flow/pnr/picture.py
 
-# Sign-off's power sources, the supply bumps over the M9 straps, as written by pdn_top.tcl. The
-# copy in signoff/ lets a clean checkout read the top's configuration.
+# Sign-off's power sources, the supply bumps over the M9 straps, as written by
+# power_sources_top.tcl from the top's power grid. The copy in signoff/ lets a clean checkout read
+# the top's configuration.
 .PHONY: power-sources-top
-power-sources-top: $(TOP_BACK_OUT)/2_4_pdn.odb
+$(TOP_BACK_OUT)/power_sources.toml: $(TOP_BACK_OUT)/2_4_pdn.odb flow/pnr/power_sources_top.tcl flow/pnr/settings.tcl
+	DESIGN=txc_top OUT=$(TOP_BACK_OUT) openroad -no_init -exit flow/pnr/power_sources_top.tcl > $(TOP_BACK_OUT)/power_sources.log 2>&1 \
+	  || { tail -30 $(TOP_BACK_OUT)/power_sources.log; exit 1; }
+	@grep -h '^power sources' $(TOP_BACK_OUT)/power_sources.log
+
+power-sources-top: $(TOP_BACK_OUT)/power_sources.toml
 	cp $(TOP_BACK_OUT)/power_sources.toml signoff/txc_top_power.toml

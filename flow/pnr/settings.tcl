@@ -60,12 +60,15 @@ set slice_channel 4.0
 set strip_ratio 6.0
 set strip_ratio_tolerance 0.3
 
-# power straps: width, spacing inside a pair, pitch and offset in um
+# power straps: width, spacing inside a pair, pitch and offset in um. The top's M8 pairs stood
+# 24 um apart and carried the bumps' current sideways to the M7 straps: sign-off read 1.87% of
+# static drop at the slices' supply pins, against 1.8% (run route_top_01, sources over the whole
+# pad), so they stand 8 um apart.
 set straps {
   M5 {0.12 0.072 5.4 2.7}
   M6 {0.288 0.096 5.4 2.7}
   M7 {0.544 0.544 10.8 2.7}
-  M8 {1.6 1.6 24.0 4.0}
+  M8 {1.6 1.6 8.0 2.0}
   M9 {1.6 1.6 12.0 2.0}
 }
 
