@@ -57,11 +57,15 @@ foreach gate $gates {
   $iterm disconnect
 }
 
-# register tree of BUFx12 in LVT, the flops' flavour
+# register tree of BUFx12 in LVT, the flops' flavour. Without repeaters, the fourth level's
+# buffers stood between the memory columns at mid height and reached the leaves in the north
+# over 40 to 50 um of wire: those registers came 60 to 80 ps after the rest once routed, and the
+# routed slice's skew was 84 ps at SS against 47 ps estimated after the tree (route_slice_07).
+# A buffer every 20 um of tree wire and levels of equal depth took it to 60 ps at global route.
 estimate_parasitics -placement
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -sink_clustering_enable \
-  -dont_use_dummy_load
+  -distance_between_buffers 20 -balance_levels -dont_use_dummy_load
 set_dont_use $dont_use_cells
 
 # Each gate takes the net that feeds the leaf buffer nearest to it. Its own delay then stands in
