@@ -73,7 +73,7 @@ proc delay_before {iterm count} {
     while {[[ord::get_db_block] findInst clock_delay_$::delays] ne "NULL"} {
       incr ::delays
     }
-    set delayed [clock_net clock_delay_$::delays]
+    set delayed [clock_net clock_delay_${::delays}_net]
     clock_buffer clock_delay_$::delays [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$iterm getNet] $delayed
     $iterm disconnect
     $iterm connect $delayed
@@ -128,18 +128,23 @@ proc align_slices {step} {
   lassign [liberty_clock_tree [read_text $::slice_view_dir/txc_slice_slow.lib] clk] tree_low tree_high
   set late [expr {[mean_arrival $pins] + ($tree_low + $tree_high) / 2 - [mean_arrival $flops]}]
   set count [expr {round(abs($late) / $step)}]
-  set head [[$block findInst trunk_slices] findITerm A]
-  while {[[$head getNet] getName] ne "clock_root"} {
-    set head [[[[$head getNet] getFirstOutput] getInst] findITerm A]
-  }
-  if {$late < 0} {
-    delay_before $head $count
-  } else {
-    foreach iterm [[$block findNet clock_root] getITerms] {
-      if {[$iterm isInputSignal] && $iterm ne $head} {
-        delay_before $iterm $count
+  # the slice trunk's heads: its first buffers, each on the root's net
+  set heads {}
+  set others {}
+  foreach iterm [[$block findNet clock_root_net] getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {[string match trunk_slices* [[$iterm getInst] getName]]} {
+        lappend heads $iterm
+      } else {
+        lappend others $iterm
       }
     }
+  }
+  if {![llength $heads]} {
+    error "no buffer of the slice trunk on the clock root's net"
+  }
+  foreach iterm [expr {$late < 0 ? $heads : $others}] {
+    delay_before $iterm $count
   }
   puts [format "clock slices: registers %.1f ps from the rest, %d delay buffers" $late $count]
 }

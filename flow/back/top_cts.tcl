@@ -11,14 +11,18 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The net at (x1, y1) from net source at (x0, y0), with a buffer every span um on the way.
+# The net at (x1, y1) from net source at (x0, y0), with a buffer every span um on the way. Each
+# net is named apart from the buffer that drives it, since the parasitics name a net's nodes
+# NET:N and read a net named like an instance as that instance's pins.
+# Spans of 50 um took 45 ps a stage at global route, more a micron than 100 um spans took once
+# routed (60 to 85 ps), and added 60 ps of insertion, so the spans stay at 100 um.
 set span 100.0
 proc repeated {name source x0 y0 x1 y1} {
   set count [expr {int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $::span)) - 1}]
   set net $source
   for {set k 1} {$k <= $count} {incr k} {
     set fraction [expr {double($k) / ($count + 1)}]
-    set next [clock_net ${name}_$k]
+    set next [clock_net ${name}_${k}_net]
     clock_buffer ${name}_$k [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}] $net $next
     set net $next
   }
@@ -26,8 +30,11 @@ proc repeated {name source x0 y0 x1 y1} {
 }
 
 # A balanced binary tree along a corridor at height y, from net source at (x0, y0) to pins given
-# as {x iterm} in order of x. Each buffer sits midway between its outermost pins, so that the
-# mirrored strip gives every pin the same wire and the same number of buffers.
+# as {x iterm} in order of x. Each branch point sits midway between its outermost pins and has
+# a buffer for each half, so that every net of the tree has one driver and one load and the
+# mirrored strip gives every pin the same wire and the same number of buffers. Where one buffer
+# drove both halves (run route_top_01), the router took the two ways apart on different layers
+# and routes, and the slices' clock pins arrived up to 26 ps apart.
 proc trunk {name source x0 y0 pins y} {
   if {[llength $pins] == 1} {
     lassign [lindex $pins 0] x iterm
@@ -35,11 +42,13 @@ proc trunk {name source x0 y0 pins y} {
     return
   }
   set x [expr {([lindex $pins 0 0] + [lindex $pins end 0]) / 2.0}]
-  set net [clock_net $name]
-  clock_buffer $name $x $y [repeated ${name}_repeater $source $x0 $y0 $x $y] $net
+  set net [repeated ${name}_repeater $source $x0 $y0 $x $y]
   set half [expr {[llength $pins] / 2}]
-  trunk ${name}_0 $net $x $y [lrange $pins 0 $half-1] $y
-  trunk ${name}_1 $net $x $y [lrange $pins $half end] $y
+  foreach part {0 1} part_pins [list [lrange $pins 0 $half-1] [lrange $pins $half end]] {
+    set branch [clock_net ${name}_${part}_net]
+    clock_buffer ${name}_$part $x $y $net $branch
+    trunk ${name}_$part $branch $x $y $part_pins $y
+  }
 }
 
 # strip: slices west to east, their row, the corridors and the mid region
@@ -116,7 +125,7 @@ proc clone_gate {inst} {
       foreach pin {CLK ENA SE} {
         [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
       }
-      set net [odb::dbNet_create [ord::get_db_block] [$gate getName]]
+      set net [odb::dbNet_create [ord::get_db_block] [$gate getName]_gclk]
       [$gate findITerm GCLK] connect $net
     }
     set x 0.0
@@ -167,7 +176,7 @@ set test_mux [lindex $test_mux 0]
 # A root at the middle of the strip, a root for each place at its column and, below it, one for
 # the place's flops and one for its gates. The gates get trees of their own, since their
 # registers come later than the flops by the gate's own delay.
-set root_net [clock_net clock_root]
+set root_net [clock_net clock_root_net]
 set root_y [expr {($row_south + $row_north) / 2}]
 clock_buffer clock_root $middle $root_y $clock_port_net $root_net
 set places [lsort -unique [lmap group [dict keys $groups] {regsub {^[a-z]+_} $group ""}]]
@@ -209,7 +218,9 @@ trunk trunk_slices $root_net $middle $root_y [lsort -real -index 0 $pins] [expr 
 detailed_placement
 
 # trees of BUFx12 in LVT below the group roots, the register clock's test mux and any gate
-# that drives more registers, or wider, than a leaf buffer would
+# that drives more registers, or wider, than a leaf buffer would. Gates left to drive up to 49
+# registers each gave 1,664 of the 4,537 register clock pins more than sign-off's 60 ps of slew
+# at TT, 139 ps at worst (run route_top_01), so a gate above 16 registers or 30 um gets a tree.
 set tree_nets [lmap group [dict keys $groups] {$block findNet clock_$group}]
 set register_clock_gate [[lindex [[[$block findBTerm reg_clk] getNet] getITerms] 0] getInst]
 lappend tree_nets [[$register_clock_gate getFirstOutput] getNet]
@@ -217,7 +228,7 @@ foreach group [dict keys $groups] {
   foreach iterm [dict get $groups $group] {
     set net [[[$iterm getInst] getFirstOutput] getNet]
     set box [$net getTermBBox]
-    if {[string match gates_* $group] && ([llength [$net getITerms]] > 49 || [$box dx] + [$box dy] > 60 * $dbu)} {
+    if {[string match gates_* $group] && ([llength [$net getITerms]] > 17 || [$box dx] + [$box dy] > 30 * $dbu)} {
       lappend tree_nets $net
     }
   }
@@ -247,7 +258,7 @@ puts [format "clock groups: %.1f to %.1f ps before balancing, %.1f ps a delay bu
 # of its own, moves up to the net above that arrives early enough.
 proc ancestors {net} {
   set nets {}
-  while {[$net getName] ne "clock_root"} {
+  while {[$net getName] ne "clock_root_net"} {
     set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
     lappend nets $net
   }

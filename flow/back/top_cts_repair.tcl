@@ -12,6 +12,20 @@ estimate_parasitics -placement
 # nets above 24 loads are split, as in the slice
 set_max_fanout 24 [current_design]
 
+# The BIST enable has its functional value by case analysis, so the placement's port buffering
+# passed it by, and the hold repair leaves a net that a port drives alone: sign-off read 31 ps of
+# hold missed from it in shift and capture, and port_buffers failed (run route_top_01). It gets
+# its buffer here, beside the pin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_box [[lindex [[$block findBTerm mbist_en] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax]) / double($dbu)}]
+set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax]) / double($dbu)}]
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[[$block findBTerm mbist_en] getNet] getName] -location [list $x $y] \
+  -buffer_name mbist_en_port_buffer -net_name mbist_en_port_net
+detailed_placement
+
 # The functional constraints hold the scan and BIST enables low. Lifted here, the shift paths and
 # the BIST mode's paths get their repair too, at both corners.
 set enables [get_ports {scan_en mbist_en}]

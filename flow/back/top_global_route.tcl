@@ -22,8 +22,15 @@ set_max_fanout 24 [current_design]
 set enables [get_ports {scan_en mbist_en}]
 unset_case_analysis $enables
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 25 -repair_tns 100 -max_utilization 80
+# four nets across the strip came out of extraction up to 355 ps of slew at SS, against 320, from
+# this repair with a 20% margin (run route_top_01)
+repair_design -slew_margin 35 -cap_margin 20
+# The extracted top read 40 ps less setup than this repair left on the global route's estimate
+# (run route_top_01), on wires across the strip, so the setup margin here is 45 ps. Hold keeps
+# 15 ps: 25 ps took the hold buffers from 7.9% to 14.7% of cell area, against a limit of 10%,
+# since the 5% derate on about 550 ps of clock tree outside the common path costs the paths
+# between the strip's regions some 50 ps of hold.
+repair_timing -setup -setup_margin 45 -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -max_utilization 80
 set_case_analysis 1 [get_ports test_mode]
 set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports mbist_en]
