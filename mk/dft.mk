@@ -48,6 +48,12 @@ scan-sim-top: $(TOP_STITCHED) $(SLICE_STITCHED) $(CELL_MODELS)
 	  slice_netlist $(DFT)/txc_slice/stitched.v slice_chains $(DFT)/txc_slice/chains.rpt \
 	  cells $(CELL_MODELS) out $(DFT)/sim/top
 
+.PHONY: scan-sim-top-final
+scan-sim-top-final: $(BUILD)/flow/txc_top/6_final.v $(BUILD)/flow/txc_slice/6_final.v $(TOP_STITCHED) $(SLICE_STITCHED) $(CELL_MODELS)
+	$(SCAN_SIM) top netlist $(BUILD)/flow/txc_top/6_final.v chains $(DFT)/txc_top/chains.rpt \
+	  slice_netlist $(BUILD)/flow/txc_slice/6_final.v slice_chains $(DFT)/txc_slice/chains.rpt \
+	  cells $(CELL_MODELS) out $(DFT)/sim/top_final
+
 # the shift simulation must fail, on chain 3 alone, once flop 57 of that chain loses its SI
 scan-sim-bad: $(SLICE_STITCHED) $(CELL_MODELS)
 	tclsh tests/scan/cut_link.tcl $(DFT)/txc_slice/stitched.v $(DFT)/txc_slice/chain_order.txt 3 57 $(DFT)/sim/slice_cut.v
