@@ -57,13 +57,16 @@ $(FLOW)/%/3_2_repair.odb: $(FLOW)/%/3_1_global_place.odb $(PNR)/repair.tcl $(COM
 $(FLOW)/%/3_place.odb: $(FLOW)/%/3_2_repair.odb $(PNR)/detail_place.tcl $(COMMON)
 	$(call run_stage,detail_place)
 
+# The placed views are written from the stitched slice: with the chains, the top's scan outputs
+# that the last slice drives have timing arcs.
 ifeq ($(SLICE_VIEWS_FROM),place)
-$(SLICE)/txc_slice.lef: $(SLICE)/3_place.odb $(PNR)/write_abstract.tcl $(COMMON)
-	DESIGN=txc_slice OUT=$(SLICE) SLICE_VIEWS=$(SLICE) $(OPENROAD) $(PNR)/write_abstract.tcl > $(SLICE)/write_abstract.log 2>&1 \
-	  || { tail -30 $(SLICE)/write_abstract.log; exit 1; }
+SLICE_VIEWS_INPUT := $(BUILD)/dft/txc_slice/stitched.odb
+$(SLICE)/txc_slice.lef: $(SLICE_VIEWS_INPUT) $(PNR)/write_abstract.tcl $(COMMON)
+	DESIGN=txc_slice OUT=$(SLICE) SLICE_VIEWS=$(SLICE) VIEWS_INPUT=$(SLICE_VIEWS_INPUT) $(OPENROAD) $(PNR)/write_abstract.tcl \
+	  > $(SLICE)/write_abstract.log 2>&1 || { tail -30 $(SLICE)/write_abstract.log; exit 1; }
 
-$(filter %.lib,$(SLICE_VIEWS)): $(SLICE)/txc_slice_%.lib: $(SLICE)/3_place.odb $(PNR)/write_timing_model.tcl $(COMMON)
-	DESIGN=txc_slice OUT=$(SLICE) SDC=$(SDC_txc_slice) SLICE_VIEWS=$(SLICE) CORNER=$* \
+$(filter %.lib,$(SLICE_VIEWS)): $(SLICE)/txc_slice_%.lib: $(SLICE_VIEWS_INPUT) $(PNR)/write_timing_model.tcl $(COMMON)
+	DESIGN=txc_slice OUT=$(SLICE) SDC=$(SDC_txc_slice) SLICE_VIEWS=$(SLICE) CORNER=$* VIEWS_INPUT=$(SLICE_VIEWS_INPUT) \
 	  $(OPENROAD) $(PNR)/write_timing_model.tcl > $(SLICE)/write_timing_model_$*.log 2>&1 \
 	  || { tail -30 $(SLICE)/write_timing_model_$*.log; exit 1; }
 else

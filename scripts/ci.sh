@@ -70,17 +70,13 @@ placed_steps=(
   "early-slice"
   "stitch-slice scan-sim-slice scan-sim-bad THREADS=$chain_threads"
 )
+# The strip reads the slice's views from the stitched slice, so it follows the stitching.
 strip_steps=("check-floorplan-strip THREADS=$chain_threads")
 if [ "$(cut -d' ' -f1 "$logs/place-slice.result")" = PASS ]; then
-  strip_steps=("check-floorplan-strip THREADS=$chain_threads -o build/flow/txc_slice/3_place.odb")
-  chain "${placed_steps[@]}" &
-  chains+=($!)
-  chain "${strip_steps[@]}" &
-  chains+=($!)
-else
-  chain "${placed_steps[@]}" "${strip_steps[@]}" &
-  chains+=($!)
+  strip_steps=("check-floorplan-strip THREADS=$chain_threads -o build/flow/txc_slice/3_place.odb -o build/dft/txc_slice/stitched.odb")
 fi
+chain "${placed_steps[@]}" "${strip_steps[@]}" &
+chains+=($!)
 wait
 
 # logs in step order

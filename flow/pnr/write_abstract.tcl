@@ -1,5 +1,6 @@
 source flow/pnr/settings.tcl
-read_db $::env(OUT)/3_place.odb
+# the stitched slice, whose scan outputs come from its chains' last flops
+read_db $::env(VIEWS_INPUT)
 source flow/pnr/platform.tcl
 
 # the slice owns M1 to M6 over its whole area, wired or not yet, so the top routes only above it

@@ -1,5 +1,6 @@
 source flow/pnr/settings.tcl
-read_db $::env(OUT)/3_place.odb
+# the stitched slice, whose scan outputs come from its chains' last flops
+read_db $::env(VIEWS_INPUT)
 
 # one corner a session; the constraints leave the clock port without a driving cell for views
 set ::slice_views 1
