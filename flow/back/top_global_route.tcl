@@ -5,7 +5,10 @@ source flow/pnr/platform.tcl
 source flow/pnr/timing.tcl
 source flow/back/top_report.tcl
 
-set_routing_layers -signal $min_routing_layer-$routing_layer($design) -clock M4-$routing_layer($design)
+# Clock nets may use M3 here. Held to M4 and above, a gate-tree net of 38 um beside the north
+# edge's pins took a 426 um detour and 368 ps; with M2 as well, the trunks took M2 in places and
+# the slices' clock pins spread 69 ps (route_top_02's global routes).
+set_routing_layers -signal $min_routing_layer-$routing_layer($design) -clock M3-$routing_layer($design)
 set_global_routing_layer_adjustment $min_routing_layer-$routing_layer($design) 0.25
 set_wire_rc -clock -layer M5
 
