@@ -131,8 +131,11 @@ holds.
        ``make own-shift-spacing`` measures the spacing, and fails on a
        1.8 ns scan clock, but has run only on placed databases without
        clock trees (7.1 ns at SS, 8.0 ns at FF). The shift simulation
-       passes on the routed slice's final netlist (run scan_shift_02); the
-       top's final netlist does not exist yet.
+       passes on the routed slice's final netlist (run scan_shift_02).
+       ``make scan-sim-top-final`` runs it on the routed top's, which was
+       not run on route_top_01 and waits for route_top_02's routing.
+       ``make own-shift-spacing`` read 9.84 ns at SS on the routed pair of
+       route_slice_07 and route_top_01 (runs/own_01.rst).
    * - R9
      - Macro power counted twice. The Liberty view's 4.6 mW a macro at full
        access plus 1.0 mW gives up to 314 mW for 56 macros, against 56 mW.
@@ -141,12 +144,14 @@ holds.
        rates, in place of its Liberty internal power.
      - Power and IR runs at both levels, whose records state the macro power
        and the access rates it came from.
-     - Open. Sign-off's power check on the routed slice gives 12.2 mW on
+     - Open. Sign-off's power check on the routed slice gives 12.3 mW on
        the sustained workload, 7.7 mW of it in the seven macros (run
-       route_slice_06). Sign-off counts each macro's Liberty internal power
-       at the workload's access rates, which the plan's rule of 1.0 mW at
-       full access cannot replace there, so its power and IR figures lie
-       above the plan's estimate of 2.3 mW of macros a slice.
+       route_slice_08), and the top 108 mW with its slices (run
+       route_top_01). Sign-off counts each macro's Liberty internal power
+       at the workload's access rates, and its ``power.macro_mw`` setting
+       adds to that power rather than replacing it, so the plan's rule of
+       1.0 mW at full access cannot stand in for it there. Its power and IR
+       figures lie above the plan's estimate of 2.3 mW of macros a slice.
    * - R10
      - Every record reads the queue-state at E5 through its one read port,
        so two completions of different queues never retire in one cycle.

@@ -179,6 +179,22 @@ marks a figure that the run did not reach.
      - 0
      - 0
      - 4,328
+   * - :doc:`route_top_01`
+     - top GDS, hand-built tree, sign-off run
+     - -40.5
+     - -281.7
+     - -11.6
+     - 0
+     - 0
+     - 66,465
+   * - :doc:`route_slice_08`
+     - slice GDS, tree repeaters every 20 um, SIGNOFF PASS
+     - +17.0
+     - 0
+     - +17.3
+     - 0
+     - 0
+     - 4,344
 
 The slice runs differ in their netlists as well as in the flow: the RTL
 changed between runs 01, 02, 03, 04 and 05.

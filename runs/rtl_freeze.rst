@@ -50,3 +50,15 @@ corridors (12 um south, 10 um north) high (run place_top_06).
 
 The first synthesis record (runs/synthesis.rst) counted 18,812 slice cells
 on the RTL before its last change. The frozen RTL gives 18,907.
+
+Changes after the freeze
+------------------------
+
+``rtl/txc_top.sv`` changed once after the freeze, for a failing sign-off
+check. In route_top_01, equiv and rtl found 64 of the slices' inputs
+different between the RTL and the final netlist: the RTL tied the slices'
+scan inputs low, and the stitching joined them into the top's chains. The RTL
+now joins them as ``flow/dft/stitch_top.tcl`` does (ports 0 to 7 through
+slices 3 to 0, ports 8 to 15 through slices 4 to 7) and drives scan outputs
+0 to 15 from the last slices. The top's synthesis grew from 17,370 to 17,613
+cells. The slice's RTL is unchanged, and the outlines stand.

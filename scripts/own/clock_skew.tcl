@@ -27,6 +27,23 @@ dict for {pin times} $arrivals {
   dict incr counts $level
 }
 puts "core_clk registers: [dict size $arrivals] of [llength $pins] clock pins, by level: $counts"
+
+# A slice's registers without an arrival leave the skew unmeasured, not met. OpenSTA passes no
+# edge through a clock gate whose enable is held at 1, as the slices' root gates are in the
+# functional mode.
+set register_domain [clock_arrivals $pins reg_clk]
+set missing 0
+set levels {}
+foreach pin $pins {
+  if {![dict exists $arrivals $pin] && ![dict exists $register_domain $pin]} {
+    incr missing
+    set name [get_full_name $pin]
+    dict set levels [expr {[regexp {^(u_slice_\d+)/} $name -> slice] ? $slice : "top"}] 1
+  }
+}
+if {$missing} {
+  fail "$missing register clock pins have no core_clk arrival at $corner, in [join [dict keys $levels] {, }]"
+}
 puts [format "earliest %.1f ps at %s" [expr {$low * 1e12}] $low_pin]
 puts [format "latest %.1f ps at %s" [expr {$high * 1e12}] $high_pin]
 puts [format "FIGURE core_clock_skew_ps_%s %.1f" $corner $skew]
