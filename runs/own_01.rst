@@ -38,6 +38,12 @@ route_top_02.
    * - ``own-hold-buffers``
      - slice 5.08%, top 9.54%
      - pass
+   * - ``own-ir-shift``, half the scan flops toggling
+     - VDD 0.61%, VSS 0.60% (top 0.57%, slice 0.04%)
+     - pass
+   * - ``own-ir-workload``, 1.25 times the workload's power
+     - VDD 1.73%, VSS 1.73% (top 1.36% and 1.34%, slice 0.39%)
+     - pass
    * - ``own-bist`` (route_slice_08)
      - 9 of 9 runs
      - pass

@@ -8,14 +8,16 @@ the host interface. It is one top level, `txc_top`, and eight copies of the
 hardened partition `txc_slice`, with 56 `fakeregfile_128x64` macros,
 staggered-shift full scan and memory BIST.
 
-![routed slice, run route_slice_07](runs/route_slice_07.png)
+![routed slice, run route_slice_08](runs/route_slice_08.png)
 
-The design is not signed off. The RTL is frozen (runs/rtl_freeze.rst). The
-slice is routed to GDS with its hand-off views, and its sign-off run passes
-every check but one hold endpoint on a scan input (run route_slice_07).
-The top is placed and stitched against the routed slice's views and is
-through its clock tree and global route (run route_top_01); it has no GDS or
-sign-off run yet.
+The design is not signed off. The RTL is frozen (runs/rtl_freeze.rst), with
+one later change to the top for a failing sign-off check. The slice is routed
+to GDS with its hand-off views and its sign-off run reads SIGNOFF PASS (run
+route_slice_08). The top was routed to GDS once (run route_top_01) and its
+full sign-off run failed in nine checks, each listed with its cause in the
+run record and in `signoff/pending`. The changes made for them are in the
+flow, and the top's second run (route_top_02) is through global route; its
+detailed route had not finished when this state was recorded.
 
 ## Targets and results
 
@@ -27,29 +29,37 @@ routing are sign-off's.
 | sustained throughput (records a cycle, 64 queues) | at least 3.5 | 3.93 | bench `+test=workload`, RTL |
 | reclaim latency, port to update output | at most 16 cycles | 15 | bench `+test=latency`, RTL |
 | slice cells (plan) | 23,000 | 18,907 at synthesis, `SCAN_WIDTH` 256 (the largest accepted) | runs/rtl_freeze.rst |
-| top cells (plan) | 14,000 | 17,370 at synthesis | runs/rtl_freeze.rst |
-| starting utilization, slice | 54% | 54.0% (core 79.92 x 96.12 um) | runs/place_slice_07.rst |
+| top cells (plan) | 14,000 | 17,613 at synthesis (17,370 before the scan-chain change) | runs/rtl_freeze.rst |
+| starting utilization | 54% | slice 54.0%, top 53.7% (`make own-utilization`) | runs/place_slice_07.rst |
 | strip | 6:1 | 734.8 x 119.3 um, 6.16:1 | runs/place_top_06.rst |
-| setup, every mode, slice routed | closed at SS | +18.9 ps at SS | runs/route_slice_07.rst |
-| hold, every mode, slice routed | closed at FF | +1.4 ps at FF; -1.0 ps at SS and -2.0 ps at TT on one scan-input endpoint (open) | runs/route_slice_07.rst |
-| IR drop, slice share | at most 0.6% | 0.31% (2.2 mV) | runs/route_slice_07.rst |
-| DRC, LVS, equivalence, crossings, gate simulation, slice | clean | pass | runs/route_slice_07.rst |
-| setup and hold, top after global route (estimated wires) | closed | setup -1.0 ps at SS (one endpoint), hold +8.6 ps at FF | runs/route_top_01.rst |
-| core clock skew, slices and top | within 100 ps | 108 ps at SS, 104 ps at FF, the flow's estimate after global route (open) | runs/route_top_01.rst |
-| SLVT share | at most 28% of cells | slice 0.6%; top 0.2% after global route | runs/route_slice_07.rst, runs/route_top_01.rst |
-| hold buffers | under 10% of cell area | slice 5.1%; top 9.5% after global route | runs/route_slice_07.rst, runs/route_top_01.rst |
-| static IR drop, workload and shift | within 3% per rail | slice 0.31% at workload; in shift with half the scan flops toggling, 0.72% on VDD and 0.69% on VSS for the placed databases of both levels, from the bumps; the routed top's not yet measured | runs/route_slice_07.rst, `make own-ir-shift` |
-| shift-edge spacing between groups | at least 2 ns at SS and FF | 7.1 ns at SS, 8.0 ns at FF, on placed databases without clock trees | `make own-shift-spacing` |
-| memory BIST on each slice's final netlist | passes | passes: the clean run and a planted fault in each of the eight slices, on the routed slice's netlist | `make own-bist`, runs/route_slice_07.rst |
-| scan shift through every chain | one group per scan edge | passes on the placed and stitched netlists of both levels, and on the routed slice's final netlist | runs/scan_shift_01.rst, runs/scan_shift_02.rst |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/route_slice_08.rst |
+| setup, every mode | closed at SS | slice +17.0 ps; top -40.5 ps (route_top_01), +18.2 ps at global route (route_top_02) | runs/route_slice_08.rst, runs/route_top_01.rst, runs/route_top_02.rst |
+| hold, every mode | closed at FF | slice +17.3 ps; top -11.6 ps at FF and -30.9 ps in shift (route_top_01), +13.9 ps at FF at global route (route_top_02) | same |
+| IR drop | slice share at most 0.6%, top at most 1.8% | slice 0.46%; top 1.87% VDD, 1.86% VSS (route_top_01 with sources over the pad) | runs/route_slice_08.rst, runs/route_top_01.rst |
+| DRC, LVS, equivalence, crossings, gate simulation | clean | slice pass; top drc, lvs, crossings and gatesim pass, equiv failed on 64 slice scan inputs (route_top_01) | same |
+| core clock skew, slices and top | within 100 ps | slice alone 51.4 ps (sign-off); flow's estimate over all registers 114.9 ps at SS (route_top_01) and 114.4 ps at global route (route_top_02); not measured flat (see below) | same |
+| register clock slew | at most 60 ps at TT | slice 17.4 ps; top 138.6 ps (route_top_01) | same |
+| SLVT share | at most 28% of cells | slice 0.56%, top 0.21%, overall 0.52% (`make own-slvt`, route_slice_07 with route_top_01) | own scripts |
+| hold buffers | under 10% of cell area | slice 5.08% (5.8% in route_slice_08), top 9.54% (route_top_01), 9.5% at global route (route_top_02) | own scripts |
+| static IR drop, workload and shift | within 3% per rail | 1.73% on each rail at 1.25 times the workload, 0.61% in shift (route_slice_07 with route_top_01, both levels) | runs/own_01.rst |
+| shift-edge spacing between groups | at least 2 ns at SS and FF | 9.84 ns at SS on the routed pair | `make own-shift-spacing` |
+| memory BIST on each slice's final netlist | passes | 9 of 9 runs pass on route_slice_08's netlist | `make own-bist` |
+| scan shift through every chain | one group per scan edge | passes on the placed and stitched netlists of both levels and on the routed slice's final netlist; not yet on a routed top | runs/scan_shift_01.rst, runs/scan_shift_02.rst |
 | mutants caught | 26 of 30 | slice 26 of 30, top 26 of 30; 18 of 20 in control logic at each | `make bench` |
 | coverage, lines and branches | 90% | slice 99.4% and 99.4%, top 98.9% and 98.6% | `make bench` |
 
 Open items stand in `signoff/pending`. Open weaknesses are listed in the run
-records and in the design review table (`doc/design_review.rst`). `make ci`
-took 14 to 20 minutes in three runs from a clean checkout on 15 cores shared
-with other work (833 s at the last), within the aim of 20. It runs the bench beside the flow, and its longest path
-is the slice's synthesis and placement followed by the strip's floorplan.
+records and in the design review table (`doc/design_review.rst`). Known
+weaknesses of the project's own checks: in a flat OpenSTA session of the
+functional and BIST modes the slices' registers are untimed, because OpenSTA
+passes no edge through the slices' root clock gates while their enable is
+held at 1. The flat timing therefore covers the slices' paths to and from
+the top only in shift and capture, and `make own-clock-skew` now fails
+rather than measure the top's registers alone. `make ci` took 14 to 20
+minutes in clean-checkout runs on 15 cores shared with other work (1,050 s
+at the last). It runs the bench beside the flow, and its longest path is the
+slice's synthesis and placement followed by the stitching and the strip's
+floorplan.
 
 ## Tools
 
@@ -70,13 +80,16 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make synth` | synthesis of both levels |
 | `make place-slice`, `make place-top` | floorplan, grid, scan swap and placement |
 | `make stitch`, `make scan-sim` | scan chains and the shift simulation |
+| `make scan-sim-slice-final`, `make scan-sim-top-final` | the shift simulation on the routed netlists |
 | `make final-slice views-slice` | the slice's clock tree, routing, fill, GDS, netlist, SPEF, LEF and Liberty views |
 | `make final-top` | the top's clock tree, routing, fill and GDS |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, then the own scripts (`make own`) |
 | `make own`, `make own-bad` | the own sign-off scripts, and each on its failing input |
 
 Build outputs go to `build/`. The top reads the routed slice's views;
-`SLICE_VIEWS_FROM=place` gives it the placed slice's instead, as CI does.
+`SLICE_VIEWS_FROM=place` gives it those of the placed and stitched slice
+instead, as CI does. `make power-sources-top` writes sign-off's bump sources
+from the top's grid into `signoff/txc_top_power.toml`.
 
 ## Layout of the repository
 
