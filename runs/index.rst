@@ -195,6 +195,14 @@ marks a figure that the run did not reach.
      - 0
      - 0
      - 4,344
+   * - :doc:`route_top_02`
+     - top after global route (repaired), detailed route under way
+     - +18.2
+     - 0
+     - +13.9
+     - 0
+     - -
+     - 66,640
 
 The slice runs differ in their netlists as well as in the flow: the RTL
 changed between runs 01, 02, 03, 04 and 05.
@@ -203,3 +211,7 @@ From route_slice_05 on, the figures are the flow's final ones on extracted
 wires, and the area is that of the cells without taps and fillers plus the
 memories. Sign-off reads hold per corner in separate sessions and differs
 from the flow by up to 16 ps on the port paths; each record gives both.
+
+The own sign-off scripts' run on the first routed pair is recorded in
+:doc:`own_01`. From route_top_01 on, a top's area counts its cells and the
+eight slice dies.

@@ -63,3 +63,15 @@ the hold buffers to 14.7% of cell area, so the margin stays at 15 ps. With
 trunk repeaters every 50 um, also tried there, a stage took 45 ps at global
 route and the tree gained 60 ps of insertion, so the repeaters stay 100 um
 apart.
+
+Detailed route
+--------------
+
+The detailed router (``flow/back/detail_route.tcl``, twelve threads, of
+which it kept about four busy) took 7 minutes for pin access and left 10,962
+violations after its first pass of about an hour, against 9,491 in
+route_top_01. Its second pass stood at 30% with 7,492 violations after 23
+minutes when this record was written, and the run was stopped there with the
+session, so route_top_02 has no routed database, GDS or sign-off run. The
+changes it carries stay unverified after global route, and the top's rows in
+``signoff/pending`` give route_top_01's figures.
