@@ -56,8 +56,7 @@ passes no edge through the slices' root clock gates while their enable is
 held at 1. The flat timing therefore covers the slices' paths to and from
 the top only in shift and capture, and `make own-clock-skew` now fails
 rather than measure the top's registers alone. `make ci` took 14 to 20
-minutes in clean-checkout runs on 15 cores shared with other work (1,050 s
-at the last). It runs the bench beside the flow, and its longest path is the
+minutes in clean-checkout runs on 15 cores shared with other work (1,050 s and 1,075 s at the last two). It runs the bench beside the flow, and its longest path is the
 slice's synthesis and placement followed by the stitching and the strip's
 floorplan.
 
