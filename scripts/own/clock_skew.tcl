@@ -28,9 +28,8 @@ dict for {pin times} $arrivals {
 }
 puts "core_clk registers: [dict size $arrivals] of [llength $pins] clock pins, by level: $counts"
 
-# A slice's registers without an arrival leave the skew unmeasured, not met. OpenSTA passes no
-# edge through a clock gate whose enable is held at 1, as the slices' root gates are in the
-# functional mode.
+# A register without an arrival leaves the skew unmeasured, not met. flat_design.tcl opens the
+# clock gates whose enable is held at 1; a register still without an edge fails here.
 set register_domain [clock_arrivals $pins reg_clk]
 set missing 0
 set levels {}

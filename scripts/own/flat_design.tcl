@@ -82,6 +82,33 @@ if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 
+# OpenSTA passes no clock edge through an integrated clock gate whose enable is held at 1, as
+# the slices' root gates are in the functional and BIST modes, and leaves the registers behind
+# it untimed. Each such enable is taken off its constant net here: the gate then passes the
+# edge with the delays of its clock arc. A constant enable has no gating check to lose. The
+# search keeps the gate closed until the constraints are read again (seen on route_slice_08
+# with route_top_02: no arrival at the gate's output before, the slice's tree after).
+set opened_gates 0
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICGx*"] {
+  set enable [get_pins -quiet [get_full_name $cell]/ENA]
+  if {[llength $enable] && [sta::pin_sim_logic_value $enable] eq "1"} {
+    set net [get_nets -quiet -of_objects $enable]
+    if {[llength $net]} {
+      disconnect_pin $net $enable
+      incr opened_gates
+    }
+  }
+}
+puts "clock gates with their enable held at 1, taken off it: $opened_gates"
+if {$opened_gates} {
+  quietly "constraints again" {
+    read_sdc $sdc
+  }
+  if {$propagated} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
 # The macros have a typical view only. The slice's own constraints give them twice the derate,
 # which the top's constraints cannot name, so it is set here.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
