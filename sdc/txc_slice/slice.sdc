@@ -4,11 +4,10 @@ source [file join [file dirname [info script]] .. margins.sdc]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# A timing model counts the clock port's driving cell into every arc, so a
-# session that writes the slice's views sets ::slice_views to 1 to leave it out.
-if {[info exists ::slice_views] && $::slice_views} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-} else {
+# A timing model counts a port's driving cell into its arcs: 25 ps on the clock port, and on the
+# data inputs about 2.4 ps of each setup and hold value of the fast view (route_slice_08). A
+# session that writes the slice's views sets ::slice_views to 1 and sets no driving cell.
+if {![info exists ::slice_views] || !$::slice_views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
