@@ -4,7 +4,10 @@
 TOP_BACK_SCRIPTS := flow/back
 TOP_BACK_OUT := $(BUILD)/flow/txc_top
 TOP_BACK_SLICE := $(BUILD)/flow/txc_slice
-TOP_BACK_OPENROAD := openroad -no_init -threads $(THREADS) -exit
+# The thread count is pinned, whatever THREADS says, since detailed routing repeats exactly
+# only at the count it ran with. flow/pnr/platform.tcl reads it from FLOW_THREADS.
+TOP_BACK_THREADS := 12
+TOP_BACK_OPENROAD := FLOW_THREADS=$(TOP_BACK_THREADS) openroad -no_init -threads $(TOP_BACK_THREADS) -exit
 
 # The stitched database is the input. TOP_BACK_INPUT=$(TOP_BACK_OUT)/3_place.odb starts from the placed one.
 TOP_BACK_INPUT ?= $(BUILD)/dft/txc_top/stitched.odb

@@ -1,4 +1,6 @@
-set_thread_count 4
+# Four threads unless the stage pins another count in FLOW_THREADS: the top's back end takes
+# twelve, and a stage repeats exactly only at the count it ran with.
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 suppress_message STA 1212
 
 # the RVT fast views carry XOR arcs that the slow views lack, and the memory view serves both corners
