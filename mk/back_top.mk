@@ -1,4 +1,4 @@
-# clock tree, routing, fill and stream of the top, one openroad session a stage
+# clock tree, routing, fill, threshold-swap ECO and stream of the top, one openroad session a stage
 .PHONY: cts-top route-top final-top
 
 TOP_BACK_SCRIPTS := flow/back
@@ -27,7 +27,7 @@ TOP_BACK_COMMON := $(addprefix $(TOP_BACK_SCRIPTS)/,report.tcl top_report.tcl to
   flow/pnr/platform.tcl flow/pnr/timing.tcl flow/pnr/checks.tcl flow/common/platform.tcl sdc/margins.sdc \
   $(wildcard sdc/txc_top/*.sdc) $(TOP_VIEWS_FILES)
 top_back_env = DESIGN=txc_top OUT=$(TOP_BACK_OUT) SDC=$(TOP_BACK_SDC) SLICE_VIEWS=$(TOP_VIEWS) BACK_INPUT=$(TOP_BACK_INPUT) \
-  SLICE_GDS="$(SLICE_GDS)"
+  SLICE_GDS="$(SLICE_GDS)" SLICE_FINAL=$(TOP_BACK_SLICE)/6_final
 
 cts-top: $(TOP_BACK_OUT)/4_2_repair.odb
 route-top: $(TOP_BACK_OUT)/5_2_detail_route.odb
@@ -63,7 +63,11 @@ $(eval $(call top_back_stage,4_2_repair,top_cts_repair,$(TOP_BACK_OUT)/4_1_cts.o
 $(eval $(call top_back_stage,5_1_global_route,top_global_route,$(TOP_BACK_OUT)/4_2_repair.odb))
 $(eval $(call top_back_stage,5_2_detail_route,detail_route,$(TOP_BACK_OUT)/5_1_global_route.odb))
 $(eval $(call top_back_stage,5_3_fill,fill,$(TOP_BACK_OUT)/5_2_detail_route.odb))
-$(eval $(call top_back_stage,6_final,top_final,$(TOP_BACK_OUT)/5_3_fill.odb,\
+# The ECO times the top flat with the routed slice's netlist and parasitics.
+$(eval $(call top_back_stage,5_4_eco,top_eco,$(TOP_BACK_OUT)/5_3_fill.odb,$(TOP_BACK_OUT)/5_4_eco.spef,\
+  $(addprefix $(TOP_BACK_SCRIPTS)/,top_eco_extract.tcl top_eco_flat.tcl) scripts/own/flat_design.tcl \
+  $(TOP_BACK_SLICE)/6_final.v $(TOP_BACK_SLICE)/6_final.spef))
+$(eval $(call top_back_stage,6_final,top_final,$(TOP_BACK_OUT)/5_4_eco.odb,\
   $(addprefix $(TOP_BACK_OUT)/6_final,.def .v .sdc .gds .spef),$(SLICE_GDS)))
 
 .PRECIOUS: $(TOP_BACK_OUT)/%.hash $(TOP_VIEWS)/views.hash

@@ -1,26 +1,14 @@
 source flow/pnr/settings.tcl
-read_db $::env(OUT)/5_3_fill.odb
+read_db $::env(OUT)/5_4_eco.odb
 set ::clock_tree_built 1
 source flow/pnr/platform.tcl
 source flow/pnr/timing.tcl
 source flow/pnr/checks.tcl
 source flow/back/top_report.tcl
 
-# A net named like an instance makes the parasitics unreadable: SPEF's node "name:N" then reads
-# as pin N of that instance, and the net loses its wire. Such nets take a suffix of their own.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    set name [$net getName]_net
-    while {[$block findNet $name] ne "NULL"} {
-      append name _
-    }
-    $net rename $name
-    incr renamed
-  }
-}
-puts "stage final: $renamed nets renamed apart from instances"
+# nets named like instances take a suffix of their own (top_report.tcl); after the ECO stage
+# there are none left
+rename_nets_apart final
 
 check_placement -verbose
 check_supply_pins
