@@ -125,17 +125,15 @@ holds.
        takes each scan edge, and failing on a cut link.
        ``scripts/check_floorplan`` requires every flip-flop but the phase
        counter to be a scan flip-flop. Shift-edge spacing at SS and FF.
-     - Open. The shift simulation passes on the placed netlists of both
-       levels and fails on a cut link (run scan_shift_01), and
+     - Passed. The shift simulation passes on the placed netlists of both
+       levels and fails on a cut link (run scan_shift_01), passes on the
+       routed slice's final netlist (run scan_shift_02) and on the routed
+       top's with the slices' (``make scan-sim-top-final``: 2,979 cycles,
+       one slice group a cycle, every chain intact; runs/own_02.rst).
        ``scripts/check_floorplan`` passes on the placed slice.
-       ``make own-shift-spacing`` measures the spacing, and fails on a
-       1.8 ns scan clock, but has run only on placed databases without
-       clock trees (7.1 ns at SS, 8.0 ns at FF). The shift simulation
-       passes on the routed slice's final netlist (run scan_shift_02).
-       ``make scan-sim-top-final`` runs it on the routed top's, which was
-       not run on route_top_01 and waits for route_top_02's routing.
-       ``make own-shift-spacing`` read 9.84 ns at SS on the routed pair of
-       route_slice_07 and route_top_01 (runs/own_01.rst).
+       ``make own-shift-spacing``, which fails on a 1.8 ns scan clock, reads
+       9.859 ns at SS and 9.895 ns at FF on route_slice_08 with
+       route_top_02.
    * - R9
      - Macro power counted twice. The Liberty view's 4.6 mW a macro at full
        access plus 1.0 mW gives up to 314 mW for 56 macros, against 56 mW.
@@ -146,8 +144,8 @@ holds.
        and the access rates it came from.
      - Open. Sign-off's power check on the routed slice gives 12.3 mW on
        the sustained workload, 7.7 mW of it in the seven macros (run
-       route_slice_08), and the top 108 mW with its slices (run
-       route_top_01). Sign-off counts each macro's Liberty internal power
+       route_slice_08), and the top 108.4 mW with its slices, 98.4 mW of it
+       in the macros (run route_top_02). Sign-off counts each macro's Liberty internal power
        at the workload's access rates, and its ``power.macro_mw`` setting
        adds to that power rather than replacing it, so the plan's rule of
        1.0 mW at full access cannot stand in for it there. Its power and IR

@@ -196,12 +196,12 @@ marks a figure that the run did not reach.
      - 0
      - 4,344
    * - :doc:`route_top_02`
-     - top after global route (repaired), detailed route under way
-     - +18.2
+     - top GDS, gate trees, threshold-swap ECO, SIGNOFF PASS
+     - +11.9
      - 0
-     - +13.9
+     - +2.6
      - 0
-     - -
+     - 0
      - 66,640
 
 The slice runs differ in their netlists as well as in the flow: the RTL
@@ -212,6 +212,6 @@ wires, and the area is that of the cells without taps and fillers plus the
 memories. Sign-off reads hold per corner in separate sessions and differs
 from the flow by up to 16 ps on the port paths; each record gives both.
 
-The own sign-off scripts' run on the first routed pair is recorded in
-:doc:`own_01`. From route_top_01 on, a top's area counts its cells and the
+The own sign-off scripts' runs are recorded in :doc:`own_01` (route_slice_07
+with route_top_01) and :doc:`own_02` (route_slice_08 with route_top_02). From route_top_01 on, a top's area counts its cells and the
 eight slice dies.
