@@ -433,8 +433,8 @@ proc flat_hold_paths {round} {
   }
   return $paths
 }
-# a cell of the top on the path, from the endpoint back, or else the capturing register's clock
-# buffer, as long as setup keeps its floor
+# a cell of the top on the path, from the endpoint back, or else a clock cell above the capturing
+# register, as long as setup keeps its floor
 proc mend_flat_hold {pins} {
   foreach name $pins {
     set pin [get_pins -quiet $name]
@@ -461,32 +461,61 @@ proc mend_flat_hold {pins} {
   if {![llength $end]} {
     return 0
   }
-  set register [get_cells -of_objects $end]
-  set clock [get_pins -quiet -of_objects $register -filter "lib_pin_name == CLK"]
+  set clock [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "lib_pin_name == CLK"]
   if {![llength $clock]} {
     return 0
   }
-  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]]
-  if {![regexp {^BUF} [get_property $buffer ref_name]]} {
-    return 0
-  }
-  # an earlier edge takes setup slack from the registers' inputs and hold slack from their outputs
-  set data {}
-  set outputs {}
-  foreach load [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] \
-      -filter "direction == input"] {
-    foreach pin [get_pins -of_objects [get_cells -of_objects $load]] {
-      if {[get_property $pin direction] eq "output"} {
-        lappend outputs $pin
-      } elseif {[get_property $pin lib_pin_name] ne "CLK"} {
-        lappend data $pin
+  # up the capturing register's clock path, four cells at most, while the cell clocks no slice and
+  # no logic; an earlier edge there must keep the floors and not widen the skew span
+  set cell [clock_driver $clock]
+  for {set level 0} {$level < 4 && $cell ne ""} {incr level} {
+    set name [get_full_name $cell]
+    if {![dict exists $::tree_slices $name] || [dict get $::tree_slices $name]} {
+      return 0
+    }
+    if {[clock_earlier $cell]} {
+      return 1
+    }
+    set input {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] in {A CLK}} {
+        set input $pin
       }
     }
+    set cell [expr {[llength $input] ? [clock_driver $input] : ""}]
   }
-  if {![swap_cell $buffer faster "flat hold"]} {
+  return 0
+}
+
+# the cell that drives a pin's net, or {} where none does
+proc clock_driver {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  if {![llength $driver]} {
+    return {}
+  }
+  return [get_cells -of_objects $driver]
+}
+
+# a clock cell one step faster; an earlier edge takes setup slack from its registers' inputs and
+# hold slack from their outputs
+proc clock_earlier {cell} {
+  lassign [subtree_pins $cell] data outputs
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    lappend data {*}[get_pins -quiet -of_objects $cell -filter "direction == input && lib_pin_name != CLK"]
+  }
+  set span_before [core_clock_span]
+  if {![swap_cell $cell faster "flat hold"]} {
     return 0
   }
-  if {[pins_slack $data max] < $::setup_floor || [pins_slack $outputs min] < $::hold_floor} {
+  set wider 0
+  dict for {corner range} [core_clock_span] {
+    lassign $range low high
+    lassign [dict get $span_before $corner] low_before high_before
+    if {$high - $low > max($::skew_limit, $high_before - $low_before) + 0.05} {
+      set wider 1
+    }
+  }
+  if {$wider || [pins_slack $data max] < $::setup_floor || [pins_slack $outputs min] < $::hold_floor} {
     undo_swap
     return 0
   }
