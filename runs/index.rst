@@ -203,6 +203,14 @@ marks a figure that the run did not reach.
      - 0
      - 0
      - 66,640
+   * - :doc:`route_top_03`
+     - top GDS, committed flow from the tree on, SIGNOFF PASS
+     - +14.5
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 66,642
 
 The slice runs differ in their netlists as well as in the flow: the RTL
 changed between runs 01, 02, 03, 04 and 05.
@@ -213,5 +221,6 @@ memories. Sign-off reads hold per corner in separate sessions and differs
 from the flow by up to 16 ps on the port paths; each record gives both.
 
 The own sign-off scripts' runs are recorded in :doc:`own_01` (route_slice_07
-with route_top_01) and :doc:`own_02` (route_slice_08 with route_top_02). From route_top_01 on, a top's area counts its cells and the
+with route_top_01) and :doc:`own_02` (route_slice_08 with route_top_02) and :doc:`own_03` (route_slice_08
+with route_top_03). From route_top_01 on, a top's area counts its cells and the
 eight slice dies.

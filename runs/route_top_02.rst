@@ -238,7 +238,8 @@ outputs took 75 minutes beside other runs (mutants ended after 61, drc after 71)
          coverage, bench, power, parasitics, electrical, corners, slack (60 of 60),
          rtl, lvs, routing, ir, gatesim, exceptions, clocks, constrained, sdc,
          mutants, drc, levels, goals, faults
-   N/A   frozen, antenna, rebuilt, record (17 figures written to runs/signoff.csv)
+   N/A   frozen, antenna, rebuilt, record (17 figures written to runs/signoff.csv,
+         since replaced by route_top_03's)
    figures: setup_slack_ns=0.011948 hold_slack_ns=0.00261 power_mw=108.39 ir_drop_pct=1.15
             clock_skew_ns=0.0733 port_skew_ns=0.0322 clock_slew_ps=31.6 drc_violations=0
             cell_area_um2=3822.5 placed_cells=25708 wire_length_um=324523

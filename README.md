@@ -10,16 +10,16 @@ staggered-shift full scan and memory BIST.
 
 ![routed slice, run route_slice_08](runs/route_slice_08.png)
 
+![routed top with its eight slices as abstracts, run route_top_03](runs/route_top_03.png)
+
 Both levels are routed to GDS and signed off by the sign-off command: the
-slice reads SIGNOFF PASS (run route_slice_08) and so does the top with the
-routed slices inside (run route_top_02, with its threshold-swap ECO). The RTL
-is frozen (runs/rtl_freeze.rst), with one later change to the top for a
-failing sign-off check. The project's own scripts pass on that pair (runs/own_02.rst).
-What stays open is listed in `signoff/pending` and below: chiefly that no
-single `make signoff` run from a clean checkout has yet rebuilt both levels,
-and that route_top_02's tree and routing ran before the last flow changes
-(views without a driving cell, twelve threads, the ECO stage), which a
-third top run (route_top_03) repeats.
+slice reads SIGNOFF PASS (run route_slice_08), and the top, with the routed
+slices inside, reads SIGNOFF PASS in route_top_02 and again in route_top_03,
+which ran the committed flow from the clock tree on, threshold-swap ECO
+included. The project's own scripts pass on both pairs (runs/own_02.rst,
+runs/own_03.rst). The RTL is frozen (runs/rtl_freeze.rst), with one later
+change to the top for a failing sign-off check. Figures below are those of
+route_slice_08 with route_top_03 unless a row says otherwise.
 
 ## Targets and results
 
@@ -31,48 +31,49 @@ routing are sign-off's.
 | sustained throughput (records a cycle, 64 queues) | at least 3.5 | 3.93 | bench `+test=workload`, RTL |
 | reclaim latency, port to update output | at most 16 cycles | 15 | bench `+test=latency`, RTL |
 | slice cells (plan) | 23,000 | 18,907 at synthesis, `SCAN_WIDTH` 256 (the largest accepted) | runs/rtl_freeze.rst |
-| top cells (plan) | 14,000 | 17,613 at synthesis (17,370 before the scan-chain change), 25,708 routed | runs/rtl_freeze.rst, runs/route_top_02.rst |
-| starting utilization | 54% | slice 54.0%, top 53.7% (`make own-utilization`) | runs/own_02.rst |
+| top cells (plan) | 14,000 | 17,613 at synthesis (17,370 before the scan-chain change), 25,733 routed | runs/rtl_freeze.rst, runs/route_top_03.rst |
+| starting utilization | 54% | slice 54.0%, top 53.7% (`make own-utilization`) | runs/own_03.rst |
 | strip | 6:1 | 734.8 x 119.3 um, 6.16:1 | runs/place_top_06.rst |
-| sign-off, each level | SIGNOFF PASS | slice SIGNOFF PASS, 27 checks; top SIGNOFF PASS, 30 checks | runs/route_slice_08.rst, runs/route_top_02.rst |
-| setup, every mode | closed at SS | slice +17.0 ps; top +11.9 ps; flat +11.9 ps | same, runs/own_02.rst |
-| hold, every mode | closed at FF | slice +17.3 ps; top +2.6 ps (+9.1 ps at SS); flat +0.7 ps | same |
-| IR drop | slice share at most 0.6%, top at most 1.8% | slice 0.46%; top 1.15% | runs/route_slice_08.rst, runs/route_top_02.rst |
+| sign-off, each level | SIGNOFF PASS | slice SIGNOFF PASS, 27 checks; top SIGNOFF PASS, 30 checks (route_top_02 and route_top_03) | runs/route_slice_08.rst, runs/route_top_03.rst |
+| setup, every mode | closed at SS | slice +17.0 ps; top +14.5 ps; flat +12.7 ps | same, runs/own_03.rst |
+| hold, every mode | closed at FF | slice +17.3 ps; top +2.9 ps (+5.0 ps at SS); flat +2.2 ps | same |
+| IR drop | slice share at most 0.6%, top at most 1.8% | slice 0.46%; top 1.15% | runs/route_slice_08.rst, runs/route_top_03.rst |
 | DRC, LVS, equivalence, crossings, gate simulation | clean | pass at both levels | same |
-| core clock skew, slices and top | within 100 ps | 92.1 ps at SS, 93.7 ps at FF over all 15,321 registers, flat (`make own-clock-skew`); slice alone 51.4 ps, top alone 73.3 ps (sign-off) | runs/own_02.rst |
-| register clock slew | at most 60 ps at TT | slice 17.4 ps; top 31.6 ps | runs/route_slice_08.rst, runs/route_top_02.rst |
-| SLVT share | at most 28% of cells | slice 0.42%, top 0.62%, overall 0.45% (`make own-slvt`) | runs/own_02.rst |
-| hold buffers | under 10% of cell area | slice 5.82%, top 9.48% (`make own-hold-buffers`) | runs/own_02.rst |
-| static IR drop, workload and shift | within 3% per rail | 1.37% at 1.25 times the workload, 0.39% in shift, both levels | runs/own_02.rst |
-| shift-edge spacing between groups | at least 2 ns at SS and FF | 9.859 ns at SS, 9.895 ns at FF | runs/own_02.rst |
-| memory BIST on each slice's final netlist | passes | 9 of 9 runs pass | runs/own_02.rst |
-| scan shift through every chain | one group per scan edge | passes on the routed netlists of both levels | runs/scan_shift_02.rst, runs/own_02.rst |
+| core clock skew, slices and top | within 100 ps | 94.2 ps at SS, 94.1 ps at FF over all 15,321 registers, flat (`make own-clock-skew`); slice alone 51.4 ps, top alone 73.5 ps (sign-off) | runs/own_03.rst |
+| register clock slew | at most 60 ps at TT | slice 17.4 ps; top 30.7 ps | runs/route_slice_08.rst, runs/route_top_03.rst |
+| SLVT share | at most 28% of cells | slice 0.42%, top 0.68%, overall 0.46% (`make own-slvt`) | runs/own_03.rst |
+| hold buffers | under 10% of cell area | slice 5.82%, top 9.52% (`make own-hold-buffers`) | runs/own_03.rst |
+| static IR drop, workload and shift | within 3% per rail | 1.37% at 1.25 times the workload, 0.39% in shift, both levels | runs/own_03.rst |
+| shift-edge spacing between groups | at least 2 ns at SS and FF | 9.859 ns at SS, 9.895 ns at FF | runs/own_03.rst |
+| memory BIST on each slice's final netlist | passes | 9 of 9 runs pass on route_slice_08's netlist | runs/own_02.rst |
+| scan shift through every chain | one group per scan edge | passes on the routed netlists of both levels | runs/scan_shift_02.rst, runs/own_03.rst |
 | mutants caught | 26 of 30 | slice 26 of 30, top 26 of 30; 18 of 20 in control logic at each | `make bench` |
 | coverage, lines and branches | 90% | slice 99.4% and 99.4%, top 99.5% and 99.1% | `make bench`, sign-off |
 
 `signoff/pending` holds no open row: every sign-off item and every own
-script passes on route_slice_08 with route_top_02. Open weaknesses, also in
+script passes on route_slice_08 with route_top_03. Open weaknesses, also in
 the run records and the design review table (`doc/design_review.rst`):
 
 - No single `make signoff` run from a clean checkout has rebuilt both levels
-  and signed them off; each level was built and signed off in its own runs.
-- route_top_02's tree, repairs and routing ran on four threads with slice
-  views that carried a driving cell on the data inputs; its ECO, final stage
-  and sign-off read the views written without one. route_top_03 runs the
-  committed flow from the tree on (runs/route_top_03.rst).
+  and signed them off. route_top_03's stages ran one after the other with
+  the commands that `mk/back_top.mk` gives them, its ECO in a separate
+  folder on four threads, from route_top_02's placed and stitched top.
 - The slice's Liberty views give each output one clock-to-output arc, the
   late one, so the top alone reads hold at the slices' outputs up to 64 ps
   late. Hold there is judged flat, by the ECO's last step and by
-  `make own-flat-timing`; the flat hold margin at FF is 0.7 ps.
+  `make own-flat-timing`; the flat hold margin at FF is 2.2 ps.
+- The ECO's flat-hold step mends an endpoint once for each mode that lists
+  it, so some registers' clocks moved higher in the tree than one swap
+  needed (runs/route_top_03.rst).
 - The flat OpenSTA session takes the slices' root clock gates off their
   constant enable in the functional and BIST modes, since OpenSTA passes no
   edge through a gate whose enable is held at 1.
-- The ECO's own skew estimate at FF stayed at 102.8 ps (flat: 93.7 ps).
+- The ECO's own skew estimate at FF stays at 103.2 ps (flat: 94.1 ps).
 - Design review R9: sign-off counts the macros' Liberty power (98.4 of the
   top's 108.4 mW), which its `macro_mw` setting can add to but not replace.
 
 `make ci` took 14 to 20 minutes in clean-checkout runs on 15 cores shared
-with other work (1,050 s and 1,075 s at the last two). It runs the bench
+with other work (1,075 s and 896 s at the last two). It runs the bench
 beside the flow, and its longest path is the slice's synthesis and placement
 followed by the stitching and the strip's floorplan.
 
