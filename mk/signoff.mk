@@ -2,12 +2,14 @@
 .PHONY: signoff-slice signoff-top
 
 SIGNOFF_JOBS ?= 8
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from the runs' figures (sign-off's record check)
+SIGNOFF_RECORD ?=
 
 signoff-slice: final-slice views-slice
-	signoff run signoff/txc_slice.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/txc_slice
+	signoff run signoff/txc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/txc_slice
 
 signoff-top: final-top power-sources-top
-	signoff run signoff/txc_top.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/txc_top
+	signoff run signoff/txc_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(BUILD)/signoff/txc_top
 
 # Four phases, each a make of its own, so that -j can run targets side by side within a phase.
 # back_top.mk reads which of the slice's logs and GDS exist when make starts, so the top's stages

@@ -1,5 +1,5 @@
 source flow/pnr/settings.tcl
-read_db $::env(OUT)/5_4_eco.odb
+read_db $::env(OUT)/5_5_eco_cells.odb
 set ::clock_tree_built 1
 source flow/pnr/platform.tcl
 source flow/pnr/timing.tcl
@@ -62,3 +62,28 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
   > $::env(OUT)/6_final_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $::env(OUT)/6_final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# The figures above come from one session with both corners, whose constraints were read before
+# the parasitics, so its port budgets count from another register than sign-off's
+# (top_eco_check.tcl). Each mode at each corner is timed again as sign-off times it.
+set commands {}
+set checks {}
+foreach mode {func bist shift capture} {
+  foreach corner {slow fast} {
+    set log $final.check_${mode}_$corner.log
+    append commands "FLOW_THREADS=1 ECO_DB=$final.odb ECO_SPEF=$final.spef SDC=sdc/txc_top/$mode.sdc CORNER=$corner\
+      ECO_HOLD_MARGIN=0 ECO_SETUP_MARGIN=0 openroad -no_init -threads 1 -exit flow/back/top_eco_check.tcl > $log 2>&1 & "
+    lappend checks [list $mode $corner $log]
+  }
+}
+exec sh -c "${commands}wait"
+foreach check $checks {
+  lassign $check mode corner log
+  set text [read [open $log]]
+  foreach pattern {{^top hold: .*$} {^top setup: .*$} {^top slew: .*$}} {
+    if {![regexp -line $pattern $text line]} {
+      error "the check of $mode at $corner did not run, see $log"
+    }
+    puts "stage final check: $mode $corner: [string range $line 4 end]"
+  }
+}
