@@ -179,77 +179,63 @@ proc add_slew_buffer {name} {
   puts "stage eco cells: $slew_cell [get_full_name $cell] at $location for $name"
 }
 
-# The router computes pin access only where it has to route, so a routed net that it rips up
-# near the new cells can stop it with DRT-1231 (a pin without access point): the first form of
-# this stage stopped 40 minutes into detailed routing on two scan-enable pins of registers beside
-# new hold buffers. The wires of every net on a cell within this many um of a new cell (about two
-# rows) are taken
-# up as well, clock nets and nets into a slice left as they are.
-set neighbour_radius 0.5
-
-# signal nets of the standard cells within the radius of the new cells
-proc neighbour_nets {} {
-  global added neighbour_radius
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {int($neighbour_radius * $dbu)}]
-  set bin [expr {20 * $dbu}]
-  set boxes {}
-  foreach name $added {
-    set box [[$block findInst $name] getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-        dict lappend boxes $bx,$by [list $x0 $y0 $x1 $y1]
-      }
-    }
-  }
+# The router stopped twice in its third pass with DRT-1231 (a pin without access point) on the
+# scan-enable pins of two registers that the ECO had not touched, u_coalescer.entry_count[187]_reg
+# and u_merge.g_queue[2].u_queue.g_entry[0].event_data[18]_reg, once with only the changed nets
+# taken up and once with the nets of every cell within 0.5 um of a new cell as well (1,075
+# wires). It computes pin access where it has to route, so a routed net that it rips up later can
+# find its pin without one. The scan-enable nets are constant in every mode that sign-off times,
+# so their wires are taken up and routed again from the start; should the router still stop on
+# a pin, the nets of the pins it names are taken up and it runs once more.
+proc scan_enable_nets {} {
   set nets {}
-  set cells 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || ![string match CORE* [$master getType]]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
-    set box [$inst getBBox]
-    set key [expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
-    if {![dict exists $boxes $key]} {
-      continue
-    }
-    set near 0
-    foreach b [dict get $boxes $key] {
-      lassign $b x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        set near 1
-        break
-      }
-    }
-    if {!$near} {
-      continue
-    }
-    incr cells
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        continue
-      }
-      set into_block 0
-      foreach other [$net getITerms] {
-        if {[[[$other getInst] getMaster] isBlock]} {
-          set into_block 1
-          break
-        }
-      }
-      if {!$into_block} {
-        dict set nets $net 1
-      }
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets $net 1
     }
   }
-  puts "stage eco cells: [dict size $nets] nets on $cells cells within $neighbour_radius um of the new cells"
+  puts "stage eco cells: [dict size $nets] scan-enable nets"
   return [dict keys $nets]
+}
+
+# the nets of the pins that the router named in this stage's log with DRT-1231
+proc pins_without_access {} {
+  set log $::env(OUT)/5_5_eco_cells.log
+  if {![file exists $log]} {
+    error "the router stopped and $log, which names its pins, does not exist"
+  }
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {line inst pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+)/(\S+) does not have access point} \
+      [read [open $log]]] {
+    set found [$block findInst $inst]
+    if {$found eq "NULL"} {
+      error "DRT-1231 names $inst/$pin, which is not in the database"
+    }
+    set net [[$found findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      dict set nets $net 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc take_up {nets} {
+  set count 0
+  foreach net [lsort -unique $nets] {
+    if {$net eq "NULL"} {
+      error "a net of the ECO has no database net"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
 }
 
 # the new cells placed among locked neighbours, and the changed nets routed again
@@ -268,19 +254,18 @@ proc place_and_route {round} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  set destroyed 0
-  foreach net [lsort -unique [concat $touched [neighbour_nets]]] {
-    if {$net eq "NULL"} {
-      error "a net of the ECO has no database net"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
+  set destroyed [take_up [concat $touched [scan_enable_nets]]]
   puts "stage eco cells: round $round, [llength $added] cells placed, $destroyed wires taken up"
   global_route -end_incremental -congestion_report_file $eco.round${round}_congestion.rpt
-  detailed_route -output_drc $eco.round${round}_drc.rpt -verbose 1
+  if {[catch {detailed_route -output_drc $eco.round${round}_drc.rpt -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set nets [pins_without_access]
+    puts "stage eco cells: round $round, the router stopped on pins without access point;\
+      [take_up $nets] of their [llength $nets] nets taken up, routing again"
+    detailed_route -output_drc $eco.round${round}_drc.rpt -verbose 1
+  }
   set violations [llength [regexp -all -inline -line {^violation type} [read [open $eco.round${round}_drc.rpt]]]]
   puts "stage eco cells: round $round, detailed route: $violations violations"
   if {$violations} {
