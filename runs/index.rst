@@ -219,6 +219,14 @@ marks a figure that the run did not reach.
      - 0
      - 0
      - 66,565
+   * - :doc:`route_top_05`
+     - cell ECO on route_top_04 (183 hold buffers, one slew buffer, ECO route); top SIGNOFF PASS
+     - +27.1
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 66,578
 
 The slice runs differ in their netlists as well as in the flow: the RTL
 changed between runs 01, 02, 03, 04 and 05.
@@ -232,6 +240,8 @@ The own sign-off scripts' runs are recorded in :doc:`own_01` (route_slice_07
 with route_top_01) and :doc:`own_02` (route_slice_08 with route_top_02) and :doc:`own_03` (route_slice_08
 with route_top_03); :doc:`own_04` times the same pair flat on one stitched
 SPEF, which withdraws the flat-timing and skew passes of own_02 and own_03;
-:doc:`route_top_04` gives the own scripts' figures of that run. :doc:`macro_power_01` gives the memories' access rates
+:doc:`route_top_04` gives the own scripts' figures of that run, and :doc:`route_top_05` those
+that its cell ECO changed. From route_top_05 on, the top's hold is sign-off's figure over all modes
+at FF. :doc:`macro_power_01` gives the memories' access rates
 and their power by the specification's rate rule. From route_top_01 on, a top's area counts its cells and the
 eight slice dies.

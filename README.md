@@ -10,27 +10,27 @@ staggered-shift full scan and memory BIST.
 
 ![routed slice, run route_slice_08](runs/route_slice_08.png)
 
-![routed top with its eight slices as abstracts, run route_top_04](runs/route_top_04.png)
+![routed top with its eight slices as abstracts, run route_top_05](runs/route_top_05.png)
 
 One `make signoff` from a clean checkout (run route_top_04) rebuilt both
 levels to GDS, ran the sign-off command on each and the project's own
-scripts. The slice repeated route_slice_08's figures at every stage and reads SIGNOFF PASS.
-The top, placed and routed anew by the committed flow, reads SIGNOFF FAIL
-(28 checks passed; failed: slack, electrical, record), all three now in
-`signoff/pending`: hold at FF 4.7 ps short on 75 input-port paths, one pin
-at 425.6 ps of slew against 320 ps, and figures that left route_top_03's
-record (cell area 3,747.3 against 3,824.3 um2). Of the own
-scripts, core-clock skew (118.8 ps at FF, 85.3 ps at SS, against 100 ps) and
-flat hold in shift and capture at FF (-10.9 and -4.2 ps on the `reg_rdata`
-outputs) miss; the rest pass. An earlier top, route_top_03 (placed in
-route_top_02), read SIGNOFF PASS, but timed flat on one stitched SPEF its
-skew read 115.5 ps at SS and its flat hold missed as well (runs/own_04.rst);
-the flat passes of runs/own_02.rst and runs/own_03.rst came from a method
-that left the top's side of every net crossing a slice edge without
-parasitics, and are withdrawn. The RTL is frozen (runs/rtl_freeze.rst), with
-one later change to the top for a failing sign-off check. Figures below are
-those of route_top_04 with its slice (route_slice_08's database, rebuilt)
-unless a row says otherwise.
+scripts. The slice repeated route_slice_08's figures at every stage and
+reads SIGNOFF PASS. The top read SIGNOFF FAIL there on hold at FF (4.7 ps
+short on input ports), one slew pin and the record. Run route_top_05 added
+a cell ECO stage on that database (`flow/back/top_eco_cells.tcl`): 183 hold
+buffers and one slew buffer, placed among locked cells and routed again
+(detailed route clean, 72.6 minutes). The flow's sessions had read hold
+14 ps better than sign-off, because they read the constraints before the
+parasitics, so that the port budgets counted from another register; the
+new stage and the final stage now time each mode and corner as sign-off
+does. On route_top_05 the top reads SIGNOFF PASS (30 checks passed, run with
+`--record`), so both levels are signed off by the sign-off command. Of the own scripts, flat timing now passes
+in every mode (hold at FF +4.9 ps in shift and capture, +6.0 ps in func and bist); core-clock skew still misses at FF (118.5 ps, 84.5 ps at SS,
+against 100 ps) after three attempts, and stands in `signoff/pending`.
+The RTL is frozen (runs/rtl_freeze.rst), with one later change to the top
+for a failing sign-off check. Figures below are those of route_top_05 with
+its slice (route_slice_08's database, rebuilt in route_top_04) unless a row
+says otherwise.
 
 ## Targets and results
 
@@ -42,50 +42,62 @@ routing are sign-off's.
 | sustained throughput (records a cycle, 64 queues) | at least 3.5 | 3.93 | bench `+test=workload`, RTL |
 | reclaim latency, port to update output | at most 16 cycles | 15 | bench `+test=latency`, RTL |
 | slice cells (plan) | 23,000 | 18,907 at synthesis, `SCAN_WIDTH` 256 (the largest accepted) | runs/rtl_freeze.rst |
-| top cells (plan) | 14,000 | 17,613 at synthesis (17,370 before the scan-chain change), 24,736 routed | runs/rtl_freeze.rst, runs/route_top_04.rst |
+| top cells (plan) | 14,000 | 17,613 at synthesis (17,370 before the scan-chain change), 24,920 routed | runs/rtl_freeze.rst, runs/route_top_05.rst |
 | starting utilization | 54% | slice 54.0%, top 53.7% (`make own-utilization`) | runs/route_top_04.rst |
 | strip | 6:1 | 734.8 x 119.3 um, 6.16:1 | runs/place_top_06.rst |
-| sign-off, each level | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks; top SIGNOFF FAIL in route_top_04 (slack, electrical, record); top SIGNOFF PASS in route_top_02 and route_top_03 | runs/route_top_04.rst, runs/route_top_03.rst |
-| setup, every mode | closed at SS | slice +17.0 ps; top +26.5 ps (sign-off, func at SS); flat +17.0 ps | runs/route_top_04.rst |
-| hold, every mode | closed at FF | slice +17.3 ps; top -4.7 ps at FF (miss, 75 input-port paths); flat +6.0 ps in func, -10.9 ps in shift and -4.2 ps in capture at FF (misses) | runs/route_top_04.rst |
-| IR drop | slice share at most 0.6%, top at most 1.8% | slice 0.46%; top 1.15% (VDD), 1.10% (VSS) | runs/route_top_04.rst |
-| DRC, LVS, equivalence, crossings, gate simulation | clean | pass at both levels | runs/route_top_04.rst |
-| core clock skew, slices and top | within 100 ps | 118.8 ps at FF (miss), 85.3 ps at SS over all core-clock registers, flat on the stitched SPEF (`make own-clock-skew`); slice alone 51.4 ps (sign-off) | runs/route_top_04.rst |
-| register clock slew | at most 60 ps at TT | slice 17.4 ps; top within the limit (sign-off's clocks check, 26 of 26 items) | runs/route_top_04.rst |
-| SLVT share | at most 28% of cells | slice 0.42%, top 0.94%, overall 0.49% (`make own-slvt`) | runs/route_top_04.rst |
-| hold buffers | under 10% of cell area | slice 5.82%, top 7.80% (`make own-hold-buffers`) | runs/route_top_04.rst |
+| sign-off, each level | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks (route_top_04); top SIGNOFF PASS, 30 checks (route_top_05; SIGNOFF FAIL in route_top_04 on slack, electrical and record) | runs/route_top_05.rst, runs/route_top_04.rst |
+| setup, every mode | closed at SS | slice +17.0 ps; top +27.1 ps (sign-off, func at SS); flat +17.0 ps | runs/route_top_05.rst |
+| hold, every mode | closed at FF | slice +17.3 ps; top +2.4 ps at FF in func and bist, +1.6 ps in shift and capture (sign-off); flat +6.0 ps in func and bist, +4.9 ps in shift and capture at FF | runs/route_top_05.rst |
+| IR drop | slice share at most 0.6%, top at most 1.8% | slice 0.46% (route_top_04); top 1.15% (sign-off, route_top_05) | runs/route_top_05.rst |
+| DRC, LVS, equivalence, crossings, gate simulation | clean | pass at both levels | runs/route_top_05.rst, runs/route_top_04.rst |
+| core clock skew, slices and top | within 100 ps | 118.5 ps at FF (miss), 84.5 ps at SS over all core-clock registers, flat on the stitched SPEF (`make own-clock-skew`); slice alone 51.4 ps (sign-off, route_top_04) | runs/route_top_05.rst |
+| register clock slew | at most 60 ps at TT | slice 17.4 ps; top within the limit (sign-off's clocks check, 26 of 26 items) | runs/route_top_05.rst |
+| SLVT share | at most 28% of cells | slice 0.42%, top 0.93%, overall 0.49% (`make own-slvt`) | runs/route_top_05.rst |
+| hold buffers | under 10% of cell area | slice 5.82%, top 8.12% (`make own-hold-buffers`) | runs/route_top_05.rst |
 | static IR drop, workload and shift | within 3% per rail | 1.37% at 1.25 times the workload, 0.39% in shift, both levels | runs/route_top_04.rst |
-| shift-edge spacing between groups | at least 2 ns at SS and FF | 9.851 ns at SS, 9.889 ns at FF | runs/route_top_04.rst |
+| shift-edge spacing between groups | at least 2 ns at SS and FF | 9.851 ns at SS, 9.889 ns at FF | runs/route_top_05.rst |
 | memory power by the rate rule (design review R9) | about 2.3 mW a slice (estimate) | 2.37 mW a slice, 19.0 mW in all (`make own-macro-power`) | runs/macro_power_01.rst |
 | memory BIST on each slice's final netlist | passes | 9 of 9 runs pass on the slice's final netlist | runs/route_top_04.rst |
-| scan shift through every chain | one group per scan edge | passes on the routed netlists of both levels (top: 2,979 cycles, every chain intact) | runs/scan_shift_02.rst, runs/route_top_04.rst |
+| scan shift through every chain | one group per scan edge | passes on the routed netlists of both levels (top: 2,979 cycles, every chain intact) | runs/scan_shift_02.rst, runs/route_top_05.rst |
 | mutants caught | 26 of 30 | slice 26 of 30, top 26 of 30; 18 of 20 in control logic at each | `make bench` |
 | coverage, lines and branches | 90% | slice 99.4% and 99.4%, top 99.5% and 99.1% | `make bench`, sign-off |
 
-`signoff/pending` holds five open rows with their figures: the top's hold,
-slew and record items from its sign-off run, and the own checks `core_clock_skew`
-and `flat_timing`. Open weaknesses, also in the run records and the design
+`signoff/pending` holds one open row, the own check `core_clock_skew`, with its figure. Open weaknesses, also in the run records and the design
 review table (`doc/design_review.rst`):
 
-- The make signoff run of route_top_04 ran in two invocations: the first,
-  on commit 582c101, from synthesis into the ECO, which was stopped when its
-  skew step kept swapping without narrowing the span; the second, on commit
-  b0ceef5 (that step's stop rule), found every earlier stage current by its
-  input hashes and ran the ECO and all after it. From the first start to the
-  top's sign-off verdict it took over 5 h 40 min on 15 cores, 40 minutes of it in
-  the stopped ECO.
+- route_top_05 is not one `make signoff` from a clean checkout: it ran the
+  new cell ECO stage, the final stage, the top's sign-off run and some own
+  scripts in route_top_04's build folder, whose earlier stages were current
+  by the hashes of their inputs (runs/route_top_05.rst). The slice, its
+  sign-off run and the own IR, BIST, macro-power and utilization figures are
+  route_top_04's. The stage's first two forms stopped in detailed routing
+  on pins without access points (DRT-1231); the committed third form routed
+  clean.
+- The cell ECO edits once and then only reports, since each detailed route
+  of the whole top takes over an hour however small the change: after its
+  route, eight capture-mode endpoints at FF kept between 1.6 and 3.8 ps of
+  hold, under the stage's 4 ps margin though above sign-off's zero.
+- The flow's timing sessions before the final stage (tree, repair, global
+  route, the swap ECO) read the constraints before the parasitics with both
+  corners loaded, so their port budgets count from another register than
+  sign-off's, about 14 ps later at FF on route_top_04. Only the cell ECO and
+  the final stage time each corner as sign-off does.
 - Core-clock skew: the tree balances the slices' clock pins on estimated
   wires, and global routing spreads them by about 45 ps, since the slice
   trunk detours in the 10 um north corridor (runs/route_top_04.rst). The
   slices' own registers span 61 ps at SS and 52 ps at FF behind their pins.
-  The ECO's swaps brought the flat span from 154.3 to 85.3 ps at SS but only
-  from 148.7 to 118.8 ps at FF. Balancing with delay buffers after global
-  route was tried on the same database and did not go into the flow.
-- Flat hold in shift and capture at FF misses on the `reg_rdata` outputs,
-  whose budgets count from the scan clock's mean arrival, taken flat over
-  the slices' registers too; the swap-only ECO has no slower flavour left
-  on those paths. The top's input-port hold miss and its one slew pin also
-  need cells added, which the swap-only ECO cannot do.
+  The top's register branches are balanced with chains of delay buffers,
+  which are 1.67 times slower at SS than at FF, while the slices' registers
+  sit behind long trunk wires: after route_top_04's ECO the earliest
+  register (the top's) came 1.71 times later at SS than at FF (523.2 and
+  306.5 ps) and the latest (a slice's) 1.43 times (608.5 and 425.2 ps), so
+  a span balanced at SS is too wide at FF. The ECO's swaps brought the
+  flat span from 154.3 to 85.3 ps at SS but only from 148.7 to 118.8 ps at
+  FF. Balancing with delay buffers after global route was tried on the
+  same database and did not go into the flow.
+- The flat passes of runs/own_02.rst and runs/own_03.rst came from a method
+  that left the top's side of every net crossing a slice edge without
+  parasitics, and are withdrawn (runs/own_04.rst).
 - The figures of runs/own_04.rst (route_top_03 on the stitched SPEF) were
   read from logs that were lost with the machine they ran on.
 - The slice's Liberty views give each output one clock-to-output arc, that
@@ -127,8 +139,8 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make stitch`, `make scan-sim` | scan chains and the shift simulation |
 | `make scan-sim-slice-final`, `make scan-sim-top-final` | the shift simulation on the routed netlists |
 | `make final-slice views-slice` | the slice's clock tree, routing, fill, GDS, netlist, SPEF, LEF and Liberty views |
-| `make final-top` | the top's clock tree, routing, fill, threshold-swap ECO (`flow/back/top_eco.tcl`) and GDS, on twelve threads |
-| `make signoff` | both levels from the checkout to GDS, `signoff run` on each, then the own scripts (`make own`) |
+| `make final-top` | the top's clock tree, routing, fill, threshold-swap ECO (`flow/back/top_eco.tcl`), cell ECO with its route (`flow/back/top_eco_cells.tcl`) and GDS, on twelve threads |
+| `make signoff` | both levels from the checkout to GDS, `signoff run` on each, then the own scripts (`make own`); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make own`, `make own-bad` | the own sign-off scripts, and each on its failing input; `make own-macro-power` gives the memories' access rates and their power by the specification's rule |
 
 Build outputs go to `build/`. The top reads the routed slice's views;
