@@ -24,8 +24,8 @@ buffers and one slew buffer, placed among locked cells and routed again
 parasitics, so that the port budgets counted from another register; the
 new stage and the final stage now time each mode and corner as sign-off
 does. On route_top_05 the top reads SIGNOFF PASS (30 checks passed, run with
-`--record`), so both levels are signed off by the sign-off command. Of the own scripts, flat timing now passes
-in every mode (hold at FF +4.9 ps in shift and capture, +6.0 ps in func and bist); core-clock skew still misses at FF (118.5 ps, 84.5 ps at SS,
+`--record`); the slice's SIGNOFF PASS is route_top_04's, on the same slice
+database. Of the own scripts, flat timing now passes in every mode (hold at FF +4.9 ps in shift and capture, +6.0 ps in func and bist); core-clock skew still misses at FF (118.5 ps, 84.5 ps at SS,
 against 100 ps) after three attempts, and stands in `signoff/pending`.
 The RTL is frozen (runs/rtl_freeze.rst), with one later change to the top
 for a failing sign-off check. Figures below are those of route_top_05 with
