@@ -7,14 +7,19 @@ source flow/pnr/checks.tcl
 # ECO with new cells on the routed top, after the threshold-swap ECO (top_eco.tcl), which had no
 # slower flavour left on the last hold paths and no faster driver for the last slew pin
 # (route_top_04). The stage:
-#   1. times the database as sign-off does, each mode at each corner in a session of its own
-#      (top_eco_check.tcl), the top alone and flat with the routed slices (top_eco_flat.tcl)
-#   2. puts hold buffers in front of each endpoint short of the hold margin, as many as its hold
+#   1. measures the core clock's arrivals flat at SS and at FF (top_eco_arrivals.tcl) and puts
+#      delay buffers at the head of the top's early clock branches, as many as bring the span of
+#      all registers of the top and the slices under the skew target at both corners
+#   2. times the database as sign-off does, each mode at each corner in a session of its own
+#      (top_eco_check.tcl), the top alone and flat with the routed slices (top_eco_flat.tcl), and
+#      gives each cell of a setup path short of the floor its fastest flavour, then times again
+#   3. puts hold buffers in front of each endpoint short of the hold margin, as many as its hold
 #      needs and its setup slack allows, and a buffer halfway along each net whose load is over
 #      its slew limit
-#   3. places the new cells with every other cell locked, and routes the changed nets again,
+#   4. places the new cells with every other cell locked, and routes the changed nets again,
 #      incrementally, global route then detailed route
-#   4. times the routed result again, as in 1, and reports what is left
+#   5. times the routed result again, as in 2, measures the arrivals as in 1, and reports what
+#      is left
 # The parasitics after the route come from a session of its own, as extraction drops the router's
 # patches from the database in memory.
 
@@ -31,6 +36,15 @@ set slew_cell BUFx4f_ASAP7_75t_L
 set hold_target 4.0
 set setup_floor 10.0
 set modes {func bist shift capture}
+# Core-clock skew over all registers of the top and the slices is limited to 100 ps (Alpamayo-TXC
+# specification, Budgets). The tree balances the top's branches by whole delay buffers at SS
+# (top_cts.tcl); delay buffers are 1.7 times slower at SS than at FF, the slices' wire-heavy
+# paths 1.4 times, so that route_top_05 read 84.5 ps flat at SS and 118.5 at FF, its earliest
+# registers those of the mid region, behind ten delay buffers. The span is brought under a target
+# that leaves room for the route, with buffers of the delay chains' cell, at most four a branch.
+set skew_target 95.0
+set skew_cell BUFx12_ASAP7_75t_L
+set skew_max_buffers 4
 
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
@@ -55,7 +69,7 @@ proc timing_round {label db spef flat_spef netlist} {
     foreach corner {slow fast} {
       set log $eco.${label}_top_${mode}_$corner.log
       lappend commands "FLOW_THREADS=1 ECO_DB=$db ECO_SPEF=$spef SDC=sdc/txc_top/$mode.sdc CORNER=$corner\
-        ECO_HOLD_MARGIN=$hold_target ECO_SETUP_MARGIN=[expr {$setup_floor + 60.0}]\
+        ECO_HOLD_MARGIN=$hold_target ECO_SETUP_MARGIN=[expr {$setup_floor + 60.0}] ECO_SETUP_PATH_MARGIN=$setup_floor\
         openroad -no_init -threads 1 -exit flow/back/top_eco_check.tcl > $log 2>&1"
       lappend logs [list top $mode $corner $log]
     }
@@ -72,7 +86,7 @@ proc timing_round {label db spef flat_spef netlist} {
     }
   }
   run_jobs $commands
-  set result {hold {} setup {} slew {}}
+  set result {hold {} setup {} slew {} setup_paths {}}
   foreach entry $logs {
     lassign $entry level mode corner log
     set text [read [open $log]]
@@ -95,6 +109,13 @@ proc timing_round {label db spef flat_spef netlist} {
         if {![dict exists $result $side $end] || $slack < [dict get $result $side $end]} {
           dict set result $side $end $slack
         }
+      }
+    }
+    # setup paths short of the floor, as their pins from the endpoint back
+    set pattern [expr {$level eq "top" ? {^TOPSETUPPATH (\S+) (.*)$} : {^FLATSETUP (\S+) (.*)$}}]
+    foreach {line slack pins} [regexp -all -inline -line $pattern $text] {
+      if {$slack < $setup_floor} {
+        dict lappend result setup_paths $pins
       }
     }
     if {$level eq "top"} {
@@ -273,6 +294,350 @@ proc place_and_route {round} {
   }
 }
 
+# --- core-clock skew --------------------------------------------------------------------------
+
+# flat late arrivals of the core clock at SS and FF, in the functional mode: {corner {pin ps}},
+# the registers' clock pins and the delay buffers' inputs
+proc flat_arrivals {label netlist flat_spef} {
+  global eco
+  set commands {}
+  foreach corner {slow fast} {
+    lappend commands "FLAT_SDC=sdc/txc_top/func.sdc FLAT_CORNER=$corner\
+      FLAT_TOP_NETLIST=$netlist FLAT_SLICE_NETLIST=$::env(SLICE_FINAL).v FLAT_SPEF=$flat_spef\
+      sta -no_init -no_splash -threads 1 -exit flow/back/top_eco_arrivals.tcl > $eco.${label}_arrivals_$corner.log 2>&1"
+  }
+  run_jobs $commands
+  set result {}
+  foreach corner {slow fast} {
+    set text [read [open $eco.${label}_arrivals_$corner.log]]
+    if {![regexp -line {^arrivals: (\d+) registers} $text line]} {
+      error "the arrivals at $corner did not run, see $eco.${label}_arrivals_$corner.log"
+    }
+    set times {}
+    foreach {line ps pin} [regexp -all -inline -line {^ARRIVAL (\S+) (\S+)$} $text] {
+      dict set times $pin $ps
+    }
+    dict set result $corner $times
+  }
+  return $result
+}
+
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Register clock pins below a clock cell, as sta names them: {ok pins}. A branch that reaches a
+# slice is not ok. The walk passes buffers, inverters and clock gates and stops at other logic:
+# the register clock's test mux takes the core clock from the mid branch's flop chain, so the
+# register domain's registers move with that branch in shift and capture mode. A slower edge
+# there cost hold in shift mode once (route_top_02); the hold step below times every mode after
+# the skew buffers are in.
+proc branch_registers {inst} {
+  set pins {}
+  set todo [list $inst]
+  while {[llength $todo]} {
+    set todo [lassign $todo cell]
+    set out [output_iterm $cell]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$out getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      set name [$master getName]
+      if {$name eq "txc_slice"} {
+        return [list 0 {}]
+      } elseif {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend todo $load
+      } elseif {[regexp {^(BUF|INV)} $name]} {
+        lappend todo $load
+      } elseif {[$master isSequential] || [$master isBlock]} {
+        if {![$master isBlock]} {
+          lappend pins [plain "[$load getName]/[[$iterm getMTerm] getName]"]
+        }
+      } else {
+        puts "stage eco cells: the branch of [$inst getName] clocks [$load getName] ($name)"
+      }
+    }
+  }
+  return [list 1 $pins]
+}
+
+# the loads of the clock root's net that head a branch of the top's registers alone
+proc clock_branches {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm clk]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "no clock port clk"
+  }
+  set roots [lmap iterm [[$port getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  if {[llength $roots] != 1} {
+    error "the clock port drives [llength $roots] cells, not the one root"
+  }
+  set out [output_iterm [lindex $roots 0]]
+  set branches {}
+  foreach iterm [[$out getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [branch_registers $inst] ok pins
+    if {$ok && [llength $pins]} {
+      dict set branches [$inst getName] $pins
+    }
+  }
+  return $branches
+}
+
+# median delay in ps of one delay buffer, by corner, from consecutive buffers of the delay chains
+proc chain_step {arrivals} {
+  global skew_cell
+  set steps {slow {} fast {}}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_delay_* [$inst getName]] || [[$inst getMaster] getName] ne $skew_cell} {
+      continue
+    }
+    set net [[output_iterm $inst] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set next [[lindex $loads 0] getInst]
+    if {![string match clock_delay_* [$next getName]] || [[$next getMaster] getName] ne $skew_cell} {
+      continue
+    }
+    foreach corner {slow fast} {
+      set times [dict get $arrivals $corner]
+      set from [plain [$inst getName]/A]
+      set to [plain [$next getName]/A]
+      if {[dict exists $times $from] && [dict exists $times $to]} {
+        dict lappend steps $corner [expr {[dict get $times $to] - [dict get $times $from]}]
+      }
+    }
+  }
+  set result {}
+  foreach corner {slow fast} {
+    set list [lsort -real [dict get $steps $corner]]
+    if {[llength $list] < 3} {
+      error "only [llength $list] pairs of delay buffers timed at $corner"
+    }
+    dict set result $corner [lindex $list [expr {[llength $list] / 2}]]
+  }
+  return $result
+}
+
+# {group {corner {low high}}} of the branches and of every other register ("rest")
+proc group_ranges {arrivals branches} {
+  set member {}
+  dict for {branch pins} $branches {
+    foreach pin $pins {
+      dict set member $pin $branch
+    }
+  }
+  set ranges {}
+  foreach corner {slow fast} {
+    dict for {pin ps} [dict get $arrivals $corner] {
+      if {[string match clock_delay_* $pin]} {
+        continue
+      }
+      set group [expr {[dict exists $member $pin] ? [dict get $member $pin] : "rest"}]
+      if {[dict exists $ranges $group $corner]} {
+        lassign [dict get $ranges $group $corner] low high
+        dict set ranges $group $corner [list [expr {min($low, $ps)}] [expr {max($high, $ps)}]]
+      } else {
+        dict set ranges $group $corner [list $ps $ps]
+      }
+    }
+  }
+  return $ranges
+}
+
+# span by corner with k buffers in front of each branch: {corner span}
+proc spans {ranges step counts} {
+  set result {}
+  foreach corner {slow fast} {
+    set low 1e9
+    set high -1e9
+    dict for {group range} $ranges {
+      set shift [expr {[dict exists $counts $group] ? [dict get $counts $group] * [dict get $step $corner] : 0.0}]
+      lassign [dict get $range $corner] a b
+      set low [expr {min($low, $a + $shift)}]
+      set high [expr {max($high, $b + $shift)}]
+    }
+    dict set result $corner [expr {$high - $low}]
+  }
+  return $result
+}
+
+proc worst_span {ranges step counts} {
+  set spans [spans $ranges $step $counts]
+  return [expr {max([dict get $spans slow], [dict get $spans fast])}]
+}
+
+# Every count of buffers up to the limit in front of each branch is tried: the choice brings the
+# worse corner's span under the target with the fewest buffers, or else narrows it most.
+proc choose_skew_buffers {ranges step} {
+  global skew_target skew_max_buffers
+  set groups [lsearch -all -inline -not -exact [dict keys $ranges] rest]
+  set best {}
+  set best_key {}
+  set counts [lrepeat [llength $groups] 0]
+  while 1 {
+    set trial {}
+    foreach group $groups count $counts {
+      dict set trial $group $count
+    }
+    set worst [worst_span $ranges $step $trial]
+    set key [list [expr {max($worst, $skew_target)}] [tcl::mathop::+ {*}$counts] $worst]
+    if {![llength $best_key] || [compare_keys $key $best_key] < 0} {
+      set best $trial
+      set best_key $key
+    }
+    # next combination, the first group counting fastest
+    set i 0
+    while {$i < [llength $counts]} {
+      if {[lindex $counts $i] < $skew_max_buffers} {
+        lset counts $i [expr {[lindex $counts $i] + 1}]
+        break
+      }
+      lset counts $i 0
+      incr i
+    }
+    if {$i == [llength $counts]} {
+      break
+    }
+  }
+  return $best
+}
+
+# -1, 0 or 1 as key a comes before, with or after key b, element by element
+proc compare_keys {a b} {
+  foreach x $a y $b {
+    if {$x < $y - 1e-9} {
+      return -1
+    }
+    if {$x > $y + 1e-9} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc report_skew {label arrivals branches} {
+  set ranges [group_ranges $arrivals $branches]
+  dict for {group range} $ranges {
+    puts [format "stage eco cells %s: %-20s SS %.1f to %.1f ps, FF %.1f to %.1f ps" $label $group \
+      {*}[dict get $range slow] {*}[dict get $range fast]]
+  }
+  set spans [spans $ranges {slow 0 fast 0} {}]
+  puts [format "stage eco cells %s: core-clock span %.1f ps at SS, %.1f ps at FF, flat" $label \
+    [dict get $spans slow] [dict get $spans fast]]
+  return $ranges
+}
+
+# k buffers on the output net of a branch's head cell, next to it, the last driving the net's loads
+proc add_skew_buffers {head count} {
+  global skew_cell added touched
+  set block [ord::get_db_block]
+  set inst [$block findInst $head]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  for {set i 0} {$i < $count} {incr i} {
+    set net [[output_iterm $inst] getNet]
+    lappend touched $net
+    set loads [get_pins [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? \
+      [plain "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] : [continue]}}]]
+    set cell [insert_buffer -buffer_cell $skew_cell -net [get_nets [plain [$net getName]]] -load_pins $loads \
+      -location $location -buffer_name skew_eco_ -net_name skew_eco_net_]
+    lappend added [get_full_name $cell]
+    lappend touched [sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]]
+    puts "stage eco cells: $skew_cell [get_full_name $cell] after $head"
+  }
+}
+
+# --- setup --------------------------------------------------------------------------------------
+# Each cell of the top on a setup path short of the floor takes its fastest flavour (SLVT), which
+# shares the footprint and the pins: no cell moves and no wire changes. Clock cells, registers
+# and the slices are left alone.
+proc mend_setup {paths} {
+  set block [ord::get_db_block]
+  set swapped {}
+  foreach pins $paths {
+    foreach name [lrange $pins 1 end-1] {
+      if {[llength [split $name /]] != 2} {
+        continue
+      }
+      set cell [lindex [split $name /] 0]
+      if {[dict exists $swapped $cell]} {
+        continue
+      }
+      set inst [$block findInst $cell]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $cell]]
+      }
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {[$master isSequential] || [regexp {^(clkbuf|clock_|root_|trunk_|skew_eco)} $cell]} {
+        continue
+      }
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> base]} {
+        continue
+      }
+      set faster [[ord::get_db] findMaster ${base}SL]
+      if {$faster eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $faster
+      dict set swapped $cell [$master getName]
+      puts "stage eco cells: $cell [$master getName] to ${base}SL for setup"
+    }
+  }
+  return [dict size $swapped]
+}
+
+# the database and its parasitics for timing between the edits and the route: the changed nets
+# without wire
+proc edited_views {label} {
+  global eco physical touched spef
+  set db $eco.$label.odb
+  write_db $db
+  set netlist $eco.$label.v
+  write_verilog -remove_cells $physical $netlist
+  set names [open $eco.$label.nets w]
+  foreach net [lsort -unique $touched] {
+    if {![string match skew_eco_net_* [$net getName]]} {
+      puts $names [$net getName]
+    }
+  }
+  close $names
+  set edited_spef $eco.$label.spef
+  if {[catch {exec python3 flow/back/spef_drop_nets.py --spef $spef --nets $eco.$label.nets --out $edited_spef} result]} {
+    error "dropping the changed nets' parasitics: $result"
+  }
+  puts "stage eco cells $label: $result"
+  set flat_spef $eco.$label.flat.spef
+  stitch $edited_spef $flat_spef
+  return [list $db $edited_spef $flat_spef $netlist]
+}
+
 # the global route's settings (top_global_route.tcl); detailed routing takes the same layers
 set_routing_layers -signal $min_routing_layer-$routing_layer($design) -clock M3-$routing_layer($design)
 set_global_routing_layer_adjustment $min_routing_layer-$routing_layer($design) 0.25
@@ -282,6 +647,8 @@ if {![grt::have_routes]} {
 set db $::env(OUT)/5_4_eco.odb
 set spef $::env(OUT)/5_4_eco.spef
 set all_added {}
+set branches [clock_branches]
+puts "stage eco cells: clock branches of the top alone: [join [lmap {head pins} $branches {string cat $head " " [llength $pins]}] {, }]"
 # One round of edits, since each detailed route of the whole top takes about an hour whatever the
 # size of the change, and a second timing that only reports.
 for {set round 1} {$round <= 2} {incr round} {
@@ -289,21 +656,22 @@ for {set round 1} {$round <= 2} {incr round} {
   write_verilog -remove_cells $physical $netlist
   set flat_spef $eco.round$round.flat.spef
   stitch $spef $flat_spef
-  set timing [timing_round round$round $db $spef $flat_spef $netlist]
-  set hold [dict get $timing hold]
-  set setup [dict get $timing setup]
-  set slew [dict get $timing slew]
-  puts "stage eco cells: round $round, [dict size $hold] hold endpoints below $hold_target ps,\
-    [llength $slew] slew pins"
-  if {![dict size $hold] && ![llength $slew]} {
-    break
-  }
+  set arrivals [flat_arrivals round$round $netlist $flat_spef]
+  set ranges [report_skew "round $round" $arrivals $branches]
   if {$round == 2} {
+    set timing [timing_round round$round $db $spef $flat_spef $netlist]
+    set hold [dict get $timing hold]
+    set slew [dict get $timing slew]
+    puts "stage eco cells: round $round, [dict size $hold] hold endpoints below $hold_target ps,\
+      [llength $slew] slew pins"
     dict for {end slack} $hold {
       puts [format "stage eco cells: left short of hold: %s %.1f ps" $end $slack]
     }
     foreach pin $slew {
       puts "stage eco cells: left over its slew limit: $pin"
+    }
+    foreach pins [dict get $timing setup_paths] {
+      puts "stage eco cells: left short of setup: [lindex $pins 0]"
     }
     break
   }
@@ -311,6 +679,43 @@ for {set round 1} {$round <= 2} {incr round} {
   set touched {}
   remove_fillers
   global_route -start_incremental
+
+  # 1. skew
+  set step [chain_step $arrivals]
+  set counts [choose_skew_buffers $ranges $step]
+  set predicted [spans $ranges $step $counts]
+  puts [format "stage eco cells: delay buffer %.1f ps at SS, %.1f ps at FF; predicted span %.1f ps at SS, %.1f ps at FF" \
+    [dict get $step slow] [dict get $step fast] [dict get $predicted slow] [dict get $predicted fast]]
+  dict for {head count} $counts {
+    if {$count} {
+      puts "stage eco cells: $count delay buffers after $head"
+      add_skew_buffers $head $count
+    }
+  }
+  set views [list $db $spef $flat_spef $netlist]
+  if {[llength $added]} {
+    set views [edited_views round${round}_skew]
+  }
+
+  # 2. setup, then the timing that the hold buffers count on
+  set swapped 0
+  set timing [timing_round round$round {*}$views]
+  set paths [dict get $timing setup_paths]
+  if {[llength $paths]} {
+    set swapped [mend_setup $paths]
+    puts "stage eco cells: round $round, [llength $paths] setup paths short of $setup_floor ps, $swapped cells faster"
+    if {$swapped} {
+      set views [edited_views round${round}_setup]
+      set timing [timing_round round${round}_setup {*}$views]
+    }
+  }
+  set hold [dict get $timing hold]
+  set setup [dict get $timing setup]
+  set slew [dict get $timing slew]
+  puts "stage eco cells: round $round, [dict size $hold] hold endpoints below $hold_target ps,\
+    [llength $slew] slew pins, [llength [dict get $timing setup_paths]] setup paths short of $setup_floor ps"
+
+  # 3. hold and slew
   dict for {end slack} $hold {
     set count [expr {int(ceil(($hold_target - $slack) / $hold_delay(fast)))}]
     set room [expr {[dict exists $setup $end] ? [dict get $setup $end] - $setup_floor : 1e9}]
@@ -330,9 +735,17 @@ for {set round 1} {$round <= 2} {incr round} {
   if {![llength $added]} {
     global_route -end_incremental
     filler_placement [concat {*}[lmap flavour {L R SL} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
-    puts "stage eco cells: round $round, no cell could be added"
-    break
+    puts "stage eco cells: round $round, no cell added"
+    if {!$swapped} {
+      break
+    }
+    # threshold swaps alone change no wire and need no route
+    set db $eco.round$round.odb
+    write_db $db
+    continue
   }
+
+  # 4. place and route
   place_and_route $round
   lappend all_added {*}$added
   filler_placement [concat {*}[lmap flavour {L R SL} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]

@@ -6,7 +6,8 @@
 # u_merge.g_queue[5].u_queue.g_entry[2].event_data[0]_reg and read hold +9.9 ps at FF, where
 # sign-off chose g_picker[1].u_picker.lane0_data[26]_reg and read -4.7 ps on the same parasitics.
 # top_eco_cells.tcl runs this for each mode and corner. Prints every endpoint short of the
-# margins, and every pin over its slew limit.
+# margins, and every pin over its slew limit; with ECO_SETUP_PATH_MARGIN set, the pins of each setup
+# path short of it as well.
 source flow/pnr/settings.tcl
 foreach name {ECO_DB ECO_SPEF SDC CORNER ECO_HOLD_MARGIN ECO_SETUP_MARGIN} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -29,6 +30,11 @@ foreach {side delay margin} [list hold min $::env(ECO_HOLD_MARGIN) setup max $::
       -slack_max $margin] {
     set slack [get_property $path slack]
     puts "TOP[string toupper $side] $slack [get_full_name [get_property $path endpoint]]"
+    # a setup path short of the path margin with its pins, endpoint first, for faster cells on it
+    if {$side eq "setup" && [info exists ::env(ECO_SETUP_PATH_MARGIN)] && $slack < $::env(ECO_SETUP_PATH_MARGIN)} {
+      set pins [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
+      puts "TOPSETUPPATH $slack [lreverse $pins]"
+    }
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
     }
