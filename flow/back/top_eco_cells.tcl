@@ -30,10 +30,17 @@ set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}
 set hold_cell BUFx2_ASAP7_75t_R
 set hold_delay(fast) 10.0
 set hold_delay(slow) 25.0
+# what a hold buffer is counted to add to hold, by corner: the least at FF, and at SS that
+# times the ratio of 1.6 between the corners' cell delays
+set hold_gain(fast) 10.0
+set hold_gain(slow) 16.0
 set slew_cell BUFx4f_ASAP7_75t_L
 # Margins: sign-off's hold slack must be positive at the top alone; the flat check counts from
-# 0 as well. The route of the new cells moves their neighbours' wires by a few ps.
-set hold_target 4.0
+# 0 as well. The route of the new cells moves their neighbours' wires by a few ps, and by more at
+# SS, where every delay is 1.7 times longer: route_top_06's route took 7.6 ps at SS from an input
+# of the mid region, 3.5 of them from its launching branch, and left it at -3.6 ps.
+set hold_target(fast) 4.0
+set hold_target(slow) 8.0
 set setup_floor 10.0
 set modes {func bist shift capture}
 # Core-clock skew over all registers of the top and the slices is limited to 100 ps (Alpamayo-TXC
@@ -60,16 +67,18 @@ proc run_jobs {commands} {
 }
 
 # timing of the database $db with parasitics $spef (top) and $flat_spef (stitched); returns
-# {hold {endpoint slack} setup {endpoint slack} slew {pins}}, the worst over modes and corners
+# {hold {endpoint slack} need {endpoint buffers} setup {endpoint slack} slew {pins} setup_paths
+# {pins ...}}: the worst slack over modes and corners, and the hold buffers that the worst corner
+# needs for its margin
 proc timing_round {label db spef flat_spef netlist} {
-  global eco modes hold_target setup_floor
+  global eco modes hold_target hold_gain setup_floor
   set commands {}
   set logs {}
   foreach mode $modes {
     foreach corner {slow fast} {
       set log $eco.${label}_top_${mode}_$corner.log
       lappend commands "FLOW_THREADS=1 ECO_DB=$db ECO_SPEF=$spef SDC=sdc/txc_top/$mode.sdc CORNER=$corner\
-        ECO_HOLD_MARGIN=$hold_target ECO_SETUP_MARGIN=[expr {$setup_floor + 60.0}] ECO_SETUP_PATH_MARGIN=$setup_floor\
+        ECO_HOLD_MARGIN=$hold_target($corner) ECO_SETUP_MARGIN=[expr {$setup_floor + 60.0}] ECO_SETUP_PATH_MARGIN=$setup_floor\
         openroad -no_init -threads 1 -exit flow/back/top_eco_check.tcl > $log 2>&1"
       lappend logs [list top $mode $corner $log]
     }
@@ -79,14 +88,14 @@ proc timing_round {label db spef flat_spef netlist} {
   foreach mode $modes {
     foreach corner {slow fast} {
       set log $eco.${label}_flat_${mode}_$corner.log
-      lappend commands "FLAT_SDC=sdc/txc_top/$mode.sdc FLAT_CORNER=$corner FLAT_MARGIN=$hold_target\
+      lappend commands "FLAT_SDC=sdc/txc_top/$mode.sdc FLAT_CORNER=$corner FLAT_MARGIN=$hold_target($corner)\
         FLAT_TOP_NETLIST=$netlist FLAT_SLICE_NETLIST=$::env(SLICE_FINAL).v FLAT_SPEF=$flat_spef\
         sta -no_init -no_splash -threads 1 -exit flow/back/top_eco_flat.tcl > $log 2>&1"
       lappend logs [list flat $mode $corner $log]
     }
   }
   run_jobs $commands
-  set result {hold {} setup {} slew {} setup_paths {}}
+  set result {hold {} need {} setup {} slew {} setup_paths {}}
   foreach entry $logs {
     lassign $entry level mode corner log
     set text [read [open $log]]
@@ -108,6 +117,12 @@ proc timing_round {label db spef flat_spef netlist} {
         }
         if {![dict exists $result $side $end] || $slack < [dict get $result $side $end]} {
           dict set result $side $end $slack
+        }
+        if {$side eq "hold"} {
+          set count [expr {int(ceil(($hold_target($corner) - $slack) / $hold_gain($corner)))}]
+          if {![dict exists $result need $end] || $count > [dict get $result need $end]} {
+            dict set result need $end $count
+          }
         }
       }
     }
@@ -558,6 +573,7 @@ proc add_skew_buffers {head count} {
   set dbu [$block getDbUnitsPerMicron]
   lassign [$inst getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set old_net [[output_iterm $inst] getNet]
   for {set i 0} {$i < $count} {incr i} {
     set net [[output_iterm $inst] getNet]
     lappend touched $net
@@ -568,6 +584,14 @@ proc add_skew_buffers {head count} {
     lappend added [get_full_name $cell]
     lappend touched [sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]]
     puts "stage eco cells: $skew_cell [get_full_name $cell] after $head"
+    if {$i == 0} {
+      # the first buffer drives the old loads over the old wire, next to the head cell
+      set first [get_full_name $cell]
+      set first_net [get_full_name [get_nets -of_objects [get_pins $first/Y]]]
+    }
+  }
+  if {$count} {
+    lappend ::moved [list [$old_net getName] $first_net [plain $head]:[[[output_iterm $inst] getMTerm] getName] $first:Y]
   }
 }
 
@@ -614,9 +638,10 @@ proc mend_setup {paths} {
 }
 
 # the database and its parasitics for timing between the edits and the route: the changed nets
-# without wire
+# without wire, but for the nets that the skew buffers took over, which keep the old net's wire
+# (route_top_06 timed them without it and read hold at SS 7.6 ps better than after its route)
 proc edited_views {label} {
-  global eco physical touched spef
+  global eco physical touched spef moved
   set db $eco.$label.odb
   write_db $db
   set netlist $eco.$label.v
@@ -628,8 +653,13 @@ proc edited_views {label} {
     }
   }
   close $names
+  set moves {}
+  foreach move $moved {
+    lappend moves --move {*}$move
+  }
   set edited_spef $eco.$label.spef
-  if {[catch {exec python3 flow/back/spef_drop_nets.py --spef $spef --nets $eco.$label.nets --out $edited_spef} result]} {
+  if {[catch {exec python3 flow/back/spef_drop_nets.py --spef $spef --nets $eco.$label.nets --out $edited_spef \
+      {*}$moves} result]} {
     error "dropping the changed nets' parasitics: $result"
   }
   puts "stage eco cells $label: $result"
@@ -647,59 +677,71 @@ if {![grt::have_routes]} {
 set db $::env(OUT)/5_4_eco.odb
 set spef $::env(OUT)/5_4_eco.spef
 set all_added {}
+set moved {}
 set branches [clock_branches]
 puts "stage eco cells: clock branches of the top alone: [join [lmap {head pins} $branches {string cat $head " " [llength $pins]}] {, }]"
-# One round of edits, since each detailed route of the whole top takes about an hour whatever the
-# size of the change, and a second timing that only reports.
-for {set round 1} {$round <= 2} {incr round} {
+# Each detailed route of the whole top takes about an hour whatever the size of the change, so
+# the first round makes every edit and the next only reports, unless its route left hold below
+# zero or a pin over its slew limit: then one more round mends those and routes again.
+set edit_rounds 2
+for {set round 1} {1} {incr round} {
   set netlist $eco.round$round.v
   write_verilog -remove_cells $physical $netlist
   set flat_spef $eco.round$round.flat.spef
   stitch $spef $flat_spef
   set arrivals [flat_arrivals round$round $netlist $flat_spef]
   set ranges [report_skew "round $round" $arrivals $branches]
-  if {$round == 2} {
-    set timing [timing_round round$round $db $spef $flat_spef $netlist]
-    set hold [dict get $timing hold]
-    set slew [dict get $timing slew]
-    puts "stage eco cells: round $round, [dict size $hold] hold endpoints below $hold_target ps,\
-      [llength $slew] slew pins"
-    dict for {end slack} $hold {
-      puts [format "stage eco cells: left short of hold: %s %.1f ps" $end $slack]
+  set views [list $db $spef $flat_spef $netlist]
+  if {$round > 1} {
+    set timing [timing_round round$round {*}$views]
+    set short {}
+    dict for {end slack} [dict get $timing hold] {
+      if {$slack < 0.0} {
+        dict set short $end $slack
+      }
     }
-    foreach pin $slew {
-      puts "stage eco cells: left over its slew limit: $pin"
+    puts "stage eco cells: round $round, [dict size [dict get $timing hold]] hold endpoints under the margin,\
+      [dict size $short] below 0 ps, [llength [dict get $timing slew]] slew pins,\
+      [llength [dict get $timing setup_paths]] setup paths short of $setup_floor ps"
+    if {$round > $edit_rounds || (![dict size $short] && ![llength [dict get $timing slew]])} {
+      dict for {end slack} [dict get $timing hold] {
+        puts [format "stage eco cells: left short of the hold margin: %s %.1f ps" $end $slack]
+      }
+      foreach pin [dict get $timing slew] {
+        puts "stage eco cells: left over its slew limit: $pin"
+      }
+      foreach pins [dict get $timing setup_paths] {
+        puts "stage eco cells: left short of setup: [lindex $pins 0]"
+      }
+      break
     }
-    foreach pins [dict get $timing setup_paths] {
-      puts "stage eco cells: left short of setup: [lindex $pins 0]"
-    }
-    break
   }
   set added {}
   set touched {}
   remove_fillers
   global_route -start_incremental
 
-  # 1. skew
-  set step [chain_step $arrivals]
-  set counts [choose_skew_buffers $ranges $step]
-  set predicted [spans $ranges $step $counts]
-  puts [format "stage eco cells: delay buffer %.1f ps at SS, %.1f ps at FF; predicted span %.1f ps at SS, %.1f ps at FF" \
-    [dict get $step slow] [dict get $step fast] [dict get $predicted slow] [dict get $predicted fast]]
-  dict for {head count} $counts {
-    if {$count} {
-      puts "stage eco cells: $count delay buffers after $head"
-      add_skew_buffers $head $count
+  # 1. skew, in the first round
+  if {$round == 1} {
+    set step [chain_step $arrivals]
+    set counts [choose_skew_buffers $ranges $step]
+    set predicted [spans $ranges $step $counts]
+    puts [format "stage eco cells: delay buffer %.1f ps at SS, %.1f ps at FF; predicted span %.1f ps at SS, %.1f ps at FF" \
+      [dict get $step slow] [dict get $step fast] [dict get $predicted slow] [dict get $predicted fast]]
+    dict for {head count} $counts {
+      if {$count} {
+        puts "stage eco cells: $count delay buffers after $head"
+        add_skew_buffers $head $count
+      }
     }
-  }
-  set views [list $db $spef $flat_spef $netlist]
-  if {[llength $added]} {
-    set views [edited_views round${round}_skew]
+    if {[llength $added]} {
+      set views [edited_views round${round}_skew]
+    }
+    set timing [timing_round round$round {*}$views]
   }
 
   # 2. setup, then the timing that the hold buffers count on
   set swapped 0
-  set timing [timing_round round$round {*}$views]
   set paths [dict get $timing setup_paths]
   if {[llength $paths]} {
     set swapped [mend_setup $paths]
@@ -710,14 +752,15 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   set hold [dict get $timing hold]
+  set need [dict get $timing need]
   set setup [dict get $timing setup]
   set slew [dict get $timing slew]
-  puts "stage eco cells: round $round, [dict size $hold] hold endpoints below $hold_target ps,\
+  puts "stage eco cells: round $round, [dict size $hold] hold endpoints under the margin,\
     [llength $slew] slew pins, [llength [dict get $timing setup_paths]] setup paths short of $setup_floor ps"
 
   # 3. hold and slew
   dict for {end slack} $hold {
-    set count [expr {int(ceil(($hold_target - $slack) / $hold_delay(fast)))}]
+    set count [dict get $need $end]
     set room [expr {[dict exists $setup $end] ? [dict get $setup $end] - $setup_floor : 1e9}]
     set allowed [expr {max(0, int(floor($room / $hold_delay(slow))))}]
     if {$count > $allowed} {
