@@ -227,6 +227,22 @@ marks a figure that the run did not reach.
      - 0
      - 0
      - 66,578
+   * - :doc:`route_top_06`
+     - cell ECO on route_top_04 with two skew buffers (own skew check 94.2 ps at FF); top SIGNOFF FAIL, hold -3.6 ps at SS
+     - +23.1
+     - 0
+     - -3.6 (SS)
+     - 0
+     - 0
+     - 66,572
+   * - :doc:`route_top_07`
+     - the corrected cell ECO with the skew buffers; top SIGNOFF PASS, own skew check 93.9 ps at FF
+     - +22.5
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 66,567
 
 The slice runs differ in their netlists as well as in the flow: the RTL
 changed between runs 01, 02, 03, 04 and 05.
@@ -240,8 +256,9 @@ The own sign-off scripts' runs are recorded in :doc:`own_01` (route_slice_07
 with route_top_01) and :doc:`own_02` (route_slice_08 with route_top_02) and :doc:`own_03` (route_slice_08
 with route_top_03); :doc:`own_04` times the same pair flat on one stitched
 SPEF, which withdraws the flat-timing and skew passes of own_02 and own_03;
-:doc:`route_top_04` gives the own scripts' figures of that run, and :doc:`route_top_05` those
-that its cell ECO changed. From route_top_05 on, the top's hold is sign-off's figure over all modes
+:doc:`route_top_04` gives the own scripts' figures of that run, :doc:`route_top_05` those
+that its cell ECO changed, and :doc:`route_top_06` and :doc:`route_top_07` those of all the own
+scripts on their databases. From route_top_05 on, the top's hold is sign-off's figure over all modes
 at FF. :doc:`macro_power_01` gives the memories' access rates
 and their power by the specification's rate rule. From route_top_01 on, a top's area counts its cells and the
 eight slice dies.

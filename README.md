@@ -10,27 +10,27 @@ staggered-shift full scan and memory BIST.
 
 ![routed slice, run route_slice_08](runs/route_slice_08.png)
 
-![routed top with its eight slices as abstracts, run route_top_05](runs/route_top_05.png)
+![routed top with its eight slices as abstracts, run route_top_07](runs/route_top_07.png)
 
 One `make signoff` from a clean checkout (run route_top_04) rebuilt both
-levels to GDS, ran the sign-off command on each and the project's own
-scripts. The slice repeated route_slice_08's figures at every stage and
-reads SIGNOFF PASS. The top read SIGNOFF FAIL there on hold at FF (4.7 ps
-short on input ports), one slew pin and the record. Run route_top_05 added
-a cell ECO stage on that database (`flow/back/top_eco_cells.tcl`): 183 hold
-buffers and one slew buffer, placed among locked cells and routed again
-(detailed route clean, 72.6 minutes). The flow's sessions had read hold
-14 ps better than sign-off, because they read the constraints before the
-parasitics, so that the port budgets counted from another register; the
-new stage and the final stage now time each mode and corner as sign-off
-does. On route_top_05 the top reads SIGNOFF PASS (30 checks passed, run with
-`--record`); the slice's SIGNOFF PASS is route_top_04's, on the same slice
-database. Of the own scripts, flat timing now passes in every mode (hold at FF +4.9 ps in shift and capture, +6.0 ps in func and bist); core-clock skew still misses at FF (118.5 ps, 84.5 ps at SS,
-against 100 ps) after three attempts, and stands in `signoff/pending`.
-The RTL is frozen (runs/rtl_freeze.rst), with one later change to the top
-for a failing sign-off check. Figures below are those of route_top_05 with
-its slice (route_slice_08's database, rebuilt in route_top_04) unless a row
-says otherwise.
+levels to GDS and ran the sign-off command on each and the project's own
+scripts; the slice read SIGNOFF PASS, the top SIGNOFF FAIL on hold at FF,
+one slew pin and the record. The top's flow has since gained a cell ECO
+stage after its threshold-swap ECO (`flow/back/top_eco_cells.tcl`, runs
+route_top_05 to route_top_07). It times each mode at each corner as
+sign-off does; puts delay buffers at the head of the top's early clock
+branches, chosen from flat arrivals at SS and FF, so that core-clock skew
+over the top and the slices comes under 100 ps at both corners; gives the
+cells of setup paths that then fall short their SLVT flavour; adds hold and
+slew buffers; and routes the change. In route_top_07, `make signoff` in a
+build folder whose stages before the cell ECO were current by their hashes,
+both levels read SIGNOFF PASS (slice 26 checks, top 29 checks, with `--record`)
+and every own script passes, core-clock skew among them at 84.8 ps at SS and
+93.9 ps at FF. `signoff/pending` has no open row. The RTL is frozen
+(runs/rtl_freeze.rst), with one later change to the top for a failing
+sign-off check. Figures below are those of route_top_07 with its slice
+(route_slice_08's database, rebuilt in route_top_04) unless a row says
+otherwise.
 
 ## Targets and results
 
@@ -42,59 +42,59 @@ routing are sign-off's.
 | sustained throughput (records a cycle, 64 queues) | at least 3.5 | 3.93 | bench `+test=workload`, RTL |
 | reclaim latency, port to update output | at most 16 cycles | 15 | bench `+test=latency`, RTL |
 | slice cells (plan) | 23,000 | 18,907 at synthesis, `SCAN_WIDTH` 256 (the largest accepted) | runs/rtl_freeze.rst |
-| top cells (plan) | 14,000 | 17,613 at synthesis (17,370 before the scan-chain change), 24,920 routed | runs/rtl_freeze.rst, runs/route_top_05.rst |
-| starting utilization | 54% | slice 54.0%, top 53.7% (`make own-utilization`) | runs/route_top_04.rst |
+| top cells (plan) | 14,000 | 17,613 at synthesis (17,370 before the scan-chain change), 24,765 routed | runs/rtl_freeze.rst, runs/route_top_07.rst |
+| starting utilization | 54% | slice 54.0%, top 53.7% (`make own-utilization`) | runs/route_top_07.rst |
 | strip | 6:1 | 734.8 x 119.3 um, 6.16:1 | runs/place_top_06.rst |
-| sign-off, each level | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks (route_top_04); top SIGNOFF PASS, 30 checks (route_top_05; SIGNOFF FAIL in route_top_04 on slack, electrical and record) | runs/route_top_05.rst, runs/route_top_04.rst |
-| setup, every mode | closed at SS | slice +17.0 ps; top +27.1 ps (sign-off, func at SS); flat +17.0 ps | runs/route_top_05.rst |
-| hold, every mode | closed at FF | slice +17.3 ps; top +2.4 ps at FF in func and bist, +1.6 ps in shift and capture (sign-off); flat +6.0 ps in func and bist, +4.9 ps in shift and capture at FF | runs/route_top_05.rst |
-| IR drop | slice share at most 0.6%, top at most 1.8% | slice 0.46% (route_top_04); top 1.15% (sign-off, route_top_05) | runs/route_top_05.rst |
-| DRC, LVS, equivalence, crossings, gate simulation | clean | pass at both levels | runs/route_top_05.rst, runs/route_top_04.rst |
-| core clock skew, slices and top | within 100 ps | 118.5 ps at FF (miss), 84.5 ps at SS over all core-clock registers, flat on the stitched SPEF (`make own-clock-skew`); slice alone 51.4 ps (sign-off, route_top_04) | runs/route_top_05.rst |
-| register clock slew | at most 60 ps at TT | slice 17.4 ps; top within the limit (sign-off's clocks check, 26 of 26 items) | runs/route_top_05.rst |
-| SLVT share | at most 28% of cells | slice 0.42%, top 0.93%, overall 0.49% (`make own-slvt`) | runs/route_top_05.rst |
-| hold buffers | under 10% of cell area | slice 5.82%, top 8.12% (`make own-hold-buffers`) | runs/route_top_05.rst |
-| static IR drop, workload and shift | within 3% per rail | 1.37% at 1.25 times the workload, 0.39% in shift, both levels | runs/route_top_04.rst |
-| shift-edge spacing between groups | at least 2 ns at SS and FF | 9.851 ns at SS, 9.889 ns at FF | runs/route_top_05.rst |
+| sign-off, each level | SIGNOFF PASS | slice SIGNOFF PASS, 26 checks; top SIGNOFF PASS, 29 checks (route_top_07; SIGNOFF FAIL in route_top_06 on hold at SS, in route_top_04 on slack, electrical and record) | runs/route_top_07.rst, runs/route_top_06.rst |
+| setup, every mode | closed at SS | slice +17.0 ps; top +22.5 ps (sign-off, func at SS); flat +17.0 ps | runs/route_top_07.rst |
+| hold, every mode | closed at FF | slice +17.3 ps; top +5.6 ps at FF in func and bist, +4.7 ps in shift and capture, +17.5 ps at SS (sign-off); flat +10.6 ps in func and bist, +4.7 ps in shift and capture at FF | runs/route_top_07.rst |
+| IR drop | slice share at most 0.6%, top at most 1.8% | slice 0.46% (route_top_04); top 1.15% (sign-off, route_top_07) | runs/route_top_07.rst |
+| DRC, LVS, equivalence, crossings, gate simulation | clean | pass at both levels | runs/route_top_07.rst |
+| core clock skew, slices and top | within 100 ps | 84.8 ps at SS, 93.9 ps at FF over all core-clock registers, flat on the stitched SPEF (`make own-clock-skew`); sign-off's own figure 71.9 ps; 118.5 ps at FF in route_top_05 | runs/route_top_07.rst |
+| register clock slew | at most 60 ps at TT | slice 17.4 ps; top within the limit (sign-off's clocks check, 26 of 26 items) | runs/route_top_07.rst |
+| SLVT share | at most 28% of cells | slice 0.42%, top 1.01%, overall 0.50% (`make own-slvt`) | runs/route_top_07.rst |
+| hold buffers | under 10% of cell area | slice 5.82%, top 7.84% (`make own-hold-buffers`) | runs/route_top_07.rst |
+| static IR drop, workload and shift | within 3% per rail | 1.37% at 1.25 times the workload, 0.39% in shift, both levels | runs/route_top_07.rst |
+| shift-edge spacing between groups | at least 2 ns at SS and FF | 9.851 ns at SS, 9.889 ns at FF | runs/route_top_07.rst |
 | memory power by the rate rule (design review R9) | about 2.3 mW a slice (estimate) | 2.37 mW a slice, 19.0 mW in all (`make own-macro-power`) | runs/macro_power_01.rst |
-| memory BIST on each slice's final netlist | passes | 9 of 9 runs pass on the slice's final netlist | runs/route_top_04.rst |
-| scan shift through every chain | one group per scan edge | passes on the routed netlists of both levels (top: 2,979 cycles, every chain intact) | runs/scan_shift_02.rst, runs/route_top_05.rst |
+| memory BIST on each slice's final netlist | passes | 9 of 9 runs pass on the slice's final netlist | runs/route_top_07.rst |
+| scan shift through every chain | one group per scan edge | passes on the routed netlists of both levels (top: 2,979 cycles, every chain intact) | runs/scan_shift_02.rst, runs/route_top_07.rst |
 | mutants caught | 26 of 30 | slice 26 of 30, top 26 of 30; 18 of 20 in control logic at each | `make bench` |
 | coverage, lines and branches | 90% | slice 99.4% and 99.4%, top 99.5% and 99.1% | `make bench`, sign-off |
 
-`signoff/pending` holds one open row, the own check `core_clock_skew`, with its figure. Open weaknesses, also in the run records and the design
+`signoff/pending` has no open row. Open weaknesses, also in the run records and the design
 review table (`doc/design_review.rst`):
 
-- route_top_05 is not one `make signoff` from a clean checkout: it ran the
-  new cell ECO stage, the final stage, the top's sign-off run and some own
-  scripts in route_top_04's build folder, whose earlier stages were current
-  by the hashes of their inputs (runs/route_top_05.rst). The slice, its
-  sign-off run and the own IR, BIST, macro-power and utilization figures are
-  route_top_04's. The stage's first two forms stopped in detailed routing
-  on pins without access points (DRT-1231); the committed third form routed
-  clean.
-- The cell ECO edits once and then only reports, since each detailed route
-  of the whole top takes over an hour however small the change: after its
-  route, eight capture-mode endpoints at FF kept between 1.6 and 3.8 ps of
-  hold, under the stage's 4 ps margin though above sign-off's zero.
+- route_top_07 is not one `make signoff` from a clean checkout: it ran in
+  a clone whose build folder held copies of the earlier stages' outputs,
+  current by the hashes of their inputs, so that the cell ECO, the final
+  stage, both sign-off runs and every own script ran again on route_top_04's
+  swap-ECO database (runs/route_top_07.rst). A whole chain takes about
+  seven hours, more than a working session. In that clone the sign-off
+  command's lock check was not applicable, as its folder holds no copy of
+  the locked limits; the limits were compared apart (`signoff lock`).
+- The cell ECO edits once and routes; a second round with its route follows
+  only where the first leaves hold below zero or a pin over its slew limit,
+  since each detailed route of the whole top takes over an hour. In
+  route_top_07 four shift-mode endpoints at FF kept between 3.5 and 4.0 ps
+  of hold, under the stage's 4 ps margin though above zero.
 - The flow's timing sessions before the final stage (tree, repair, global
   route, the swap ECO) read the constraints before the parasitics with both
   corners loaded, so their port budgets count from another register than
   sign-off's, about 14 ps later at FF on route_top_04. Only the cell ECO and
   the final stage time each corner as sign-off does.
-- Core-clock skew: the tree balances the slices' clock pins on estimated
-  wires, and global routing spreads them by about 45 ps, since the slice
-  trunk detours in the 10 um north corridor (runs/route_top_04.rst). The
-  slices' own registers span 61 ps at SS and 52 ps at FF behind their pins.
-  The top's register branches are balanced with chains of delay buffers,
-  which are 1.67 times slower at SS than at FF, while the slices' registers
-  sit behind long trunk wires: after route_top_04's ECO the earliest
-  register (the top's) came 1.71 times later at SS than at FF (523.2 and
-  306.5 ps) and the latest (a slice's) 1.43 times (608.5 and 425.2 ps), so
-  a span balanced at SS is too wide at FF. The ECO's swaps brought the
-  flat span from 154.3 to 85.3 ps at SS but only from 148.7 to 118.8 ps at
-  FF. Balancing with delay buffers after global route was tried on the
-  same database and did not go into the flow.
+- Core-clock skew meets the limit with 6.1 ps to spare at FF, and only
+  through the cell ECO: the tree itself (`flow/back/top_cts.tcl`) still
+  balances the top's branches at SS alone, with chains of delay buffers
+  that are 1.66 times slower at SS than at FF, while the slices' registers
+  sit behind trunk wires (about 1.43 times), so that route_top_05 read
+  84.5 ps at SS and 118.5 ps at FF. The ECO's two buffers at the head of
+  the mid region's branch take it later by 43 ps at SS and 25 ps at FF
+  (runs/route_top_06.rst). The tree also balances the slices' clock pins on
+  estimated wires, and global routing spreads them by about 45 ps, as the
+  slice trunk detours in the 10 um north corridor (runs/route_top_04.rst).
+  Balancing by both corners belongs in the tree stage, which would need
+  the whole top chain again.
 - The flat passes of runs/own_02.rst and runs/own_03.rst came from a method
   that left the top's side of every net crossing a slice edge without
   parasitics, and are withdrawn (runs/own_04.rst).
@@ -139,7 +139,7 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make stitch`, `make scan-sim` | scan chains and the shift simulation |
 | `make scan-sim-slice-final`, `make scan-sim-top-final` | the shift simulation on the routed netlists |
 | `make final-slice views-slice` | the slice's clock tree, routing, fill, GDS, netlist, SPEF, LEF and Liberty views |
-| `make final-top` | the top's clock tree, routing, fill, threshold-swap ECO (`flow/back/top_eco.tcl`), cell ECO with its route (`flow/back/top_eco_cells.tcl`) and GDS, on twelve threads |
+| `make final-top` | the top's clock tree, routing, fill, threshold-swap ECO (`flow/back/top_eco.tcl`), cell ECO with skew, hold and slew buffers and its route (`flow/back/top_eco_cells.tcl`) and GDS, on twelve threads |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, then the own scripts (`make own`); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make own`, `make own-bad` | the own sign-off scripts, and each on its failing input; `make own-macro-power` gives the memories' access rates and their power by the specification's rule |
 
