@@ -68,8 +68,8 @@ $(eval $(call top_back_stage,5_4_eco,top_eco,$(TOP_BACK_OUT)/5_3_fill.odb,$(TOP_
   $(addprefix $(TOP_BACK_SCRIPTS)/,top_eco_extract.tcl top_eco_flat.tcl top_eco_clock.tcl) scripts/own/flat_design.tcl \
   scripts/own/stitch_spef.py \
   $(TOP_BACK_SLICE)/6_final.v $(TOP_BACK_SLICE)/6_final.spef))
-# The cell ECO adds delay buffers to the top's early clock branches, hold buffers and slew buffers
-# where swaps could not mend, and routes them.
+# The cell ECO adds delay buffers behind the top's early register groups and in front of early
+# slices, hold buffers and slew buffers where swaps could not mend, and routes them.
 $(eval $(call top_back_stage,5_5_eco_cells,top_eco_cells,$(TOP_BACK_OUT)/5_4_eco.odb,$(TOP_BACK_OUT)/5_5_eco_cells.log,\
   $(addprefix $(TOP_BACK_SCRIPTS)/,top_eco_check.tcl top_eco_cells_extract.tcl top_eco_flat.tcl top_eco_arrivals.tcl \
   spef_drop_nets.py) scripts/own/flat_design.tcl \

@@ -8,14 +8,17 @@ source flow/back/top_report.tcl
 
 # ECO on the routed and filled top: the last misses of the final stage mended by threshold
 # swaps alone. A cell's three flavours (LVT, RVT, SLVT) share the footprint and pin shapes and
-# differ only in the threshold layers, so no cell moves and no wire changes. Five steps:
-#   1. core-clock skew: clock cells above registers clocked too early take a slower flavour, and
-#      clock cells above the slices whose registers are clocked latest a faster one
-#   2. setup on the paths from input ports, short of the margin that flat timing needs
-#   3. hold: cells on short paths take a slower flavour
-#   4. slew: drivers over the limit take a faster flavour
-#   5. flat hold and setup with the routed slices: for hold a slower cell on the path or an
+# differ only in the threshold layers, so no cell moves and no wire changes. Four steps:
+#   1. setup on the paths from input ports, short of the margin that flat timing needs
+#   2. hold: cells on short paths take a slower flavour
+#   3. slew: drivers over the limit take a faster flavour
+#   4. flat hold and setup with the routed slices: for hold a slower cell on the path or an
 #      earlier capture clock, for setup a faster cell on the path
+# Core-clock skew is left to the cell ECO that follows (top_eco_cells.tcl), which puts delay
+# buffers in front of the early branches and slices chosen by flat arrivals at SS and FF. This
+# stage's former first step moved clock cells one flavour at a time towards the window at the
+# late corner, about half an hour of timing rounds that left route_top_04 at 85.3 ps at SS and
+# 118.8 ps at FF, so that the cell ECO still had to add buffers (route_top_07).
 # Each swap is timed at once and taken back when it breaks a limit elsewhere.
 
 # The parasitics come from a session of their own: extraction drops the router's patches from the
@@ -132,16 +135,6 @@ proc core_clock_figures {} {
   return $figures
 }
 
-# the latest arrival, by corner, at the registers of one slice: its pin plus its offset
-proc slice_high {slice} {
-  set highs {}
-  dict for {corner by_slice} $::slice_clock_offsets {
-    set pin [dict get [pin_rise_arrivals core_clk [get_pins $slice/clk]] $corner]
-    dict set highs $corner [expr {$pin + [lindex [dict get $by_slice $slice] 1]}]
-  }
-  return $highs
-}
-
 calibrate_slice_clocks "clock before"
 report_core_clock
 report_stage "eco before"
@@ -214,11 +207,9 @@ proc clock_driver {pin} {
   return [get_cells -of_objects $driver]
 }
 
-# --- 1. core-clock skew -------------------------------------------------------------------
-# The span counts the top's registers and each slice's pin plus that slice's offset, measured flat
-# (calibrate_slice_clocks). Registers clocked before the window (the latest arrival less the
-# target) are raised: a clock buffer or gate whose registers all lie early enough takes a slower
-# flavour, from the top of the tree down. Slices clocked latest are lowered (lower_slices).
+# --- clock tree and floors -------------------------------------------------------------------
+# The flat hold step below may give a capturing register an earlier clock; it keeps the span of
+# the core clock under the limit and the floors of the registers' other paths.
 set skew_limit 100.0
 set hold_floor 3.0
 set setup_floor 10.0
@@ -272,7 +263,7 @@ foreach load [get_pins -of_objects [get_nets clk] -filter "direction == input"] 
     lappend tree_roots $cell
   }
 }
-puts "stage eco skew: [dict size $tree_children] clock cells above [dict size $register_clock_pins] register clock pins"
+puts "stage eco clock tree: [dict size $tree_children] clock cells above [dict size $register_clock_pins] register clock pins"
 
 # inputs (gating checks included) and outputs of the registers and gates below a tree cell
 proc subtree_pins {cell} {
@@ -300,266 +291,8 @@ proc subtree_pins {cell} {
   return [list $data $outputs]
 }
 
-# latest rising arrival per corner at every register below a tree cell: {corner {low high}}
-proc subtree_range {cell arrivals} {
-  set range {}
-  foreach pin [dict get $::tree_registers [get_full_name $cell]] {
-    dict for {corner time} [dict get $arrivals [get_full_name $pin]] {
-      if {![dict exists $range $corner]} {
-        dict set range $corner [list $time $time]
-      } else {
-        lassign [dict get $range $corner] low high
-        dict set range $corner [list [expr {min($low, $time)}] [expr {max($high, $time)}]]
-      }
-    }
-  }
-  return $range
-}
 
-# A cell whose registers all stay below the latest arrival less a step, and some lie before the
-# window, is raised; where it cannot be, its children are tried.
-set skew_step 8.0
-proc raise_subtree {cell arrivals window span} {
-  set name [get_full_name $cell]
-  if {[dict get $::tree_slices $name] || ![llength [dict get $::tree_registers $name]]} {
-    set raised 0
-    foreach child [dict get $::tree_children $name] {
-      incr raised [raise_subtree $child $arrivals $window $span]
-    }
-    return $raised
-  }
-  set range [subtree_range $cell $arrivals]
-  set early 0
-  set room 1
-  dict for {corner bounds} $range {
-    lassign $bounds low high
-    if {$low < [dict get $window $corner]} {
-      set early 1
-    }
-    if {$high + $::skew_step > [lindex [dict get $span $corner] 1]} {
-      set room 0
-    }
-  }
-  if {!$early} {
-    return 0
-  }
-  if {$room} {
-    lassign [subtree_pins $cell] data outputs
-    set setup_before [pins_slack $outputs max]
-    if {[swap_cell $cell slower "skew"]} {
-      set hold_after [pins_slack $data min]
-      set setup_after [pins_slack $outputs max]
-      if {$hold_after >= $::hold_floor && ($setup_after >= $::setup_floor || $setup_after >= $setup_before)} {
-        return 1
-      }
-      undo_swap
-    }
-  }
-  set raised 0
-  foreach child [dict get $::tree_children $name] {
-    incr raised [raise_subtree $child $arrivals $window $span]
-  }
-  return $raised
-}
-
-# Clock cells above slices alone (every load a slice's clock pin or another such cell) can take a
-# faster flavour, which brings the slices' registers earlier where they set the latest arrival.
-set only_slices {}
-proc above_slices_only {cell} {
-  set name [get_full_name $cell]
-  if {[dict exists $::only_slices $name]} {
-    return [dict get $::only_slices $name]
-  }
-  set result 1
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-    set load_cell [get_cells -of_objects $load]
-    set ref [get_property $load_cell ref_name]
-    if {$ref eq "txc_slice"} {
-      if {[get_property $load lib_pin_name] ne "clk"} {
-        set result 0
-      }
-    } elseif {![regexp {^(BUF|INV|HB)} $ref] || ![above_slices_only $load_cell]} {
-      set result 0
-    }
-  }
-  dict set ::only_slices $name $result
-  return $result
-}
-
-# the slice instances below a clock cell above slices alone
-proc slices_below {cell} {
-  set found {}
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-    set load_cell [get_cells -of_objects $load]
-    if {[get_property $load_cell ref_name] eq "txc_slice"} {
-      lappend found $load_cell
-    } else {
-      lappend found {*}[slices_below $load_cell]
-    }
-  }
-  return $found
-}
-
-# One step faster on a cell above slices alone, kept where the span narrows at a corner over the
-# target and widens at none, and the slices' boundary keeps its floors: setup into them (their
-# registers capture earlier) and hold out of them (they launch earlier), both as the top alone
-# reads them; the flat step below mends what flat timing then finds short.
-proc lower_cell {cell} {
-  set data {}
-  set outputs {}
-  foreach slice [slices_below $cell] {
-    foreach pin [get_pins -of_objects $slice] {
-      if {[get_property $pin direction] eq "output"} {
-        lappend outputs $pin
-      } elseif {[get_property $pin lib_pin_name] ne "clk"} {
-        lappend data $pin
-      }
-    }
-  }
-  set span_before [core_clock_span]
-  set setup_before [pins_slack $data max]
-  set hold_before [pins_slack $outputs min]
-  if {![swap_cell $cell faster "skew"]} {
-    return 0
-  }
-  set narrower 0
-  set wider 0
-  dict for {corner range} [core_clock_span] {
-    lassign $range low high
-    lassign [dict get $span_before $corner] low_before high_before
-    set before [expr {$high_before - $low_before}]
-    set after [expr {$high - $low}]
-    if {$after < $before - 0.05 && $before > $::skew_target} {
-      set narrower 1
-    }
-    if {$after > max($before, $::skew_target) + 0.05} {
-      set wider 1
-    }
-  }
-  set setup_after [pins_slack $data max]
-  set hold_after [pins_slack $outputs min]
-  if {!$narrower || $wider || ($setup_after < $::setup_floor && $setup_after < $setup_before) \
-      || ($hold_after < $::hold_floor && $hold_after < $hold_before)} {
-    undo_swap
-    return 0
-  }
-  return 1
-}
-
-# The slices whose registers lie within a step of the latest arrival, at a corner over the target,
-# each get one cell faster, from the cell that drives its pin upward.
-proc lower_slices {span} {
-  set lowered 0
-  foreach slice [lsort -dictionary [lmap cell [get_cells -filter "ref_name == txc_slice" *] {get_full_name $cell}]] {
-    set late 0
-    set highs [slice_high $slice]
-    dict for {corner range} $span {
-      lassign $range low high
-      if {$high - $low > $::skew_target && [dict get $highs $corner] > $high - $::skew_step} {
-        set late 1
-      }
-    }
-    if {!$late} {
-      continue
-    }
-    set cell [clock_driver [get_pins $slice/clk]]
-    while {$cell ne "" && [above_slices_only $cell]} {
-      if {[lower_cell $cell]} {
-        incr lowered
-        break
-      }
-      set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
-      set cell [expr {[llength $input] == 1 ? [clock_driver $input] : ""}]
-    }
-  }
-  return $lowered
-}
-
-# The skew is brought to a target under the limit, which leaves room for the estimate's error;
-# the offsets are measured flat again after each pass, since a faster driver sharpens the edge at
-# a slice's pin.
-set skew_target 97.0
-# widths of the span by corner
-proc span_widths {span} {
-  return [dict map {corner range} $span {expr {[lindex $range 1] - [lindex $range 0]}}]
-}
-# whether some corner over the target is narrower than before by half a picosecond
-proc narrower {before after} {
-  dict for {corner width} $after {
-    set old [dict get $before $corner]
-    if {$old > $::skew_target && $width < $old - 0.5} {
-      return 1
-    }
-  }
-  return 0
-}
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set pass_widths [span_widths [core_clock_span]]
-  set round_widths {}
-  set round_start [llength $swaps]
-  for {set round 1} {$round <= 12} {incr round} {
-    set span [core_clock_span]
-    set window {}
-    set over 0
-    dict for {corner range} $span {
-      lassign $range low high
-      dict set window $corner [expr {$high - $skew_target}]
-      puts [format "stage eco skew: pass %d round %d, %s span %.1f to %.1f ps, %.1f ps" $pass $round $corner $low $high \
-        [expr {$high - $low}]]
-      if {$high - $low > $skew_target} {
-        set over 1
-      }
-    }
-    # A round whose swaps left the span no narrower is taken back, and the pass ends: raising
-    # registers that are not the earliest only adds insertion.
-    if {[llength $round_widths] && ![narrower $round_widths [span_widths $span]]} {
-      set undone [expr {[llength $swaps] - $round_start}]
-      while {[llength $swaps] > $round_start} {
-        undo_swap
-      }
-      puts "stage eco skew: pass $pass round $round, no narrower; the last round's $undone swaps taken back"
-      break
-    }
-    if {!$over} {
-      break
-    }
-    set round_widths [span_widths $span]
-    set round_start [llength $swaps]
-    set arrivals {}
-    dict for {name pin} $register_clock_pins {
-      dict set arrivals $name [pin_rise_arrivals core_clk $pin]
-    }
-    set raised 0
-    foreach root $tree_roots {
-      incr raised [raise_subtree $root $arrivals $window $span]
-    }
-    set lowered [lower_slices [core_clock_span]]
-    puts "stage eco skew: pass $pass round $round, $raised clock cells slower, $lowered above slices faster"
-    if {!$raised && !$lowered} {
-      break
-    }
-  }
-  calibrate_slice_clocks "clock pass $pass"
-  set span [core_clock_span]
-  set over 0
-  dict for {corner range} $span {
-    lassign $range low high
-    puts [format "stage eco skew: after pass %d, %s span %.1f to %.1f ps, %.1f ps" $pass $corner $low $high [expr {$high - $low}]]
-    if {$high - $low > $skew_target} {
-      set over 1
-    }
-  }
-  # another pass only where this one narrowed the span, measured again
-  if {!$over || ![narrower $pass_widths [span_widths $span]]} {
-    break
-  }
-}
-
-reread_constraints skew
-
-# --- 2. setup on the paths from input ports ------------------------------------------------
+# --- 1. setup on the paths from input ports ------------------------------------------------
 # Port budgets count from the mean clock arrival at the registers. Flat, the slices' registers
 # join that mean and move it later than the top's own: route_slice_08 with route_top_02 read an
 # input path -3.7 ps short flat that had 16.3 ps here. The inputs' paths keep this margin.
@@ -599,7 +332,7 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 
-# --- 3. hold ---------------------------------------------------------------------------------
+# --- 2. hold ---------------------------------------------------------------------------------
 set hold_margin 2.0
 for {set round 1} {$round <= 8} {incr round} {
   set swapped 0
@@ -640,7 +373,7 @@ for {set round 1} {$round <= 8} {incr round} {
   }
 }
 
-# --- 4. slew -----------------------------------------------------------------------------------
+# --- 3. slew -----------------------------------------------------------------------------------
 for {set round 1} {$round <= 4} {incr round} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -674,7 +407,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
-# --- 5. flat hold and setup ------------------------------------------------------------------
+# --- 4. flat hold and setup ------------------------------------------------------------------
 # The top alone reads hold at the slices' outputs late and the slices' registers early
 # (top_eco_flat.tcl). The database as it stands is written as a netlist and timed flat with the
 # routed slices, in every mode at both corners; each hold path short of the margin gets a slower

@@ -8,8 +8,9 @@ source flow/pnr/checks.tcl
 # slower flavour left on the last hold paths and no faster driver for the last slew pin
 # (route_top_04). The stage:
 #   1. measures the core clock's arrivals flat at SS and at FF (top_eco_arrivals.tcl) and puts
-#      delay buffers at the head of the top's early clock branches, as many as bring the span of
-#      all registers of the top and the slices under the skew target at both corners
+#      delay buffers behind the roots of the top's register groups and in front of the slices'
+#      clock pins, as many as bring the span of all registers of the top and the slices under
+#      the skew target at both corners
 #   2. times the database as sign-off does, each mode at each corner in a session of its own
 #      (top_eco_check.tcl), the top alone and flat with the routed slices (top_eco_flat.tcl), and
 #      gives each cell of a setup path short of the floor its fastest flavour, then times again
@@ -47,11 +48,15 @@ set modes {func bist shift capture}
 # specification, Budgets). The tree balances the top's branches by whole delay buffers at SS
 # (top_cts.tcl); delay buffers are 1.7 times slower at SS than at FF, the slices' wire-heavy
 # paths 1.4 times, so that route_top_05 read 84.5 ps flat at SS and 118.5 at FF, its earliest
-# registers those of the mid region, behind ten delay buffers. The span is brought under a target
-# that leaves room for the route, with buffers of the delay chains' cell, at most four a branch.
+# registers those of the mid region, behind ten delay buffers; and the routed trunk spreads the
+# slices' clock pins by about 35 ps (route_top_04: 362.0 to 397.1 ps at SS before its ECO, 154.3 ps
+# of span at SS and 148.7 at FF). Each register group of the top (the group roots of the tree,
+# root_flops_* and root_gates_*) and each slice can take delay buffers of the delay chains' cell,
+# at most six: behind the group's root, or between the trunk's last buffer and the slice's pin.
+# The span is brought under a target that leaves room for the route.
 set skew_target 95.0
 set skew_cell BUFx12_ASAP7_75t_L
-set skew_max_buffers 4
+set skew_max_buffers 6
 
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
@@ -390,30 +395,54 @@ proc branch_registers {inst} {
   return [list 1 $pins]
 }
 
-# the loads of the clock root's net that head a branch of the top's registers alone
-proc clock_branches {} {
+# The items whose clock the skew step can delay: {head pins}, the head being the cell behind which
+# the delay buffers go. Each group root of the top's tree heads its registers; each slice is
+# headed by the trunk buffer that drives its clock pin alone, and its registers, named in the
+# flat netlist under the slice's instance, are found by that name (::slice_heads).
+proc skew_items {} {
   set block [ord::get_db_block]
-  set port [$block findBTerm clk]
-  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    error "no clock port clk"
-  }
-  set roots [lmap iterm [[$port getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
-  if {[llength $roots] != 1} {
-    error "the clock port drives [llength $roots] cells, not the one root"
-  }
-  set out [output_iterm [lindex $roots 0]]
-  set branches {}
-  foreach iterm [[$out getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
+  set items {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^root_(flops|gates)_} [$inst getName]]} {
       continue
     }
-    set inst [$iterm getInst]
     lassign [branch_registers $inst] ok pins
-    if {$ok && [llength $pins]} {
-      dict set branches [$inst getName] $pins
+    if {!$ok} {
+      error "the group root [$inst getName] clocks a slice"
+    }
+    if {[llength $pins]} {
+      dict set items [$inst getName] $pins
     }
   }
-  return $branches
+  if {![dict size $items]} {
+    error "no group root (root_flops_*, root_gates_*) in the clock tree"
+  }
+  set ::slice_heads {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "txc_slice"} {
+      continue
+    }
+    set net [[$inst findITerm clk] getNet]
+    if {$net eq "NULL"} {
+      error "the clock pin of slice [$inst getName] is not connected"
+    }
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {[llength $drivers] != 1 || $loads != 1} {
+      error "the clock pin of slice [$inst getName] is on a net with [llength $drivers] drivers and $loads loads"
+    }
+    set head [[lindex $drivers 0] getName]
+    dict set ::slice_heads [$inst getName] $head
+    dict set items $head {}
+  }
+  return $items
 }
 
 # median delay in ps of one delay buffer, by corner, from consecutive buffers of the delay chains
@@ -470,7 +499,13 @@ proc group_ranges {arrivals branches} {
       if {[string match clock_delay_* $pin]} {
         continue
       }
-      set group [expr {[dict exists $member $pin] ? [dict get $member $pin] : "rest"}]
+      if {[dict exists $member $pin]} {
+        set group [dict get $member $pin]
+      } elseif {[regexp {^([^/]+)/} $pin -> slice] && [dict exists $::slice_heads $slice]} {
+        set group [dict get $::slice_heads $slice]
+      } else {
+        set group rest
+      }
       if {[dict exists $ranges $group $corner]} {
         lassign [dict get $ranges $group $corner] low high
         dict set ranges $group $corner [list [expr {min($low, $ps)}] [expr {max($high, $ps)}]]
@@ -504,40 +539,67 @@ proc worst_span {ranges step counts} {
   return [expr {max([dict get $spans slow], [dict get $spans fast])}]
 }
 
-# Every count of buffers up to the limit in front of each branch is tried: the choice brings the
-# worse corner's span under the target with the fewest buffers, or else narrows it most.
-proc choose_skew_buffers {ranges step} {
-  global skew_target skew_max_buffers
-  set groups [lsearch -all -inline -not -exact [dict keys $ranges] rest]
-  set best {}
-  set best_key {}
-  set counts [lrepeat [llength $groups] 0]
-  while 1 {
-    set trial {}
-    foreach group $groups count $counts {
-      dict set trial $group $count
+# With 34 items, counts are chosen one buffer at a time: each step gives one buffer to the item
+# that most improves the key {worse corner's span, but no less than the target; the items'
+# shortfall}. The shortfall sums, over both corners and all items, how far each item's earliest
+# register lies before the window that ends at that corner's latest arrival and spans the target;
+# it is zero exactly when both spans meet the target, and it falls with every buffer that moves
+# an early item towards the window without moving the window's end, so the steps do not stall
+# where two items share the earliest arrival. The steps end when no buffer improves the key.
+proc skew_key {ranges step counts} {
+  global skew_target
+  set spans {}
+  set shortfall 0.0
+  foreach corner {slow fast} {
+    set low 1e9
+    set high -1e9
+    set lows {}
+    dict for {group range} $ranges {
+      set shift [expr {[dict exists $counts $group] ? [dict get $counts $group] * [dict get $step $corner] : 0.0}]
+      lassign [dict get $range $corner] a b
+      set low [expr {min($low, $a + $shift)}]
+      set high [expr {max($high, $b + $shift)}]
+      lappend lows [expr {$a + $shift}]
     }
-    set worst [worst_span $ranges $step $trial]
-    set key [list [expr {max($worst, $skew_target)}] [tcl::mathop::+ {*}$counts] $worst]
-    if {![llength $best_key] || [compare_keys $key $best_key] < 0} {
-      set best $trial
-      set best_key $key
-    }
-    # next combination, the first group counting fastest
-    set i 0
-    while {$i < [llength $counts]} {
-      if {[lindex $counts $i] < $skew_max_buffers} {
-        lset counts $i [expr {[lindex $counts $i] + 1}]
-        break
-      }
-      lset counts $i 0
-      incr i
-    }
-    if {$i == [llength $counts]} {
-      break
+    lappend spans [expr {$high - $low}]
+    foreach a $lows {
+      set shortfall [expr {$shortfall + max(0.0, $high - $skew_target - $a)}]
     }
   }
-  return $best
+  return [list [expr {max([tcl::mathfunc::max {*}$spans], $skew_target)}] $shortfall]
+}
+
+proc choose_skew_buffers {ranges step} {
+  global skew_max_buffers
+  set counts {}
+  foreach group [dict keys $ranges] {
+    if {$group ne "rest"} {
+      dict set counts $group 0
+    }
+  }
+  set key [skew_key $ranges $step $counts]
+  while 1 {
+    set best {}
+    set best_key {}
+    foreach group [dict keys $counts] {
+      if {[dict get $counts $group] >= $skew_max_buffers} {
+        continue
+      }
+      set trial $counts
+      dict incr trial $group
+      set trial_key [skew_key $ranges $step $trial]
+      if {![llength $best_key] || [compare_keys $trial_key $best_key] < 0} {
+        set best $group
+        set best_key $trial_key
+      }
+    }
+    if {![llength $best] || [compare_keys $best_key $key] >= 0} {
+      break
+    }
+    dict incr counts $best
+    set key $best_key
+  }
+  return $counts
 }
 
 # -1, 0 or 1 as key a comes before, with or after key b, element by element
@@ -678,8 +740,9 @@ set db $::env(OUT)/5_4_eco.odb
 set spef $::env(OUT)/5_4_eco.spef
 set all_added {}
 set moved {}
-set branches [clock_branches]
-puts "stage eco cells: clock branches of the top alone: [join [lmap {head pins} $branches {string cat $head " " [llength $pins]}] {, }]"
+set branches [skew_items]
+puts "stage eco cells: skew items: [join [lmap {head pins} $branches {string cat $head " " [llength $pins]}] {, }]"
+puts "stage eco cells: slices headed by [join [lmap {slice head} $::slice_heads {string cat $slice " " $head}] {, }]"
 # Each detailed route of the whole top takes about an hour whatever the size of the change, so
 # the first round makes every edit and the next only reports, unless its route left hold below
 # zero or a pin over its slew limit: then one more round mends those and routes again.
