@@ -65,7 +65,7 @@ $(eval $(call top_back_stage,5_2_detail_route,detail_route,$(TOP_BACK_OUT)/5_1_g
 $(eval $(call top_back_stage,5_3_fill,fill,$(TOP_BACK_OUT)/5_2_detail_route.odb))
 # The ECO times the top flat with the routed slice's netlist and parasitics.
 $(eval $(call top_back_stage,5_4_eco,top_eco,$(TOP_BACK_OUT)/5_3_fill.odb,$(TOP_BACK_OUT)/5_4_eco.spef,\
-  $(addprefix $(TOP_BACK_SCRIPTS)/,top_eco_extract.tcl top_eco_flat.tcl top_eco_clock.tcl) scripts/own/flat_design.tcl \
+  $(addprefix $(TOP_BACK_SCRIPTS)/,top_eco_extract.tcl top_eco_clock.tcl) scripts/own/flat_design.tcl \
   scripts/own/stitch_spef.py \
   $(TOP_BACK_SLICE)/6_final.v $(TOP_BACK_SLICE)/6_final.spef))
 # The cell ECO adds delay buffers behind the top's early register groups and in front of early

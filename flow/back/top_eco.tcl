@@ -6,19 +6,19 @@ source flow/pnr/timing.tcl
 source flow/pnr/checks.tcl
 source flow/back/top_report.tcl
 
-# ECO on the routed and filled top: the last misses of the final stage mended by threshold
-# swaps alone. A cell's three flavours (LVT, RVT, SLVT) share the footprint and pin shapes and
-# differ only in the threshold layers, so no cell moves and no wire changes. Four steps:
+# ECO on the routed and filled top, by threshold swaps alone. A cell's three flavours (LVT, RVT,
+# SLVT) share the footprint and pin shapes and differ only in the threshold layers, so no cell
+# moves and no wire changes. Two steps, neither of which the clock's balance decides:
 #   1. setup on the paths from input ports, short of the margin that flat timing needs
-#   2. hold: cells on short paths take a slower flavour
-#   3. slew: drivers over the limit take a faster flavour
-#   4. flat hold and setup with the routed slices: for hold a slower cell on the path or an
-#      earlier capture clock, for setup a faster cell on the path
-# Core-clock skew is left to the cell ECO that follows (top_eco_cells.tcl), which puts delay
-# buffers in front of the early branches and slices chosen by flat arrivals at SS and FF. This
-# stage's former first step moved clock cells one flavour at a time towards the window at the
-# late corner, about half an hour of timing rounds that left route_top_04 at 85.3 ps at SS and
-# 118.8 ps at FF, so that the cell ECO still had to add buffers (route_top_07).
+#   2. slew: drivers over the limit take a faster flavour
+# Core-clock skew, and with it hold, are left to the cell ECO that follows (top_eco_cells.tcl):
+# it puts delay buffers in front of the early register groups and slices, chosen by flat
+# arrivals at SS and FF, and then hold buffers. This stage's former steps moved clock cells one
+# flavour at a time towards the window at the late corner (about half an hour of timing rounds,
+# which left route_top_04 at 85.3 ps at SS and 118.8 ps at FF), and then swapped cells slower for
+# hold, top alone and flat, against that clock; with the skew step gone, the flat step found 491
+# to 523 endpoints short of hold at FF, most inside the slices behind top paths clocked early,
+# which the cell ECO's delay buffers move.
 # Each swap is timed at once and taken back when it breaks a limit elsewhere.
 
 # The parasitics come from a session of their own: extraction drops the router's patches from the
@@ -71,7 +71,7 @@ proc flat_sessions {script jobs} {
 # with an ideal edge at the pin. Flat timing with the top's wire and edge at the pin gives each
 # slice's registers later (route_slice_08 with route_top_03: the view's estimate read 98.8 and
 # 103.2 ps of skew at SS and FF, flat 115.5 and 112.7 ps). Each slice's offset from its pin is
-# taken from a flat run, and the skew estimate below counts from the pins with these offsets.
+# taken from a flat run, and the routed clock is reported from the pins with these offsets.
 proc calibrate_slice_clocks {label} {
   global eco
   set jobs {}
@@ -186,111 +186,9 @@ proc sequential {cell} {
   return [[[sta::sta_to_db_inst $cell] getMaster] isSequential]
 }
 
-# worst slack in ps over a list of pins, at one side
-proc pins_slack {pins side} {
-  set worst 1e6
-  foreach pin $pins {
-    set slack [get_property $pin slack_$side]
-    if {$slack ne "" && $slack < 1e10} {
-      set worst [expr {min($worst, $slack)}]
-    }
-  }
-  return $worst
-}
-
-# the cell that drives a pin's net, or {} where none does
-proc clock_driver {pin} {
-  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
-  if {![llength $driver]} {
-    return {}
-  }
-  return [get_cells -of_objects $driver]
-}
-
-# --- clock tree and floors -------------------------------------------------------------------
-# The flat hold step below may give a capturing register an earlier clock; it keeps the span of
-# the core clock under the limit and the floors of the registers' other paths.
-set skew_limit 100.0
+# floors that a swap keeps on the pin's other side
 set hold_floor 3.0
 set setup_floor 10.0
-
-# The top's clock tree below the clock port: each buffer, inverter or gate with its loads. A cell
-# above a slice or above logic in the clock path is left out: route_top_02's first ECO slowed
-# the chain above the middle gates, which in test mode also clocks the register domain through
-# its test mux, and flat shift timing then missed hold by 21.5 ps at SS on the register port.
-set register_clock_pins {}
-foreach pin [sta::all_registers -clock_pins -edge_triggered] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ne "txc_slice"} {
-    dict set register_clock_pins [get_full_name $pin] $pin
-  }
-}
-set tree_children {}
-set tree_registers {}
-set tree_slices {}
-proc walk_tree {cell} {
-  set name [get_full_name $cell]
-  set children {}
-  set registers {}
-  set slices 0
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-    set load_cell [get_cells -of_objects $load]
-    set ref [get_property $load_cell ref_name]
-    if {$ref eq "txc_slice"} {
-      set slices 1
-    } elseif {[dict exists $::register_clock_pins [get_full_name $load]]} {
-      lappend registers $load
-    } elseif {[regexp {^(BUF|INV|ICG|HB)} $ref] && [get_property $load direction] eq "input"} {
-      walk_tree $load_cell
-      lappend children $load_cell
-      lappend registers {*}[dict get $::tree_registers [get_full_name $load_cell]]
-      set slices [expr {$slices || [dict get $::tree_slices [get_full_name $load_cell]]}]
-    } else {
-      # Any other cell is logic on the clock path, such as the register domain's test mux,
-      # whose registers this mode does not time: the cells above it stay as they are.
-      set slices 1
-    }
-  }
-  dict set ::tree_children $name $children
-  dict set ::tree_registers $name $registers
-  dict set ::tree_slices $name $slices
-}
-set tree_roots {}
-foreach load [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
-  set cell [get_cells -of_objects $load]
-  if {[regexp {^(BUF|INV|ICG|HB)} [get_property $cell ref_name]]} {
-    walk_tree $cell
-    lappend tree_roots $cell
-  }
-}
-puts "stage eco clock tree: [dict size $tree_children] clock cells above [dict size $register_clock_pins] register clock pins"
-
-# inputs (gating checks included) and outputs of the registers and gates below a tree cell
-proc subtree_pins {cell} {
-  set data {}
-  set outputs {}
-  set cells [list $cell]
-  foreach pin [dict get $::tree_registers [get_full_name $cell]] {
-    lappend cells [get_cells -of_objects $pin]
-  }
-  foreach child [dict get $::tree_children [get_full_name $cell]] {
-    if {[string match ICG* [get_property $child ref_name]]} {
-      lappend data {*}[get_pins -quiet -of_objects $child -filter "direction == input && name != CLK"]
-    }
-  }
-  foreach register [lrange $cells 1 end] {
-    foreach pin [get_pins -of_objects $register] {
-      set name [get_property $pin lib_pin_name]
-      if {[get_property $pin direction] eq "output"} {
-        lappend outputs $pin
-      } elseif {$name ne "CLK"} {
-        lappend data $pin
-      }
-    }
-  }
-  return [list $data $outputs]
-}
-
 
 # --- 1. setup on the paths from input ports ------------------------------------------------
 # Port budgets count from the mean clock arrival at the registers. Flat, the slices' registers
@@ -332,48 +230,7 @@ for {set round 1} {$round <= 6} {incr round} {
   }
 }
 
-# --- 2. hold ---------------------------------------------------------------------------------
-set hold_margin 2.0
-for {set round 1} {$round <= 8} {incr round} {
-  set swapped 0
-  foreach corner {fast slow} {
-    set paths [lmap path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max $hold_margin] {
-      lreverse [lmap point [get_property $path points] {get_property $point pin}]
-    }]
-    foreach path $paths {
-      foreach pin $path {
-        if {[get_property $pin direction] ne "output" || ![llength [get_cells -quiet -of_objects $pin]]} {
-          continue
-        }
-        # the launching register too: a slower one has a later output on all its paths
-        set cell [get_cells -of_objects $pin]
-        if {[get_property $cell ref_name] eq "txc_slice"} {
-          continue
-        }
-        if {[get_property $pin slack_max] < $setup_floor + 10.0} {
-          continue
-        }
-        if {![swap_cell $cell slower "hold"]} {
-          continue
-        }
-        if {[get_property $pin slack_max] < $setup_floor} {
-          undo_swap
-          continue
-        }
-        incr swapped
-        break
-      }
-    }
-  }
-  puts "stage eco hold: round $round, $swapped cells slower"
-  reread_constraints "hold round $round"
-  if {!$swapped} {
-    break
-  }
-}
-
-# --- 3. slew -----------------------------------------------------------------------------------
+# --- 2. slew -----------------------------------------------------------------------------------
 for {set round 1} {$round <= 4} {incr round} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -407,179 +264,11 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
-# --- 4. flat hold and setup ------------------------------------------------------------------
-# The top alone reads hold at the slices' outputs late and the slices' registers early
-# (top_eco_flat.tcl). The database as it stands is written as a netlist and timed flat with the
-# routed slices, in every mode at both corners; each hold path short of the margin gets a slower
-# cell at the top, or, where the path has no top cell, an earlier clock at the capturing
-# register's clock buffer, and each setup path short of it a faster cell at the top.
-set flat_margin 2.0
-# Paths short of the margin flat, in every mode at both corners: {hold {pins ...} setup {pins ...}},
-# each path's pins from its endpoint back. An endpoint listed by several modes comes once.
-proc flat_paths {round} {
-  global eco flat_margin
-  set jobs {}
-  foreach mode {func shift capture bist} {
-    foreach corner {slow fast} {
-      lappend jobs [list $mode $corner $eco.flat_${mode}_$corner.log]
-    }
-  }
-  set ::env(FLAT_MARGIN) $flat_margin
-  flat_sessions flow/back/top_eco_flat.tcl $jobs
-  set paths {hold {} setup {}}
-  set seen {}
-  foreach job $jobs {
-    lassign $job mode corner log
-    set text [read [open $log]]
-    foreach side {hold setup} {
-      if {![regexp -line "^flat $side: (\\d+) endpoints" $text -> count]} {
-        error "flat $side in $mode at $corner did not run, see $log"
-      }
-      puts "stage eco flat $side: round $round, $mode at $corner, $count endpoints below $flat_margin ps"
-      set key [string toupper $side]
-      foreach {line slack pins} [regexp -all -inline -line "^FLAT$key (\\S+) (.*)\$" $text] {
-        if {[dict exists $seen $side [lindex $pins 0]]} {
-          continue
-        }
-        dict set seen $side [lindex $pins 0] 1
-        puts "  $slack [lindex $pins 0]"
-        dict lappend paths $side $pins
-      }
-    }
-  }
-  return $paths
-}
-# a cell of the top on the path, from the endpoint back, or else a clock cell above the capturing
-# register, as long as setup keeps its floor
-proc mend_flat_hold {pins} {
-  foreach name $pins {
-    set pin [get_pins -quiet $name]
-    if {![llength $pin] || [get_property $pin direction] ne "output"} {
-      continue
-    }
-    set cell [get_cells -quiet -of_objects $pin]
-    if {![llength $cell] || [get_property $cell ref_name] eq "txc_slice"} {
-      continue
-    }
-    if {[get_property $pin slack_max] < $::setup_floor + 10.0} {
-      continue
-    }
-    if {![swap_cell $cell slower "flat hold"]} {
-      continue
-    }
-    if {[get_property $pin slack_max] < $::setup_floor} {
-      undo_swap
-      continue
-    }
-    return 1
-  }
-  set end [get_pins -quiet [lindex $pins 0]]
-  if {![llength $end]} {
-    return 0
-  }
-  set clock [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "lib_pin_name == CLK"]
-  if {![llength $clock]} {
-    return 0
-  }
-  # up the capturing register's clock path, four cells at most, while the cell clocks no slice and
-  # no logic; an earlier edge there must keep the floors and not widen the skew span
-  set cell [clock_driver $clock]
-  for {set level 0} {$level < 4 && $cell ne ""} {incr level} {
-    set name [get_full_name $cell]
-    if {![dict exists $::tree_slices $name] || [dict get $::tree_slices $name]} {
-      return 0
-    }
-    if {[clock_earlier $cell]} {
-      return 1
-    }
-    set input {}
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-      if {[get_property $pin lib_pin_name] in {A CLK}} {
-        set input $pin
-      }
-    }
-    set cell [expr {[llength $input] ? [clock_driver $input] : ""}]
-  }
-  return 0
-}
-
-# a clock cell one step faster; an earlier edge takes setup slack from its registers' inputs and
-# hold slack from their outputs
-proc clock_earlier {cell} {
-  lassign [subtree_pins $cell] data outputs
-  if {[string match ICG* [get_property $cell ref_name]]} {
-    lappend data {*}[get_pins -quiet -of_objects $cell -filter "direction == input && lib_pin_name != CLK"]
-  }
-  set span_before [core_clock_span]
-  if {![swap_cell $cell faster "flat hold"]} {
-    return 0
-  }
-  set wider 0
-  dict for {corner range} [core_clock_span] {
-    lassign $range low high
-    lassign [dict get $span_before $corner] low_before high_before
-    if {$high - $low > max($::skew_limit, $high_before - $low_before) + 0.05} {
-      set wider 1
-    }
-  }
-  if {$wider || [pins_slack $data max] < $::setup_floor || [pins_slack $outputs min] < $::hold_floor} {
-    undo_swap
-    return 0
-  }
-  return 1
-}
-# a cell of the top on a flat setup path, from the endpoint back, one step faster as long as its
-# hold keeps the floor; the capturing and launching registers and clock cells are left alone
-proc mend_flat_setup {pins} {
-  foreach name [lrange $pins 1 end-1] {
-    set pin [get_pins -quiet $name]
-    if {![llength $pin] || [get_property $pin direction] ne "output"} {
-      continue
-    }
-    set cell [get_cells -quiet -of_objects $pin]
-    if {![llength $cell] || [get_property $cell ref_name] eq "txc_slice" || [sequential $cell]} {
-      continue
-    }
-    set hold_before [get_property $pin slack_min]
-    if {![swap_cell $cell faster "flat setup"]} {
-      continue
-    }
-    if {[get_property $pin slack_min] < max($::hold_floor, min($hold_before, 10.0))} {
-      undo_swap
-      continue
-    }
-    return 1
-  }
-  return 0
-}
-
-for {set round 1} {$round <= 4} {incr round} {
-  set paths [flat_paths $round]
-  if {![llength [dict get $paths hold]] && ![llength [dict get $paths setup]]} {
-    break
-  }
-  set mended 0
-  foreach pins [dict get $paths hold] {
-    incr mended [mend_flat_hold $pins]
-  }
-  foreach pins [dict get $paths setup] {
-    incr mended [mend_flat_setup $pins]
-  }
-  puts "stage eco flat: round $round, $mended of [llength [dict get $paths hold]] hold and\
-    [llength [dict get $paths setup]] setup paths given a swap"
-  reread_constraints "flat round $round"
-  if {!$mended} {
-    break
-  }
-}
-
 foreach swap $swaps {
   lassign $swap cell old_cell old new reason
   puts "stage eco swap: [get_full_name $cell] $old to $new for $reason"
 }
 puts "stage eco: [llength $swaps] cells swapped"
-calibrate_slice_clocks "clock after"
-report_core_clock
 reread_constraints after
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

@@ -15,7 +15,8 @@ source flow/pnr/checks.tcl
 #      (top_eco_check.tcl), the top alone and flat with the routed slices (top_eco_flat.tcl), and
 #      gives each cell of a setup path short of the floor its fastest flavour, then times again
 #   3. puts hold buffers in front of each endpoint short of the hold margin, as many as its hold
-#      needs and its setup slack allows, and a buffer halfway along each net whose load is over
+#      needs and its setup slack allows (for a flat path that ends inside a slice, in front of the
+#      slice's input pin on the path), and a buffer halfway along each net whose load is over
 #      its slew limit
 #   4. places the new cells with every other cell locked, and routes the changed nets again,
 #      incrementally, global route then detailed route
@@ -71,6 +72,40 @@ proc run_jobs {commands} {
   exec sh -c "[join [lmap command $commands {string cat $command " & "}] ""]wait"
 }
 
+# The slice's input pin on a flat path that ends inside a slice (pins from the endpoint back):
+# the slice's one pin on the net that the path's last pin at the top drives; {} where there is
+# none, as on a path that starts inside the slice.
+proc slice_input_pin {pins} {
+  set block [ord::get_db_block]
+  set slice [lindex [split [lindex $pins 0] /] 0]
+  set slice_inst [$block findInst $slice]
+  if {$slice_inst eq "NULL" || [[$slice_inst getMaster] getName] ne "txc_slice"} {
+    return {}
+  }
+  foreach name $pins {
+    set parts [split [string map {\\ ""} $name] /]
+    if {[llength $parts] != 2 || [lindex $parts 0] eq $slice} {
+      continue
+    }
+    set inst [$block findInst [lindex $parts 0]]
+    if {$inst eq "NULL"} {
+      return {}
+    }
+    set iterm [$inst findITerm [lindex $parts 1]]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      return {}
+    }
+    set found {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] eq $slice_inst && [$load isInputSignal]} {
+        lappend found $slice/[[$load getMTerm] getName]
+      }
+    }
+    return [expr {[llength $found] == 1 ? [lindex $found 0] : ""}]
+  }
+  return {}
+}
+
 # timing of the database $db with parasitics $spef (top) and $flat_spef (stitched); returns
 # {hold {endpoint slack} need {endpoint buffers} setup {endpoint slack} slew {pins} setup_paths
 # {pins ...}}: the worst slack over modes and corners, and the hold buffers that the worst corner
@@ -113,9 +148,19 @@ proc timing_round {label db spef flat_spef netlist} {
       puts "stage eco cells $label: $level $mode $corner: [string range $line [string length "$level "] end]"
       foreach {line slack pins} [regexp -all -inline -line "^$prefix[string toupper $side] (\\S+) (.*)\$" $text] {
         set end [lindex $pins 0]
-        # the flat run names the slice's own pins; only the top's cells are edited here
+        # The flat run names the slice's own pins; only the top's cells are edited here. A hold
+        # path that ends inside a slice is mended at the slice's input pin on the path, on the
+        # top's side of the slice's edge; a setup path there is left to the slice.
         if {$level eq "flat" && [llength [split $end /]] > 2} {
-          continue
+          if {$side ne "hold"} {
+            continue
+          }
+          set end [slice_input_pin $pins]
+          if {$end eq ""} {
+            puts "stage eco cells $label: flat hold $slack at [lindex $pins 0] in $mode at $corner has no slice input\
+              pin on its path"
+            continue
+          }
         }
         if {$side eq "setup" && $slack >= $setup_floor + 60.0} {
           continue
