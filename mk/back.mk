@@ -3,7 +3,11 @@
 
 BACK := flow/back
 BACK_OUT := $(BUILD)/flow/txc_slice
-BACK_OPENROAD := openroad -no_init -threads 4 -exit
+# The thread count is pinned, since detailed routing repeats exactly only at the count it ran
+# with, and it is part of each stage's hash. Twelve threads routed route_slice_08's global route
+# clean in 29.0 minutes, against 46.0 on four (run route_slice_09).
+SLICE_BACK_THREADS := 12
+BACK_OPENROAD := FLOW_THREADS=$(SLICE_BACK_THREADS) openroad -no_init -threads $(SLICE_BACK_THREADS) -exit
 
 # The stitched database is the input. BACK_INPUT=$(BACK_OUT)/3_place.odb starts from the placed one.
 BACK_INPUT ?= $(BUILD)/dft/txc_slice/stitched.odb
@@ -22,7 +26,7 @@ views-slice: $(BACK_OUT)/6_final.lef $(BACK_OUT)/6_final_slow.lib $(BACK_OUT)/6_
 define back_stage
 $(BACK_OUT)/$(1).hash: $(3) FORCE
 	@mkdir -p $$(@D)
-	@{ openroad -version; sha256sum $(3) $(BACK)/$(2).tcl $(BACK_COMMON); echo $(BACK_INPUT) $(BACK_SDC); } > $$@.new
+	@{ openroad -version; sha256sum $(3) $(BACK)/$(2).tcl $(BACK_COMMON); echo $(BACK_INPUT) $(BACK_SDC) threads $(SLICE_BACK_THREADS); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 
 $(BACK_OUT)/$(1).odb: $(BACK_OUT)/$(1).hash

@@ -48,7 +48,7 @@ $(TOP_VIEWS_FILES) &: $(TOP_VIEWS)/views.hash
 define top_back_stage
 $(TOP_BACK_OUT)/$(1).hash: $(3) $(TOP_VIEWS_FILES) FORCE
 	@mkdir -p $$(@D)
-	@{ openroad -version; sha256sum $(3) $(TOP_BACK_SCRIPTS)/$(2).tcl $(TOP_BACK_COMMON) $(5); echo $(TOP_BACK_INPUT) $(TOP_BACK_SDC); } > $$@.new
+	@{ openroad -version; sha256sum $(3) $(TOP_BACK_SCRIPTS)/$(2).tcl $(TOP_BACK_COMMON) $(5); echo $(TOP_BACK_INPUT) $(TOP_BACK_SDC) threads $(TOP_BACK_THREADS); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 
 $(TOP_BACK_OUT)/$(1).odb: $(TOP_BACK_OUT)/$(1).hash

@@ -1,4 +1,4 @@
-# Four threads unless the stage pins another count in FLOW_THREADS: the top's back end takes
+# Four threads unless the stage pins another count in FLOW_THREADS: the back ends of both levels take
 # twelve, and a stage repeats exactly only at the count it ran with.
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 suppress_message STA 1212
