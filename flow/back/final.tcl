@@ -32,6 +32,9 @@ write_sdc -no_timestamp $final.sdc
 set technology [read [open $platform/KLayout/asap7.lyt]]
 set lefs [concat [list $tech_lef] $cell_lefs [list $macro_lef]]
 regsub {<lef-files>[^<]*</lef-files>} $technology [join [lmap lef $lefs {string cat <lef-files> $lef </lef-files>}] ""] technology
+# KLayout reads every LEF in the DEF's folder as well, unless told not to; with the slice's views
+# already written there, a second run of this stage stopped on the slice's macro defined twice.
+regsub {</lefdef>} $technology {<read-lef-with-def>false</read-lef-with-def></lefdef>} technology
 set file [open $final.lyt w]
 puts -nonewline $file $technology
 close $file
