@@ -243,6 +243,22 @@ marks a figure that the run did not reach.
      - 0
      - 0
      - 66,567
+   * - :doc:`route_slice_09`
+     - slice GDS, back end on twelve threads (part of route_top_08), SIGNOFF PASS
+     - +17.0
+     - 0
+     - +17.3
+     - 0
+     - 0
+     - 4,344
+   * - :doc:`route_top_08`
+     - both levels from a clean checkout by make signoff, skew buffers behind group roots; both SIGNOFF PASS, own skew check 95.4 ps at SS
+     - +7.0
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 66,606
 
 The slice runs differ in their netlists as well as in the flow: the RTL
 changed between runs 01, 02, 03, 04 and 05.
@@ -257,7 +273,7 @@ with route_top_01) and :doc:`own_02` (route_slice_08 with route_top_02) and :doc
 with route_top_03); :doc:`own_04` times the same pair flat on one stitched
 SPEF, which withdraws the flat-timing and skew passes of own_02 and own_03;
 :doc:`route_top_04` gives the own scripts' figures of that run, :doc:`route_top_05` those
-that its cell ECO changed, and :doc:`route_top_06` and :doc:`route_top_07` those of all the own
+that its cell ECO changed, and :doc:`route_top_06`, :doc:`route_top_07` and :doc:`route_top_08` those of all the own
 scripts on their databases. From route_top_05 on, the top's hold is sign-off's figure over all modes
 at FF. :doc:`macro_power_01` gives the memories' access rates
 and their power by the specification's rate rule. From route_top_01 on, a top's area counts its cells and the

@@ -8,28 +8,27 @@ the host interface. It is one top level, `txc_top`, and eight copies of the
 hardened partition `txc_slice`, with 56 `fakeregfile_128x64` macros,
 staggered-shift full scan and memory BIST.
 
-![routed slice, run route_slice_08](runs/route_slice_08.png)
+![routed slice, run route_slice_09](runs/route_slice_09.png)
 
-![routed top with its eight slices as abstracts, run route_top_07](runs/route_top_07.png)
+![routed top with its eight slices as abstracts, run route_top_08](runs/route_top_08.png)
 
-One `make signoff` from a clean checkout (run route_top_04) rebuilt both
-levels to GDS and ran the sign-off command on each and the project's own
-scripts; the slice read SIGNOFF PASS, the top SIGNOFF FAIL on hold at FF,
-one slew pin and the record. The top's flow has since gained a cell ECO
-stage after its threshold-swap ECO (`flow/back/top_eco_cells.tcl`, runs
-route_top_05 to route_top_07). It times each mode at each corner as
-sign-off does; puts delay buffers at the head of the top's early clock
-branches, chosen from flat arrivals at SS and FF, so that core-clock skew
-over the top and the slices comes under 100 ps at both corners; gives the
-cells of setup paths that then fall short their SLVT flavour; adds hold and
-slew buffers; and routes the change. In route_top_07, `make signoff` in a
-build folder whose stages before the cell ECO were current by their hashes,
-both levels read SIGNOFF PASS (slice 26 checks, top 29 checks, with `--record`)
-and every own script passes, core-clock skew among them at 84.8 ps at SS and
-93.9 ps at FF. `signoff/pending` has no open row. The RTL is frozen
+One `make -j4 signoff` from a clean checkout of commit 0284d22, in an empty
+build folder (run route_top_08), rebuilt both levels to GDS in 2 hours 15
+minutes on 15 cores, ran the sign-off command on each and the project's own
+scripts: txc_slice SIGNOFF PASS (27 checks, lock among them) and txc_top
+SIGNOFF PASS (30 checks, lock among them), every own script passing. The
+top's back end ends in two ECO stages. The swap ECO (`flow/back/top_eco.tcl`)
+makes only the clock-independent input-setup and slew swaps. The cell ECO
+(`flow/back/top_eco_cells.tcl`) times each mode at each corner as sign-off
+does and flat on the stitched SPEF; puts delay buffers behind each register
+group's clock root and in front of each slice's clock pin, chosen greedily
+from flat arrivals at SS and FF, so that core-clock skew over the top and
+the slices comes under 100 ps at both corners; gives the cells of setup
+paths that then fall short their SLVT flavour; adds hold buffers, on a
+slice's input pin for flat paths that end inside it, and slew buffers; and
+routes the change. `signoff/pending` has no open row. The RTL is frozen
 (runs/rtl_freeze.rst), with one later change to the top for a failing
-sign-off check. Figures below are those of route_top_07 with its slice
-(route_slice_08's database, rebuilt in route_top_04) unless a row says
+sign-off check. Figures below are those of route_top_08 unless a row says
 otherwise.
 
 ## Targets and results
@@ -42,55 +41,50 @@ routing are sign-off's.
 | sustained throughput (records a cycle, 64 queues) | at least 3.5 | 3.93 | bench `+test=workload`, RTL |
 | reclaim latency, port to update output | at most 16 cycles | 15 | bench `+test=latency`, RTL |
 | slice cells (plan) | 23,000 | 18,907 at synthesis, `SCAN_WIDTH` 256 (the largest accepted) | runs/rtl_freeze.rst |
-| top cells (plan) | 14,000 | 17,613 at synthesis (17,370 before the scan-chain change), 24,765 routed | runs/rtl_freeze.rst, runs/route_top_07.rst |
-| starting utilization | 54% | slice 54.0%, top 53.7% (`make own-utilization`) | runs/route_top_07.rst |
+| top cells (plan) | 14,000 | 17,613 at synthesis (17,370 before the scan-chain change), 25,208 routed | runs/rtl_freeze.rst, runs/route_top_08.rst |
+| starting utilization | 54% | slice 54.0%, top 53.7% (`make own-utilization`) | runs/route_top_08.rst |
 | strip | 6:1 | 734.8 x 119.3 um, 6.16:1 | runs/place_top_06.rst |
-| sign-off, each level | SIGNOFF PASS | slice SIGNOFF PASS, 26 checks; top SIGNOFF PASS, 29 checks (route_top_07; SIGNOFF FAIL in route_top_06 on hold at SS, in route_top_04 on slack, electrical and record) | runs/route_top_07.rst, runs/route_top_06.rst |
-| setup, every mode | closed at SS | slice +17.0 ps; top +22.5 ps (sign-off, func at SS); flat +17.0 ps | runs/route_top_07.rst |
-| hold, every mode | closed at FF | slice +17.3 ps; top +5.6 ps at FF in func and bist, +4.7 ps in shift and capture, +17.5 ps at SS (sign-off); flat +10.6 ps in func and bist, +4.7 ps in shift and capture at FF | runs/route_top_07.rst |
-| IR drop | slice share at most 0.6%, top at most 1.8% | slice 0.46% (route_top_04); top 1.15% (sign-off, route_top_07) | runs/route_top_07.rst |
-| DRC, LVS, equivalence, crossings, gate simulation | clean | pass at both levels | runs/route_top_07.rst |
-| core clock skew, slices and top | within 100 ps | 84.8 ps at SS, 93.9 ps at FF over all core-clock registers, flat on the stitched SPEF (`make own-clock-skew`); sign-off's own figure 71.9 ps; 118.5 ps at FF in route_top_05 | runs/route_top_07.rst |
-| register clock slew | at most 60 ps at TT | slice 17.4 ps; top within the limit (sign-off's clocks check, 26 of 26 items) | runs/route_top_07.rst |
-| SLVT share | at most 28% of cells | slice 0.42%, top 1.01%, overall 0.50% (`make own-slvt`) | runs/route_top_07.rst |
-| hold buffers | under 10% of cell area | slice 5.82%, top 7.84% (`make own-hold-buffers`) | runs/route_top_07.rst |
-| static IR drop, workload and shift | within 3% per rail | 1.37% at 1.25 times the workload, 0.39% in shift, both levels | runs/route_top_07.rst |
-| shift-edge spacing between groups | at least 2 ns at SS and FF | 9.851 ns at SS, 9.889 ns at FF | runs/route_top_07.rst |
+| sign-off, each level | SIGNOFF PASS | slice SIGNOFF PASS, 27 checks; top SIGNOFF PASS, 30 checks, from a clean checkout (SIGNOFF FAIL in route_top_06 on hold at SS, in route_top_04 on slack, electrical and record) | runs/route_top_08.rst, runs/route_slice_09.rst |
+| setup, every mode | closed at SS | slice +17.0 ps; top +7.0 ps (sign-off, func and bist at SS); flat +7.0 ps | runs/route_top_08.rst |
+| hold, every mode | closed at FF | slice +17.3 ps; top +2.3 ps at FF in func and bist, +1.1 ps in shift and capture, +8.5 ps at SS (sign-off); flat +4.2 ps at FF in every mode | runs/route_top_08.rst |
+| IR drop | slice share at most 0.6%, top at most 1.8% | slice 0.46%; top 1.15% (sign-off) | runs/route_slice_09.rst, runs/route_top_08.rst |
+| DRC, LVS, equivalence, crossings, gate simulation | clean | pass at both levels | runs/route_top_08.rst |
+| core clock skew, slices and top | within 100 ps | 95.4 ps at SS, 92.3 ps at FF over all core-clock registers, flat on the stitched SPEF (`make own-clock-skew`); sign-off's `clock_skew_ns` figure, which has no limit and counts the top's own registers, 108.3 ps; 118.5 ps at FF in route_top_05 | runs/route_top_08.rst |
+| register clock slew | at most 60 ps at TT | slice 17.4 ps; top 27.8 ps (sign-off's clocks check) | runs/route_top_08.rst |
+| SLVT share | at most 28% of cells | slice 0.42%, top 0.97%, overall 0.50% (`make own-slvt`) | runs/route_top_08.rst |
+| hold buffers | under 10% of cell area | slice 5.82%, top 8.54% (`make own-hold-buffers`) | runs/route_top_08.rst |
+| static IR drop, workload and shift | within 3% per rail | 1.37% at 1.25 times the workload, 0.39% in shift, both levels | runs/route_top_08.rst |
+| shift-edge spacing between groups | at least 2 ns at SS and FF | 9.839 ns at SS, 9.879 ns at FF | runs/route_top_08.rst |
 | memory power by the rate rule (design review R9) | about 2.3 mW a slice (estimate) | 2.37 mW a slice, 19.0 mW in all (`make own-macro-power`) | runs/macro_power_01.rst |
-| memory BIST on each slice's final netlist | passes | 9 of 9 runs pass on the slice's final netlist | runs/route_top_07.rst |
-| scan shift through every chain | one group per scan edge | passes on the routed netlists of both levels (top: 2,979 cycles, every chain intact) | runs/scan_shift_02.rst, runs/route_top_07.rst |
+| memory BIST on each slice's final netlist | passes | 9 of 9 runs pass on the slice's final netlist | runs/route_top_08.rst |
+| scan shift through every chain | one group per scan edge | passes on the routed netlists of both levels (top: 2,979 cycles, every chain intact) | runs/scan_shift_02.rst, runs/route_top_08.rst |
 | mutants caught | 26 of 30 | slice 26 of 30, top 26 of 30; 18 of 20 in control logic at each | `make bench` |
 | coverage, lines and branches | 90% | slice 99.4% and 99.4%, top 99.5% and 99.1% | `make bench`, sign-off |
 
 `signoff/pending` has no open row. Open weaknesses, also in the run records and the design
 review table (`doc/design_review.rst`):
 
-- route_top_07 is not one `make signoff` from a clean checkout: it ran in
-  a clone whose build folder held copies of the earlier stages' outputs,
-  current by the hashes of their inputs, so that the cell ECO, the final
-  stage, both sign-off runs and every own script ran again on route_top_04's
-  swap-ECO database (runs/route_top_07.rst). A whole chain takes about
-  seven hours, more than a working session. In that clone the sign-off
-  command's lock check was not applicable, as its folder holds no copy of
-  the locked limits; the limits were compared apart (`signoff lock`).
 - The cell ECO edits once and routes; a second round with its route follows
   only where the first leaves hold below zero or a pin over its slew limit,
   since each detailed route of the whole top takes over an hour. In
-  route_top_07 four shift-mode endpoints at FF kept between 3.5 and 4.0 ps
-  of hold, under the stage's 4 ps margin though above zero.
+  route_top_08 two endpoints at FF kept 1.1 and 3.7 ps of hold, under the
+  stage's 4 ps margin though above zero; sign-off reads +1.1 ps in shift and
+  capture at FF. Setup at SS is +7.0 ps on `event_head[9]_reg/D`, short of
+  the stage's 10 ps aim after its SLVT swaps.
 - The flow's timing sessions before the final stage (tree, repair, global
   route, the swap ECO) read the constraints before the parasitics with both
   corners loaded, so their port budgets count from another register than
   sign-off's, about 14 ps later at FF on route_top_04. Only the cell ECO and
   the final stage time each corner as sign-off does.
-- Core-clock skew meets the limit with 6.1 ps to spare at FF, and only
+- Core-clock skew meets the limit with 4.6 ps to spare at SS and 7.7 ps at
+  FF (route_top_08), and only
   through the cell ECO: the tree itself (`flow/back/top_cts.tcl`) still
   balances the top's branches at SS alone, with chains of delay buffers
   that are 1.66 times slower at SS than at FF, while the slices' registers
   sit behind trunk wires (about 1.43 times), so that route_top_05 read
-  84.5 ps at SS and 118.5 ps at FF. The ECO's two buffers at the head of
-  the mid region's branch take it later by 43 ps at SS and 25 ps at FF
-  (runs/route_top_06.rst). The tree also balances the slices' clock pins on
+  84.5 ps at SS and 118.5 ps at FF. In route_top_08 the flat span before
+  the cell ECO was 154.3 ps at SS and 148.7 ps at FF; its 43 delay buffers
+  behind 22 register group roots brought it to 95.4 and 92.3 ps. The tree also balances the slices' clock pins on
   estimated wires, and global routing spreads them by about 45 ps, as the
   slice trunk detours in the 10 um north corridor (runs/route_top_04.rst).
   Balancing by both corners belongs in the tree stage, which would need
@@ -114,7 +108,8 @@ review table (`doc/design_review.rst`):
 
 `make ci` took 11 to 20 minutes in clean-checkout runs on 15 cores shared
 with other work (1,075 s and 896 s in two earlier trials; 637 s for commit
-582c101 beside one four-thread flow run, 11 of 11 steps passing). It runs the bench
+582c101 beside one four-thread flow run, 11 of 11 steps passing; 493 s
+for commit 0284d22 with nothing else running, 11 of 11 passing). It runs the bench
 beside the flow, and its longest path is the slice's synthesis and placement
 followed by the stitching and the strip's floorplan.
 
@@ -138,8 +133,8 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make place-slice`, `make place-top` | floorplan, grid, scan swap and placement |
 | `make stitch`, `make scan-sim` | scan chains and the shift simulation |
 | `make scan-sim-slice-final`, `make scan-sim-top-final` | the shift simulation on the routed netlists |
-| `make final-slice views-slice` | the slice's clock tree, routing, fill, GDS, netlist, SPEF, LEF and Liberty views |
-| `make final-top` | the top's clock tree, routing, fill, threshold-swap ECO (`flow/back/top_eco.tcl`), cell ECO with skew, hold and slew buffers and its route (`flow/back/top_eco_cells.tcl`) and GDS, on twelve threads |
+| `make final-slice views-slice` | the slice's clock tree, routing, fill, GDS, netlist, SPEF, LEF and Liberty views, on twelve threads |
+| `make final-top` | the top's clock tree, routing, fill, input-setup and slew swap ECO (`flow/back/top_eco.tcl`), cell ECO with skew buffers behind the register group roots and before the slices, SLVT swaps, hold and slew buffers and its route (`flow/back/top_eco_cells.tcl`) and GDS, on twelve threads |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, then the own scripts (`make own`); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make own`, `make own-bad` | the own sign-off scripts, and each on its failing input; `make own-macro-power` gives the memories' access rates and their power by the specification's rule |
 
