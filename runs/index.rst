@@ -259,6 +259,14 @@ marks a figure that the run did not reach.
      - 0
      - 0
      - 66,606
+   * - :doc:`route_top_09`
+     - route_top_08 repeated from a clean checkout under sign-off 1.6d; every figure the same, both SIGNOFF PASS
+     - +7.0
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 66,606
 
 The slice runs differ in their netlists as well as in the flow: the RTL
 changed between runs 01, 02, 03, 04 and 05.

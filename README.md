@@ -17,6 +17,9 @@ build folder (run route_top_08), rebuilt both levels to GDS in 2 hours 15
 minutes on 15 cores, ran the sign-off command on each and the project's own
 scripts: txc_slice SIGNOFF PASS (27 checks, lock among them) and txc_top
 SIGNOFF PASS (30 checks, lock among them), every own script passing. The
+same make from a clean checkout of bd7aa67 on a newly provisioned machine,
+under sign-off 1.6d, repeated every flow figure, verdict and recorded
+sign-off figure exactly (run route_top_09). The
 top's back end ends in two ECO stages. The swap ECO (`flow/back/top_eco.tcl`)
 makes only the clock-independent input-setup and slew swaps. The cell ECO
 (`flow/back/top_eco_cells.tcl`) times each mode at each corner as sign-off
