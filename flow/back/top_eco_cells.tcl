@@ -54,8 +54,10 @@ set modes {func bist shift capture}
 # of span at SS and 148.7 at FF). Each register group of the top (the group roots of the tree,
 # root_flops_* and root_gates_*) and each slice can take delay buffers of the delay chains' cell,
 # at most six: behind the group's root, or between the trunk's last buffer and the slice's pin.
-# The span is brought under a target that leaves room for the route.
-set skew_target 95.0
+# The span is brought under a target that leaves room for the route. route_top_08 chose for 95 ps
+# (43 buffers, predicted 94.9 ps at SS and 92.7 at FF) and read 95.4 and 92.3 after its route; on
+# the same arrivals the choice below reaches 81.9 and 83.4 ps predicted for 85 ps, with 61 buffers.
+set skew_target 85.0
 set skew_cell BUFx12_ASAP7_75t_L
 set skew_max_buffers 6
 
@@ -788,9 +790,11 @@ set moved {}
 set branches [skew_items]
 puts "stage eco cells: skew items: [join [lmap {head pins} $branches {string cat $head " " [llength $pins]}] {, }]"
 puts "stage eco cells: slices headed by [join [lmap {slice head} $::slice_heads {string cat $slice " " $head}] {, }]"
-# Each detailed route of the whole top takes about an hour whatever the size of the change, so
-# the first round makes every edit and the next only reports, unless its route left hold below
-# zero or a pin over its slew limit: then one more round mends those and routes again.
+# The first round makes every edit and the next only reports, unless its route left an endpoint
+# short of the hold margin or a pin over its slew limit: then one more round mends those and routes
+# again. route_top_08 stopped after one round with two endpoints at FF short of the margin (1.1 and
+# 3.7 ps), since a second round then followed only hold below zero; its route of 472 cells took
+# 24 minutes.
 set edit_rounds 2
 for {set round 1} {1} {incr round} {
   set netlist $eco.round$round.v
@@ -802,14 +806,15 @@ for {set round 1} {1} {incr round} {
   set views [list $db $spef $flat_spef $netlist]
   if {$round > 1} {
     set timing [timing_round round$round {*}$views]
-    set short {}
-    dict for {end slack} [dict get $timing hold] {
+    set short [dict get $timing hold]
+    set below 0
+    dict for {end slack} $short {
       if {$slack < 0.0} {
-        dict set short $end $slack
+        incr below
       }
     }
-    puts "stage eco cells: round $round, [dict size [dict get $timing hold]] hold endpoints under the margin,\
-      [dict size $short] below 0 ps, [llength [dict get $timing slew]] slew pins,\
+    puts "stage eco cells: round $round, [dict size $short] hold endpoints under the margin,\
+      $below below 0 ps, [llength [dict get $timing slew]] slew pins,\
       [llength [dict get $timing setup_paths]] setup paths short of $setup_floor ps"
     if {$round > $edit_rounds || (![dict size $short] && ![llength [dict get $timing slew]])} {
       dict for {end slack} [dict get $timing hold] {
