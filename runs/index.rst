@@ -267,6 +267,14 @@ marks a figure that the run did not reach.
      - 0
      - 0
      - 66,606
+   * - :doc:`route_top_10`
+     - cell ECO to an 85 ps skew target and a second round below the hold margin, on route_top_09's routed top; SIGNOFF PASS, own skew 82.2 ps at SS, 83.2 at FF
+     - +44.6
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 66,617
 
 The slice runs differ in their netlists as well as in the flow: the RTL
 changed between runs 01, 02, 03, 04 and 05.
