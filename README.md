@@ -120,7 +120,8 @@ review table (`doc/design_review.rst`):
 with other work (1,075 s and 896 s in two earlier trials; 637 s for commit
 582c101 beside one four-thread flow run, 11 of 11 steps passing; 493 s
 for commit 0284d22 with nothing else running, 11 of 11 passing; 680 s
-for commit a7fa212 beside a top ECO, 11 of 11 passing). It runs the bench
+for commit a7fa212 beside a top ECO, 11 of 11 passing; 411 s for commit
+8c02a60 with nothing else running, 11 of 11 passing). It runs the bench
 beside the flow, and its longest path is the slice's synthesis and placement
 followed by the stitching and the strip's floorplan.
 
