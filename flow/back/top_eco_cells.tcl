@@ -18,8 +18,8 @@ source flow/pnr/checks.tcl
 #      needs and its setup slack allows (for a flat path that ends inside a slice, in front of the
 #      slice's input pin on the path), and a buffer halfway along each net whose load is over
 #      its slew limit
-#   4. places the new cells with every other cell locked, and routes the changed nets again,
-#      incrementally, global route then detailed route
+#   4. places the new cells with every other cell locked, routes the changed nets again globally,
+#      then takes up every wire and routes the whole top in detail from the guides
 #   5. times the routed result again, as in 2, measures the arrivals as in 1, and reports what
 #      is left
 # The parasitics after the route come from a session of its own, as extraction drops the router's
@@ -271,51 +271,13 @@ proc add_slew_buffer {name} {
   puts "stage eco cells: $slew_cell [get_full_name $cell] at $location for $name"
 }
 
-# The router stopped twice in its third pass with DRT-1231 (a pin without access point) on the
-# scan-enable pins of two registers that the ECO had not touched, u_coalescer.entry_count[187]_reg
-# and u_merge.g_queue[2].u_queue.g_entry[0].event_data[18]_reg, once with only the changed nets
-# taken up and once with the nets of every cell within 0.5 um of a new cell as well (1,075
-# wires). It computes pin access where it has to route, so a routed net that it rips up later can
-# find its pin without one. The scan-enable nets are constant in every mode that sign-off times,
-# so their wires are taken up and routed again from the start; should the router still stop on
-# a pin, the nets of the pins it names are taken up and it runs once more.
-proc scan_enable_nets {} {
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm SE] getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set nets $net 1
-    }
-  }
-  puts "stage eco cells: [dict size $nets] scan-enable nets"
-  return [dict keys $nets]
-}
-
-# the nets of the pins that the router named in this stage's log with DRT-1231
-proc pins_without_access {} {
-  set log $::env(OUT)/5_5_eco_cells.log
-  if {![file exists $log]} {
-    error "the router stopped and $log, which names its pins, does not exist"
-  }
-  set block [ord::get_db_block]
-  set nets {}
-  foreach {line inst pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+)/(\S+) does not have access point} \
-      [read [open $log]]] {
-    set found [$block findInst $inst]
-    if {$found eq "NULL"} {
-      error "DRT-1231 names $inst/$pin, which is not in the database"
-    }
-    set net [[$found findITerm $pin] getNet]
-    if {$net ne "NULL"} {
-      dict set nets $net 1
-    }
-  }
-  return [dict keys $nets]
-}
-
+# The router computes pin access only where it has to route, so an incremental route can stop with
+# DRT-1231 (a pin without access point) on a pin whose net it did not touch: route_top_10's first
+# round stopped so twice, on scan-enable pins of registers beside new cells, and route_top_11's on
+# u_update_stream.g_entry[4].update[1]_reg/D; routing on from the wires left behind then ended
+# with 818 violations that 64 passes did not reduce. Once the changed nets have their new guides,
+# every wire is taken up and the router routes the whole top from the guides, as the route stage
+# does, with pin access computed for every pin.
 proc take_up {nets} {
   set count 0
   foreach net [lsort -unique $nets] {
@@ -330,7 +292,7 @@ proc take_up {nets} {
   return $count
 }
 
-# the new cells placed among locked neighbours, and the changed nets routed again
+# the new cells placed among locked neighbours, and the top routed again
 proc place_and_route {round} {
   global added touched eco
   set block [ord::get_db_block]
@@ -346,18 +308,20 @@ proc place_and_route {round} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  set destroyed [take_up [concat $touched [scan_enable_nets]]]
-  puts "stage eco cells: round $round, [llength $added] cells placed, $destroyed wires taken up"
+  set destroyed [take_up $touched]
+  puts "stage eco cells: round $round, [llength $added] cells placed, $destroyed changed wires taken up"
   global_route -end_incremental -congestion_report_file $eco.round${round}_congestion.rpt
-  if {[catch {detailed_route -output_drc $eco.round${round}_drc.rpt -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      if {![llength [$net getGuides]]} {
+        error "net [$net getName] has a wire and no route guide"
+      }
+      lappend nets $net
     }
-    set nets [pins_without_access]
-    puts "stage eco cells: round $round, the router stopped on pins without access point;\
-      [take_up $nets] of their [llength $nets] nets taken up, routing again"
-    detailed_route -output_drc $eco.round${round}_drc.rpt -verbose 1
   }
+  puts "stage eco cells: round $round, [take_up $nets] further wires taken up, the top routed again from its guides"
+  detailed_route -output_drc $eco.round${round}_drc.rpt -verbose 1
   set violations [llength [regexp -all -inline -line {^violation type} [read [open $eco.round${round}_drc.rpt]]]]
   puts "stage eco cells: round $round, detailed route: $violations violations"
   if {$violations} {
