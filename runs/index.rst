@@ -291,6 +291,14 @@ marks a figure that the run did not reach.
      - 0
      - 0
      - -
+   * - :doc:`route_top_12`
+     - make signoff from a clean checkout of 01ab31b, the cell ECO routing the whole top from its guides in three rounds (16 skew buffers, 311 hold buffers); both levels SIGNOFF PASS; own skew 86.1 ps at SS, 83.5 at FF; the release run
+     - +33.8
+     - 0
+     - +4.05
+     - 0
+     - 0
+     - 66,609
 
 The slice runs differ in their netlists as well as in the flow: the RTL
 changed between runs 01, 02, 03, 04 and 05.
@@ -308,6 +316,6 @@ SPEF, which withdraws the flat-timing and skew passes of own_02 and own_03;
 that its cell ECO changed, and :doc:`route_top_06`, :doc:`route_top_07` and :doc:`route_top_08` those of all the own
 scripts on their databases. From route_top_05 on, the top's hold is sign-off's figure over all modes
 at FF. :doc:`macro_power_01` gives the memories' access rates
-and their power by the specification's rate rule. :doc:`handoff_01` gives the hand-off views of route_top_09, their
+and their power by the specification's rate rule. :doc:`handoff_01` gives the hand-off views of route_top_09 and :doc:`handoff_02` those of route_top_12, their
 constraints read back against sign-off and the models' clock-to-output arcs. From route_top_01 on, a top's area counts its cells and the
 eight slice dies.

@@ -19,16 +19,16 @@ txc_top,bench_completions_per_cycle,3.9325
 txc_top,bench_reclaim_latency_cycles,15
 txc_top,bench_workload_end_ns,5520.1
 txc_top,bench_workload_start_ns,816.1
-txc_top,cell_area_um2,3799.83
+txc_top,cell_area_um2,3791.34
 txc_top,core_area_um2,86799.1
 txc_top,die_area_um2,87694.9
-txc_top,excepted_endpoints,364
+txc_top,excepted_endpoints,380
 txc_top,exceptions,18
-txc_top,hold_slack_ns,0.003997
+txc_top,hold_slack_ns,0.004053
 txc_top,max_delays_ns,1.176
 txc_top,period_ns,1.176
-txc_top,power_mw,108.684
-txc_top,setup_slack_ns,0.044614
+txc_top,power_mw,108.492
+txc_top,setup_slack_ns,0.033783
 txc_top,synth_cells,17613
-txc_top,timed_endpoints,40517
-txc_top,wire_length_um,323083
+txc_top,timed_endpoints,40521
+txc_top,wire_length_um,321348
