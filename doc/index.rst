@@ -16,3 +16,4 @@ slices.
    design_review
    verification
    models
+   release

@@ -10,11 +10,9 @@ given in Alpamayo-TXC interface.
 
 The hand-off is built by ``make handoff`` from the final files of a build
 that ``make signoff`` has signed off. The figures in this manual come from
-the hand-off of run route_top_09 (runs handoff_01 and route_top_09), in which
-both levels read SIGNOFF PASS from a clean checkout. Run route_top_10 took
-route_top_09's routed top through a later cell ECO (setup +44.6 ps at SS,
-hold +4.0 ps at FF, top SIGNOFF PASS), but not from a clean checkout, and
-its hand-off has not been built. Every figure names its run.
+release 1.0: run route_top_12, one ``make signoff`` from a clean checkout of
+commit 01ab31b in which both levels read SIGNOFF PASS, and its hand-off
+(run handoff_02). Every figure names its run.
 
 Outline and placement
 ---------------------
@@ -207,7 +205,7 @@ cycle, scaled by their rates in the workload (about 2.37 mW a slice, run
 macro_power_01). The figures rest on the memory's typical-only model and are
 estimates.
 
-.. list-table:: Static IR drop, run route_top_09 (hand-off reports/ir)
+.. list-table:: Static IR drop, run route_top_12 (hand-off reports/ir)
    :header-rows: 1
 
    * - case
@@ -216,8 +214,8 @@ estimates.
      - top, bumps to slice pins
    * - 1.25 times the workload
      - VDD
-     - 0.45%
-     - 0.80%
+     - 0.46%
+     - 0.83%
    * - 1.25 times the workload
      - VSS
      - 0.58%
@@ -233,7 +231,7 @@ estimates.
 
 The drops of the two levels add, to at most 1.4% on either rail.
 Sign-off's own IR check, at the workload's power with the memories' Liberty
-power (7.69 mW a slice), read 0.46% in the slice and 1.15% in the top.
+power (7.69 mW a slice), read 0.47% in the slice and 1.15% in the top.
 
 Clocks
 ------
@@ -264,7 +262,7 @@ and a 5% early and late derate on cells and nets. The NIC's tree must deliver
 ``clk`` to the pipelines' and the host interface's registers balanced
 against the engine's port registers, whose mean arrival is given below.
 
-.. list-table:: Clock arrival after the clock pin, runs route_top_09 and handoff_01 (ps)
+.. list-table:: Clock arrival after the clock pin, runs route_top_12 and handoff_02 (ps)
    :header-rows: 1
 
    * - port
@@ -273,28 +271,28 @@ against the engine's port registers, whose mean arrival is given below.
      - range
    * - ``clk``
      - SS
-     - 542.1
-     - 544.9 to 640.3 (late, flat, slices included)
+     - 529.2
+     - 515.6 to 601.7 (late, flat, slices included)
    * - ``clk``
      - FF
-     - 338.6
-     - 349.2 to 441.5 (late, flat, slices included)
+     - 330.1
+     - 329.6 to 413.1 (late, flat, slices included)
    * - ``reg_clk``
      - SS
-     - 107.9
-     - 88.0 to 104.1 (model)
+     - 101.2
+     - 86.5 to 98.4 (model)
    * - ``reg_clk``
      - FF
-     - 61.2
-     - 50.6 to 61.4 (model)
+     - 57.8
+     - 50.3 to 57.6 (model)
    * - slice ``clk``
      - SS
-     - 197.6
-     - 160.8 to 226.9 (model)
+     - 198.1
+     - 160.7 to 231.4 (model)
    * - slice ``clk``
      - FF
-     - 121.4
-     - 98.7 to 151.9 (model)
+     - 121.8
+     - 98.7 to 156.3 (model)
 
 Every figure is for the rising edge. Sign-off's mean is the midpoint of the
 early and late arrival at the top's own registers, with the input driver of
@@ -303,7 +301,7 @@ flat range is the own skew check's late arrival at all 15,321 core-clock
 registers, slices included. The model ranges are the Liberty models' clock
 tree paths, which leave out that driver and the derates. The top's model
 gives clock tree paths on ``clk`` that do not describe the tree (at FF its
-minimum, 316.6 ps, lies above its maximum, 258.7 ps), so the flat figures
+minimum, 300.6 ps, lies above its maximum, 227.3 ps), so the flat figures
 stand in their place.
 
 Port budgets
@@ -370,7 +368,7 @@ loaded by 10 fF.
 In shift and capture every input except the clocks and resets has 4 ns
 outside against ``scan_clk``, and every output 4 ns. ``test_mode``,
 ``scan_en`` and ``mbist_en`` are static in each mode. Sign-off's port skew
-figure for the top is 76.5 ps (run route_top_09).
+figure for the top is 67.9 ps (run route_top_12).
 
 Resets
 ------
@@ -408,7 +406,7 @@ Scan
 
 The engine has 20 chains of ``SDFHx1`` flip-flops, whose outputs are
 inverting, so each chain inverts its data according to its length. The
-chain lengths below are those of the stitched databases of route_top_09.
+chain lengths below are those of the stitched databases of route_top_12.
 
 .. list-table::
    :header-rows: 1
@@ -440,8 +438,8 @@ load of the slice chains takes 16 x 170 = 2,720 scan cycles. In capture
 
 The shift simulation through every chain passes on the final netlists of both
 levels (slice 1,702 cycles, top 2,979), and the shift-edge spacing between
-groups measured flat is 9.839 ns at SS and 9.879 ns at FF (run
-route_top_09). No test patterns have been generated, and a pattern generator
+groups measured flat is 9.852 ns at SS and 9.886 ns at FF (run
+route_top_12). No test patterns have been generated, and a pattern generator
 must model the staggered shift.
 
 Memory BIST
@@ -478,7 +476,7 @@ lockstep.
 
 Memories 0 and 1 are the buffer map, 2 to 5 the bitmap banks and 6 the
 queue-state. BIST passes on the slice's final netlist, clean and with each
-of eight planted faults found (run route_top_09).
+of eight planted faults found (run route_top_12).
 
 Corners and models
 ------------------
@@ -508,12 +506,12 @@ IR figure counts its power, so these figures are estimates. The memory's
 cell in the GDS is empty.
 
 The Liberty models give each output one clock-to-output arc, the late one,
-since OpenSTA's ``write_timing_model`` writes no early arc (run handoff_01).
+since OpenSTA's ``write_timing_model`` writes no early arc (run handoff_02).
 A hold check against a model is therefore optimistic by up to the figures
 below, which the NIC must keep as margin on every path from these outputs,
 or time the strip from its netlist and SPEF.
 
-.. list-table:: Late less early clock-to-output, run handoff_01 (ps)
+.. list-table:: Late less early clock-to-output, run handoff_02 (ps)
    :header-rows: 1
 
    * - model
@@ -522,15 +520,15 @@ or time the strip from its netlist and SPEF.
      - FF, largest
      - FF, mean
    * - ``txc_top``
-     - 28.3
-     - 19.1
-     - 14.8
-     - 9.2
+     - 26.3
+     - 17.5
+     - 14.7
+     - 8.7
    * - ``txc_slice``
-     - 33.4
+     - 33.2
      - 22.6
-     - 19.0
-     - 12.6
+     - 19.1
+     - 12.5
 
 Hand-off files
 --------------
@@ -577,7 +575,7 @@ The port delays of a written SDC name a reference register, chosen at each
 corner, so each mode has one file a corner. Each file is read back alone on
 the final netlist and SPEF. It must give sign-off's setup and hold figures
 for its mode and corner, and ``check_setup`` must find exactly what it finds
-with the committed constraints. In run handoff_01 all 24 files matched
+with the committed constraints. In run handoff_02 all 24 files matched
 sign-off to the thousandth of a picosecond.
 
 .. list-table:: Make targets
@@ -587,6 +585,10 @@ sign-off to the thousandth of a picosecond.
      - does
    * - ``make signoff``
      - both levels from the checkout to GDS, sign-off and the own scripts
+   * - ``make release RELEASE_RUN=NAME``
+     - ``make signoff`` with ``--record``, sign-off's ``--release`` run of
+       each level in ``build/signoff/release_slice`` and
+       ``build/signoff/release_top``, then ``make handoff`` naming the run
    * - ``make handoff``
      - the hand-off of both levels (``HANDOFF_RUN`` names the run in the
        manifest and ``HANDOFF_JOBS``, 4 by default, the sessions at a time)
@@ -599,14 +601,14 @@ sign-off to the thousandth of a picosecond.
 Weaknesses
 ----------
 
-* The hand-off of route_top_10, whose top has more setup and hold margin, has
-  not been built, and route_top_10 did not run from a clean checkout.
-* Hold at FF is +2.3 ps in func and bist and +1.1 ps in shift and capture at
-  the top's sign-off in route_top_09 (+4.0 ps in route_top_10), below the
-  cell ECO's 4 ps margin.
-* Core-clock skew within 100 ps is met only through the cell ECO's delay
-  buffers (95.4 ps at SS and 92.3 ps at FF in route_top_09). The tree itself
-  balances at SS alone.
+* Hold at FF is +4.05 ps in every mode at the top's sign-off (run
+  route_top_12), just above the cell ECO's 4 ps margin. The NIC side's own
+  hold margin at the outputs comes on top of the models' missing early arcs
+  (Corners and models).
+* Core-clock skew within 100 ps is met only through the cell ECO's 16 delay
+  buffers (125.6 ps at SS and 129.6 ps at FF before them, 86.1 and 83.5 ps
+  after, run route_top_12). Sign-off's top-only ``clock_skew_ns`` reads
+  99.4 ps.
 * The models have no early clock-to-output arcs (Corners and models).
 * The top's model gives clock tree paths on ``clk`` that do not describe
   the tree (Clocks).

@@ -119,7 +119,9 @@ either caught by a check added for it or changes no output for any input
 that the interface allows. With the checks above, ``make bench`` catches 27
 of 30 mutants over all modules and 19 of 20 in control logic in the slice,
 and 28 of 30 and 18 of 20 in the top. Coverage is unchanged at 99.4% of
-lines and 99.4% of branches in the slice and 99.5% and 99.1% in the top.
+lines and 99.4% of branches in the slice and 99.5% and 99.1% in the top. Sign-off's
+mutant and coverage checks in the release run, route_top_12, read the same
+figures at both levels.
 
 .. list-table:: Slice level
    :header-rows: 1

@@ -4,42 +4,71 @@ Alpamayo-TXC is the transmit completion and buffer reclamation engine of an
 800G SmartNIC, in ASAP7 at 850 MHz. It takes descriptor issues and
 completions for 1,024 transmit queues from four offload pipelines, keeps a
 256-slot reorder window per queue, and returns coalesced ring-head updates to
-the host interface. It is one top level, `txc_top`, and eight copies of the
-hardened partition `txc_slice`, with 56 `fakeregfile_128x64` macros,
-staggered-shift full scan and memory BIST.
+the host interface. It is one top level, `txc_top`, a strip of 734.8 x 119.3
+um, and eight copies of the hardened partition `txc_slice` (80.8 x 97.2 um),
+with 56 `fakeregfile_128x64` macros, staggered-shift full scan and memory
+BIST.
 
-![routed slice, run route_slice_09](runs/route_slice_09.png)
+<img src="runs/route_top_12.png" width="720" alt="routed top of run route_top_12, its eight slices as abstracts">
 
-![routed top with its eight slices as abstracts, run route_top_10](runs/route_top_10.png)
+## Release 1.0
 
-## State
+Every figure below comes from run route_top_12 (runs/route_top_12.rst):
+one `make -j4 signoff SIGNOFF_RECORD=--record` from a clean checkout of
+commit 01ab31b in an empty build folder, which took 2 hours 29 minutes and
+gave SIGNOFF PASS at both levels (slice 28 checks, top 30) with every own
+script passing. `signoff run --release`, each level in a folder of its own,
+on the same build, in the run's clone (commit 01ab31b with the
+`runs/signoff.csv` that the run renewed), read SIGNOFF PASS at both levels
+with nothing open: slice 29 checks, top 31.
+The hand-off views of that run are described in runs/handoff_02.rst and
+`doc/release.rst`. The release commit, tagged `v1.0`, differs from 01ab31b
+only in documents, run records, the renewed `runs/signoff.csv` and the
+`make release` target, none of which a flow stage reads.
 
-The last full sign-off of both levels is route_top_09, one `make -j4
-signoff` from a clean checkout of commit bd7aa67: txc_slice SIGNOFF PASS (27
-checks) and txc_top SIGNOFF PASS (30 checks), lock applied at both. Run
-route_top_10 then took route_top_09's routed top through the cell ECO with
-an 85 ps skew target: top SIGNOFF PASS, setup +44.6 ps at SS, hold +4.0 ps
-at FF, core-clock skew 82.2 ps at SS and 83.2 ps at FF.
+Closed: every target of the specification at both levels, from one clean
+checkout, with the cell ECO included; the top's hold at FF above the ECO's
+own 4 ps margin (+4.05 ps); every own script. `signoff/pending` has no
+row. Open, listed under Weaknesses below: core-clock skew is met only
+through the cell ECO's 16 delay buffers, not by the clock tree; the cell
+ECO script was not reduced; the flow's sessions before the cell ECO keep
+both corners loaded; four mutant survivors a level are argued equivalent,
+not proved; the timing models have no early arcs.
 
-Since then every flow stage after the clock tree reads the constraints
-again once its parasitics are in, the bench catches three more mutants and
-observes the core-busy part of the register-reset hold-off, the locked
-limits fix both outlines, and `make handoff` writes the hand-off views.
-Run route_top_11, a `make -j4 signoff` from a clean checkout of b7e9508
-with these changes, signed off the slice (SIGNOFF PASS, 28 checks, and
-SIGNOFF PASS with `--release`, 29 checks). The top reached its cell ECO with
-a core-clock span of 125.6 ps at SS and 129.6 ps at FF (154.3 and 148.7 ps
-in route_top_09), which the ECO planned to bring to 84.2 and 83.0 ps with
-16 delay buffers (61 in route_top_10). The ECO's detailed route then stopped
-on a pin without access point, went on from the wires it left, and ended
-with 818 violations, so the top was not signed off in that run. Routing the
-violating nets again twice gave the same 818 (runs/route_top_11.rst).
+## Targets and results
 
-Five attempts at a clock tree that meets the skew target before the cell
-ECO (runs/cts_top_01.rst) did not reach 85 ps out of global route, since
-the router's layer choice moves the trunk's segments by tens of
-picoseconds. The tree stays as in route_top_09 and the ECO keeps its delay
-buffers.
+Run route_top_12 unless the row says otherwise.
+
+| target | specification | measured |
+|---|---|---|
+| sustained throughput (records a cycle, 64 queues) | at least 3.5 | 3.93 (sign-off's bench, RTL) |
+| reclaim latency, port to update output | at most 16 cycles | 15 (sign-off's bench, RTL) |
+| slice cells (plan) | 23,000 | 18,907 at synthesis, `SCAN_WIDTH` 256 (the largest accepted); 20,670 placed (runs/rtl_freeze.rst) |
+| top cells (plan) | 14,000 | 17,613 at synthesis, 25,369 at the end (runs/rtl_freeze.rst) |
+| starting utilization | 54% | slice 54.0%, top 53.7% (`make own-utilization`) |
+| strip | 6:1 | 734.8 x 119.3 um, 6.16:1 (runs/place_top_06.rst) |
+| sign-off, each level | SIGNOFF PASS | slice 28 checks, top 30 checks; with `--release` slice 29 and top 31, nothing open |
+| setup, every mode | closed at SS | slice +15.4 ps; top +33.8 ps (func and bist); flat +15.4 ps, a path inside a slice (`make own-flat-timing`) |
+| hold, every mode | closed at FF | slice +15.9 ps; top +4.05 ps in every mode at FF, +20.3 ps at SS; flat +4.1 ps at FF |
+| IR drop (sign-off) | slice share at most 0.6%, top at most 1.8% | slice 0.47%, top 1.15% |
+| DRC, LVS, equivalence, crossings, gate simulation | clean | pass at both levels (sign-off); the top's equivalence rests 4 of 14,642 compare points on 20,000 random cycles |
+| core clock skew, slices and top | within 100 ps | 86.1 ps at SS, 83.5 ps at FF over all core-clock registers, flat on the stitched SPEF (`make own-clock-skew`); 125.6 and 129.6 ps before the cell ECO. Sign-off's `clock_skew_ns`, which counts the top's own registers and has no limit: 99.4 ps |
+| register clock slew | at most 60 ps at TT | slice 17.4 ps, top 26.4 ps (sign-off's clocks check) |
+| SLVT share | at most 28% of cells | slice 0.48%, top 0.72%, overall 0.51% (`make own-slvt`) |
+| hold buffers | under 10% of cell area | slice 5.70%, top 8.96% (`make own-hold-buffers`) |
+| static IR drop, workload and shift | within 3% per rail | 1.28% (VDD) and 1.38% (VSS) at 1.25 times the workload; 0.38% and 0.39% in shift; both levels together |
+| shift-edge spacing between groups | at least 2 ns at SS and FF | 9.852 ns at SS, 9.886 ns at FF |
+| memory power by the rate rule (design review R9) | about 2.3 mW a slice (estimate) | 2.374 mW a slice, 18.995 mW in all (`make own-macro-power`) |
+| memory BIST on each slice's final netlist | passes | 9 of 9 runs pass: the clean run and a planted fault in each slice |
+| scan shift through every chain | one group per scan edge | routed slice 1,702 cycles and routed top 2,979 cycles, every chain intact |
+| mutants caught | 26 of 30 | slice 27 of 30 and 19 of 20 in control logic; top 28 of 30 and 18 of 20; every survivor answered in `doc/verification.rst` |
+| coverage, lines and branches | 90% | slice 99.4% and 99.4%, top 99.5% and 99.1% |
+
+The earlier full sign-offs (route_top_08 and route_top_09 from clean
+checkouts, route_top_10 on route_top_09's routed top) and the run that
+stopped in the cell ECO's route (route_top_11) are in `runs/index.rst`.
+
+## How the top was closed
 
 The top's back end ends in two ECO stages. The swap ECO
 (`flow/back/top_eco.tcl`) makes only the clock-independent input-setup and
@@ -49,99 +78,62 @@ buffers behind register group roots and in front of slice clock pins,
 chosen from flat arrivals at SS and FF so that core-clock skew over the top
 and the slices comes under 100 ps at both corners, gives the cells of setup
 paths that then fall short their SLVT flavour, adds hold and slew buffers,
-and routes the change. `signoff/pending` has no open row. The RTL is frozen
-(runs/rtl_freeze.rst).
+and takes up every signal wire once the changed nets have new guides, so
+that the whole top is routed again in detail from its guides and the router
+finds an access point for every pin. In route_top_12 it took three rounds:
+16 delay buffers and 291 hold buffers, then 15 and 5 hold buffers, each
+route ending with no violation. In route_top_11 an incremental route of the
+changed nets alone had stopped on a pin without access point and ended with
+818 violations.
 
-## Targets and results
+Five attempts at a clock tree that meets the skew target before the cell
+ECO (runs/cts_top_01.rst) did not reach 85 ps out of global route, since
+the router's layer choice moves the trunk's segments by tens of
+picoseconds. The tree stays as in route_top_09 and the ECO keeps its delay
+buffers. The RTL is frozen (runs/rtl_freeze.rst).
 
-Each figure names the run that gave it, in `runs/`. Slice figures after
-routing are sign-off's, from route_top_11. Top figures after routing are
-route_top_10's, whose slice and flow up to the swap ECO are route_top_09's.
+## Weaknesses
 
-| target | specification | measured | run |
-|---|---|---|---|
-| sustained throughput (records a cycle, 64 queues) | at least 3.5 | 3.93 | bench `+test=workload`, RTL |
-| reclaim latency, port to update output | at most 16 cycles | 15 | bench `+test=latency`, RTL |
-| slice cells (plan) | 23,000 | 18,907 at synthesis, `SCAN_WIDTH` 256 (the largest accepted) | runs/rtl_freeze.rst |
-| top cells (plan) | 14,000 | 17,613 at synthesis (17,370 before the scan-chain change), 25,322 routed | runs/rtl_freeze.rst, runs/route_top_10.rst |
-| starting utilization | 54% | slice 54.0%, top 53.7% (`make own-utilization`) | runs/route_top_08.rst |
-| strip | 6:1 | 734.8 x 119.3 um, 6.16:1 | runs/place_top_06.rst |
-| sign-off, each level | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks, and 29 with `--release` (route_top_11); top SIGNOFF PASS, 30 checks (route_top_10); both levels from one clean checkout in route_top_08 and route_top_09. In route_top_11 the top stopped in the cell ECO's route (818 violations) | runs/route_top_11.rst, runs/route_top_10.rst, runs/route_top_09.rst |
-| setup, every mode | closed at SS | slice +15.4 ps; top +44.6 ps (sign-off, func and bist at SS; +7.0 ps in route_top_08 and 09); flat +17.0 ps, a path inside a slice | runs/route_top_10.rst |
-| hold, every mode | closed at FF | slice +15.9 ps; top +4.0 ps at FF in func and bist, +4.2 ps in shift and capture, +21.9 ps at SS (sign-off; +1.1 ps at FF in route_top_08 and 09); flat +5.1 ps at FF | runs/route_top_10.rst |
-| IR drop | slice share at most 0.6%, top at most 1.8% | slice 0.47%; top 1.15% (sign-off) | runs/route_top_11.rst, runs/route_top_10.rst |
-| DRC, LVS, equivalence, crossings, gate simulation | clean | pass at both levels | runs/route_top_10.rst |
-| core clock skew, slices and top | within 100 ps | 82.2 ps at SS, 83.2 ps at FF over all core-clock registers, flat on the stitched SPEF (`make own-clock-skew`; 95.4 and 92.3 ps in route_top_08 and 09); sign-off's `clock_skew_ns` figure, which has no limit and counts the top's own registers, 130.8 ps (108.3 ps in route_top_09); 118.5 ps at FF in route_top_05 | runs/route_top_10.rst |
-| register clock slew | at most 60 ps at TT | slice 17.4 ps; top 27.8 ps (sign-off's clocks check) | runs/route_top_10.rst |
-| SLVT share | at most 28% of cells | slice 0.42%, top 1.01%, overall 0.50% (`make own-slvt`) | runs/route_top_10.rst |
-| hold buffers | under 10% of cell area | slice 5.70% (route_top_11), top 8.69% (`make own-hold-buffers`) | runs/route_top_10.rst |
-| static IR drop, workload and shift | within 3% per rail | 1.37% at 1.25 times the workload, 0.39% in shift, both levels | runs/route_top_10.rst |
-| shift-edge spacing between groups | at least 2 ns at SS and FF | 9.856 ns at SS, 9.888 ns at FF | runs/route_top_10.rst |
-| memory power by the rate rule (design review R9) | about 2.3 mW a slice (estimate) | 2.37 mW a slice, 19.0 mW in all (`make own-macro-power`) | runs/macro_power_01.rst |
-| memory BIST on each slice's final netlist | passes | 9 of 9 runs pass on the slice's final netlist | runs/route_top_10.rst |
-| scan shift through every chain | one group per scan edge | passes on the routed netlists of both levels (top: 2,979 cycles, every chain intact) | runs/scan_shift_02.rst, runs/route_top_10.rst |
-| mutants caught | 26 of 30 | slice 27 of 30 and 19 of 20 in control logic (sign-off, route_top_11); top 28 of 30 and 18 of 20 (`make bench`); every survivor answered in `doc/verification.rst` | runs/route_top_11.rst, doc/verification.rst |
-| coverage, lines and branches | 90% | slice 99.4% and 99.4%, top 99.5% and 99.1% | `make bench`, sign-off |
-
-`signoff/pending` has no open row. Open weaknesses, also in the run records and the design
-review table (`doc/design_review.rst`):
-
-- The top has not been signed off with the current flow. route_top_11's
-  cell ECO route stopped on a pin without access point (DRT-1231), went on
-  from the wires it left and ended with 818 violations. The router computes
-  pin access only where it has to route, so a routed net that it rips up
-  later can find its pin without one; the ECO takes up the 255 scan-enable
-  nets in every round for that reason (these, with the changed nets, are
-  the 256 wires of route_top_10's second round). Routing again from the
-  start of the stop, and routing the 405 nets named by the violations again
-  twice (commit a96616a, since taken out), gave the same 818 violations,
-  381 of them in the mid region where the ECO put 7 of its 16 delay buffers
-  beside two group roots. The cause is not traced.
-- The cell ECO edits and routes up to three times, counting hold buffers
-  for 1 ps over its margin (4 ps at FF, 8 ps at SS). In route_top_10 one
-  endpoint (`g_port[0].u_port.tail_record[24]_reg/D`) ended at 3.997 ps at
-  FF after the second round's route, which is the top's sign-off hold
-  figure; the changed count has not yet run to the end.
+- Core-clock skew meets the limit only through the cell ECO's delay
+  buffers: 125.6 ps at SS and 129.6 ps at FF after the detailed route,
+  86.1 and 83.5 ps after 16 delay buffers (route_top_12). Five attempts at
+  the tree and the global route (runs/cts_top_01.rst) left 91 to 164 ps at
+  global route: the router moves the trunk's 100 um segments by tens of
+  picoseconds with its layer choice, and it takes one layer range for all
+  clock nets.
+- `flow/back/top_eco_cells.tcl` was not reduced to hold and slew repair: it
+  keeps 891 lines and 26 procedures, and its three routes take 89 minutes
+  of the run.
+- The top's hold at FF, +4.05 ps in every mode, lies 0.05 ps above the cell
+  ECO's own margin, and its hold buffers take 8.96% of its cell area,
+  against a limit of 10%.
 - Every stage after the tree reads the constraints again after its
   parasitics, but the tree, repair, global route and swap ECO sessions keep
   both corners loaded, since the hold repair must see setup at SS. They
   choose one port reference register for both corners, 3.1 to 5.1 ps from
-  each corner's mean in route_top_11, where sign-off chooses the register
-  nearest each mean. Only the cell ECO and the final stage time one corner
-  a session.
-- Core-clock skew meets the limit only through the cell ECO's delay
-  buffers (82.2 ps at SS and 83.2 ps at FF in route_top_10, from 154.3 and
-  148.7 ps before it; route_top_11 planned 16 buffers for 125.6 and 129.6
-  ps). Five attempts at the tree and the global route (runs/cts_top_01.rst)
-  left 91 to 164 ps at global route: the router moves the trunk's 100 um
-  segments by tens of picoseconds with its layer choice, and it takes one
-  layer range for all clock nets. The delay buffers widen sign-off's own
-  `clock_skew_ns` figure, which counts the top's registers alone and has no
-  limit (130.8 ps in route_top_10).
-- The four mutant survivors at each level are
-  answered as equivalent by an argument from the RTL in
-  `doc/verification.rst`, not by a proof. The bench may not reach inside
-  the design, so state that reaches no port, such as the posted tail, is
-  not checked.
+  each corner's mean, where sign-off chooses the register nearest each
+  mean. Only the cell ECO and the final stage time one corner a session.
+- The four mutant survivors at each level are answered as equivalent by an
+  argument from the RTL in `doc/verification.rst`, not by a proof. The
+  bench may not reach inside the design, so state that reaches no port,
+  such as the posted tail, is not checked.
+- Sign-off's equivalence check of the top compares with `scan_en` and
+  `test_mode` at 0 and rests 4 of its 14,642 compare points
+  (`tail_record[34]` of the four ports) on 20,000 random cycles rather than
+  a proof. Its DRC deck ran on 178 of the top's 888 windows.
 - At a core clock slower than the specification's, a register access cut by
   a register reset within about three core cycles of its start reaches the
   core after the four-cycle hold-off ends, and an identification read
   right after it returns stale data. At the specified clocks three core
   cycles are shorter than one `reg_clk` cycle. The slow-clock resets run
   cuts only after that point (`doc/verification.rst`).
-- The flat passes of runs/own_02.rst and runs/own_03.rst came from a method
-  that left the top's side of every net crossing a slice edge without
-  parasitics, and are withdrawn (runs/own_04.rst).
-- The figures of runs/own_04.rst (route_top_03 on the stitched SPEF) were
-  read from logs that were lost with the machine they ran on.
 - The slice's Liberty views give each output one clock-to-output arc, that
   of the nominal late path; at FF the late and early paths of an output
   differ by at most 18.6 ps (10 ps on average). Hold there is judged flat,
   by the ECO's last step and by `make own-flat-timing`. OpenSTA's
   `write_timing_model` writes no early arc, so the hand-off's models of both
-  levels share the limit: per output edge, 19.0 ps for the slice and 14.8 ps
-  for the top at FF, which the NIC must keep as hold margin
-  (runs/handoff_01.rst). The top's model gives clock tree paths on `clk`
+  levels share the limit, which the NIC must keep as hold margin
+  (runs/handoff_02.rst). The top's model gives clock tree paths on `clk`
   whose minimum lies above their maximum; `doc/integration.rst` gives the
   clock arrivals in their place.
 - The flat OpenSTA session takes the slices' root clock gates off their
@@ -149,8 +141,15 @@ review table (`doc/design_review.rst`):
   edge through a gate whose enable is held at 1.
 - Design review R9: sign-off's power and IR checks count the memories'
   Liberty power (7.69 mW a slice), which its `macro_mw` setting can add to
-  but not replace. The specification's rate rule gives 2.37 mW a slice
+  but not replace. The specification's rate rule gives 2.374 mW a slice
   (runs/macro_power_01.rst); the own workload IR check counts by the rule.
+- Timing, power and IR through the memories rest on a typical-only model
+  and are estimates.
+- The flat passes of runs/own_02.rst and runs/own_03.rst came from a method
+  that left the top's side of every net crossing a slice edge without
+  parasitics, and are withdrawn (runs/own_04.rst). The figures of
+  runs/own_04.rst were read from logs that were lost with the machine they
+  ran on.
 
 `make ci` took 8 to 20 minutes in clean-checkout runs on 15 cores shared
 with other work (1,075 s and 896 s in two earlier trials; 637 s for commit
@@ -162,6 +161,7 @@ a3e9b4c beside the top's tree and global route, 11 of 11 passing; 454 s for
 commit 1af6ffd beside a top detailed route, 11 of 11 passing). It runs the bench
 beside the flow, and its longest path is the slice's synthesis and placement
 followed by the stitching and the strip's floorplan.
+
 
 ## Tools
 
@@ -187,6 +187,7 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make final-top` | the top's clock tree, routing, fill, input-setup and slew swap ECO (`flow/back/top_eco.tcl`), cell ECO with skew buffers behind the register group roots and before the slices, SLVT swaps, hold and slew buffers and its route (`flow/back/top_eco_cells.tcl`) and GDS, on twelve threads |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, then the own scripts (`make own`); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make handoff` | after `make signoff`, the hand-off views of each level in `build/handoff/`: database, GDS, netlist, SPEF, LEF, Liberty at three corners (the top's written here), the SDC of every mode and corner written out and read back against sign-off's figures, timing and IR reports and a manifest (`doc/integration.rst`, Hand-off files); `HANDOFF_RUN` names the run in the manifest |
+| `make release RELEASE_RUN=NAME` | the release from a clean checkout: `make signoff` with `--record`, `signoff run --release` of each level in `build/signoff/release_slice` and `build/signoff/release_top`, then `make handoff` (`doc/release.rst`); route_top_12 ran these three steps one by one, not as this one target |
 | `make own`, `make own-bad` | the own sign-off scripts, and each on its failing input; `make own-macro-power` gives the memories' access rates and their power by the specification's rule |
 
 Build outputs go to `build/`. The top reads the routed slice's views;
