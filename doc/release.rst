@@ -1,10 +1,10 @@
 Alpamayo-TXC release 1.0
 ========================
 
-Release 1.0 is tag ``v1.0``. Its results come from run route_top_12: one
+Release 1.0 is commit e8c96da (tag ``v1.0``). Its results come from run route_top_12: one
 ``make -j4 signoff SIGNOFF_RECORD=--record`` from a clean checkout of commit
 01ab31b in an empty build folder and an empty ``HOME``, under sign-off 1.6d.
-The tagged commit differs from 01ab31b only in documents, run records, the
+That commit differs from 01ab31b only in documents, run records, the
 ``runs/signoff.csv`` that the run renewed and the ``make release`` target;
 no flow stage reads any of them.
 
@@ -23,6 +23,12 @@ Verdicts
      - SIGNOFF PASS, 30 checks passed; not applicable: frozen, antenna,
        rebuilt, record
    * - ``signoff run ... --release``, own ``--out``, same build
+     - SIGNOFF PASS, 29 checks passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults
+     - SIGNOFF PASS, 31 checks passed; not applicable: frozen, antenna,
+       rebuilt
+   * - ``--release`` again, in the same clone updated to e8c96da, same
+       build, own ``--out``
      - SIGNOFF PASS, 29 checks passed; not applicable: frozen, antenna,
        rebuilt, levels, faults
      - SIGNOFF PASS, 31 checks passed; not applicable: frozen, antenna,

@@ -138,6 +138,11 @@ rebuilt, record``. ``--record`` renewed both levels' rows of
 and its own ``--out``, on the same build and clone after ``make signoff``
 ended, beside ``make handoff``, read ``SIGNOFF PASS txc_top: 31 passed; not
 applicable: frozen, antenna, rebuilt`` at 09:10, with the same figures.
+Once the release commit e8c96da was made, the clone was updated to it
+(runs/signoff.csv as the run had renewed it, nothing else uncommitted) and
+both ``--release`` runs were made again on the same build, each with an
+``--out`` of its own: slice ``SIGNOFF PASS: 29 passed`` at 09:54, top
+``SIGNOFF PASS: 31 passed`` at 10:07.
 
 .. list-table:: Top, sign-off's figures
    :header-rows: 1

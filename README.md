@@ -20,9 +20,11 @@ gave SIGNOFF PASS at both levels (slice 28 checks, top 30) with every own
 script passing. `signoff run --release`, each level in a folder of its own,
 on the same build, in the run's clone (commit 01ab31b with the
 `runs/signoff.csv` that the run renewed), read SIGNOFF PASS at both levels
-with nothing open: slice 29 checks, top 31.
+with nothing open: slice 29 checks, top 31. Both `--release` runs were made
+again in that clone once it was updated to the release commit, with nothing
+uncommitted, on the same build, with the same verdicts.
 The hand-off views of that run are described in runs/handoff_02.rst and
-`doc/release.rst`. The release commit, tagged `v1.0`, differs from 01ab31b
+`doc/release.rst`. The release commit is e8c96da (tag `v1.0`), which differs from 01ab31b
 only in documents, run records, the renewed `runs/signoff.csv` and the
 `make release` target, none of which a flow stage reads.
 
@@ -158,7 +160,8 @@ for commit 0284d22 with nothing else running, 11 of 11 passing; 680 s
 for commit a7fa212 beside a top ECO, 11 of 11 passing; 411 s for commit
 8c02a60 with nothing else running, 11 of 11 passing; 441 s for commit
 a3e9b4c beside the top's tree and global route, 11 of 11 passing; 454 s for
-commit 1af6ffd beside a top detailed route, 11 of 11 passing). It runs the bench
+commit 1af6ffd beside a top detailed route, 11 of 11 passing; 293 s for
+commit e8c96da with nothing else running, 11 of 11 passing). It runs the bench
 beside the flow, and its longest path is the slice's synthesis and placement
 followed by the stitching and the strip's floorplan.
 
