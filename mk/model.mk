@@ -1,4 +1,4 @@
-# model checking of the record protocol and the slice pipeline, outside CI
+# model checking of the record protocol, the slice pipeline and the register port, outside CI
 .PHONY: model model-faults model-tools
 
 MODEL := $(BUILD)/murphi
@@ -13,9 +13,16 @@ PIPELINE_QUEUES := -e 's/^  QUEUES: .*/  QUEUES: 2;/' -e 's/^  WINDOW: .*/  WIND
 PROTOCOL_FAULTS := HOLD_COMPLETION TAIL_FURTHEST REUSE_ON_SAME_PORT
 PIPELINE_FAULTS := HOLD_COMPLETION TAIL_FURTHEST SCAN_AFTER_WRITEBACK BOOK_SCAN_WRITES SCAN_AGAIN_AT_WIDTH
 
+# SCHEME_1V1 false is release 1.0's front end
+REGISTER_FAULTS := SCHEME_1V1 LINK_OFF_REGISTER_RESET START_AFTER_HOLD_OFF START_AFTER_LINK \
+  HOST_HALF_OFF_CORE_RESET REQUEST_WHILE_WAITING HELD_COMMAND ACK_UNTIL_RELEASE RDATA_WITH_ACK
+
+# the register model proves progress by its liveness property, which also covers deadlock
+register_flags = case $(1) in register*) echo --deadlock-detection off ;; esac
+
 # generate, compile and run one verifier; status 0 no error, 1 error found, 124 time-out
 define verify
-	rumur --threads $(2) $(MODEL)/$(1).m --output $(MODEL)/$(1).c > $(MODEL)/$(1).rumur.log 2>&1 \
+	rumur $(3) --threads $(2) $(MODEL)/$(1).m --output $(MODEL)/$(1).c > $(MODEL)/$(1).rumur.log 2>&1 \
 	  || { cat $(MODEL)/$(1).rumur.log; exit 2; }; \
 	cc -std=c11 -O2 -mcx16 -o $(MODEL)/$(1) $(MODEL)/$(1).c -lpthread > $(MODEL)/$(1).cc.log 2>&1 \
 	  || { tail -20 $(MODEL)/$(1).cc.log; exit 2; }; \
@@ -23,7 +30,8 @@ define verify
 endef
 
 summary = grep -h "states, .* rules fired" $(MODEL)/$(1).log | sed 's/^[[:space:]]*//'
-message = awk '/error trace for the error/ { found = 1; next } found && NF { sub(/^[ \t]+/, ""); print; exit }' $(MODEL)/$(1).log
+message = awk '/error trace for the error/ { found = 1; next } found && NF { sub(/^[ \t]+/, ""); print; exit } \
+  /liveness property .* violated|cover .* not hit/ { sub(/^[ \t]+/, ""); sub(/:$$/, ""); print; exit }' $(MODEL)/$(1).log
 
 model-tools:
 	@command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
@@ -33,9 +41,11 @@ model: model-tools
 	@cp murphi/txc_protocol.m $(MODEL)/protocol.m
 	@cp murphi/txc_pipeline.m $(MODEL)/pipeline.m
 	@sed $(PIPELINE_QUEUES) murphi/txc_pipeline.m > $(MODEL)/pipeline_queues.m
+	@cp murphi/txc_register.m $(MODEL)/register.m
 	@failed=0; \
-	for name in protocol pipeline pipeline_queues; do \
-	  ( $(call verify,$$name,$(MODEL_THREADS)) ); status=$$?; \
+	for name in protocol pipeline pipeline_queues register; do \
+	  flags=$$($(call register_flags,$$name)); \
+	  ( $(call verify,$$name,$(MODEL_THREADS),$$flags) ); status=$$?; \
 	  case $$status in \
 	    0) grep -q "No error found" $(MODEL)/$$name.log || status=3 ;; \
 	  esac; \
@@ -57,10 +67,15 @@ model-faults: model-tools
 	@for rule in $(PIPELINE_FAULTS); do \
 	  sed "s/^  $$rule: true;/  $$rule: false;/" murphi/txc_pipeline.m > $(MODEL)/pipeline_without_$$rule.m; \
 	done
+	@for rule in $(REGISTER_FAULTS); do \
+	  sed "s/^  $$rule: true;/  $$rule: false;/" murphi/txc_register.m > $(MODEL)/register_without_$$rule.m; \
+	done
 	@failed=0; \
-	for name in $(addprefix protocol_without_,$(PROTOCOL_FAULTS)) $(addprefix pipeline_without_,$(PIPELINE_FAULTS)); do \
-	  ( $(call verify,$$name,1) ); status=$$?; \
-	  if [ $$status -eq 1 ] && grep -q "error trace for the error" $(MODEL)/$$name.log; then \
+	for name in $(addprefix protocol_without_,$(PROTOCOL_FAULTS)) $(addprefix pipeline_without_,$(PIPELINE_FAULTS)) \
+	    $(addprefix register_without_,$(REGISTER_FAULTS)); do \
+	  flags=$$($(call register_flags,$$name)); \
+	  ( $(call verify,$$name,1,$$flags) ); status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q -e "error trace for the error" -e "liveness property .* violated" $(MODEL)/$$name.log; then \
 	    echo "model $$name: counterexample, $$($(call message,$$name)), $$($(call summary,$$name))"; \
 	  else \
 	    echo "model $$name: FAILED, no counterexample (status $$status)"; failed=1; \
