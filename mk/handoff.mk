@@ -15,11 +15,23 @@ HANDOFF_REPORT_MODES := func shift
 HANDOFF_REPORT_CORNERS := slow fast
 HANDOFF_SPEF := slow_maxrc typical fast_minrc
 
+# The top's final files, its sign-off and its own checks. An ECO'd top is handed off with the
+# slice's views unchanged by pointing these at the ECO's folders, for example
+# HANDOFF_TOP_FLOW=build/eco/txc_top HANDOFF_TOP_SIGNOFF=build/signoff/txc_top_eco HANDOFF_TOP_OWN=build/eco/own
+HANDOFF_TOP_FLOW ?= $(FLOW)/txc_top
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/txc_top
+HANDOFF_TOP_OWN ?= $(BUILD)/own
+
+handoff_flow = $(if $(filter txc_top,$(1)),$(HANDOFF_TOP_FLOW),$(FLOW)/$(1))
+handoff_signoff = $(if $(filter txc_top,$(1)),$(HANDOFF_TOP_SIGNOFF),$(BUILD)/signoff/$(1))
+handoff_own = $(if $(filter txc_top,$(1)),$(HANDOFF_TOP_OWN),$(BUILD)/own)
+handoff_sources = $(foreach level,$(HANDOFF_LEVELS),$(level):$(call handoff_flow,$(level)):$(call handoff_signoff,$(level)):$(call handoff_own,$(level)))
+
 # The final files are read as they stand and never rebuilt from here, so that a hand-off never
 # starts the flow again: handoff-files only checks that they exist.
-handoff_final = $(FLOW)/$(1)/6_final.odb $(FLOW)/$(1)/6_final.gds $(FLOW)/$(1)/6_final.v $(FLOW)/$(1)/6_final.spef \
-  $(BUILD)/signoff/$(1)/report.json $(BUILD)/signoff/$(1)/ir/VDD.log $(BUILD)/signoff/$(1)/ir/VSS.log \
-  $(BUILD)/own/ir/func_$(1).log $(BUILD)/own/ir/shift_$(1).log
+handoff_final = $(addprefix $(call handoff_flow,$(1))/6_final.,odb gds v spef) \
+  $(addprefix $(call handoff_signoff,$(1))/,report.json ir/VDD.log ir/VSS.log) \
+  $(call handoff_own,$(1))/ir/func_$(1).log $(call handoff_own,$(1))/ir/shift_$(1).log
 HANDOFF_FINAL := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_final,$(level))) \
   $(FLOW)/txc_slice/6_final.lef $(foreach corner,$(HANDOFF_CORNERS),$(FLOW)/txc_slice/6_final_$(corner).lib)
 
@@ -35,23 +47,24 @@ handoff_copy = mkdir -p $(dir $(2)) && { cmp -s $(1) $(2) || cp $(1) $(2); }
 
 handoff-files:
 	@missing=0; for file in $(HANDOFF_FINAL); do \
-	  test -f $$file || { echo "handoff: $$file does not exist; make signoff builds it"; missing=1; }; \
+	  test -f $$file || { echo "handoff: $$file does not exist; make signoff builds it, or make eco-signoff for an ECO'd top"; missing=1; }; \
 	done; exit $$missing
-	@for level in $(HANDOFF_LEVELS); do \
-	  for ext in odb gds v; do $(call handoff_copy,$(FLOW)/$$level/6_final.$$ext,$(HANDOFF)/$$level/$$level.$$ext); done; \
-	  for spef in $(HANDOFF_SPEF); do $(call handoff_copy,$(FLOW)/$$level/6_final.spef,$(HANDOFF)/$$level/$${level}_$$spef.spef); done; \
-	  $(call handoff_copy,$(BUILD)/signoff/$$level/report.json,$(HANDOFF)/$$level/reports/signoff_report.json); \
+	@for sources in $(handoff_sources); do \
+	  IFS=: read level flow signoff own <<< "$$sources"; \
+	  for ext in odb gds v; do $(call handoff_copy,$$flow/6_final.$$ext,$(HANDOFF)/$$level/$$level.$$ext); done; \
+	  for spef in $(HANDOFF_SPEF); do $(call handoff_copy,$$flow/6_final.spef,$(HANDOFF)/$$level/$${level}_$$spef.spef); done; \
+	  $(call handoff_copy,$$signoff/report.json,$(HANDOFF)/$$level/reports/signoff_report.json); \
 	  for rail in VDD VSS; do \
-	    $(call handoff_copy,$(BUILD)/signoff/$$level/ir/$$rail.log,$(HANDOFF)/$$level/reports/ir/signoff_workload_$$rail.log); \
+	    $(call handoff_copy,$$signoff/ir/$$rail.log,$(HANDOFF)/$$level/reports/ir/signoff_workload_$$rail.log); \
 	  done; \
-	  $(call handoff_copy,$(BUILD)/own/ir/func_$$level.log,$(HANDOFF)/$$level/reports/ir/workload_1.25.log); \
-	  $(call handoff_copy,$(BUILD)/own/ir/shift_$$level.log,$(HANDOFF)/$$level/reports/ir/shift_half_flops.log); \
+	  $(call handoff_copy,$$own/ir/func_$$level.log,$(HANDOFF)/$$level/reports/ir/workload_1.25.log); \
+	  $(call handoff_copy,$$own/ir/shift_$$level.log,$(HANDOFF)/$$level/reports/ir/shift_half_flops.log); \
 	done
 	@$(call handoff_copy,$(FLOW)/txc_slice/6_final.lef,$(HANDOFF)/txc_slice/txc_slice.lef)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_copy,$(FLOW)/txc_slice/6_final_$$corner.lib,$(HANDOFF)/txc_slice/txc_slice_$$corner.lib); \
 	done
-	@echo "handoff: final files of $(HANDOFF_LEVELS) in $(HANDOFF)"
+	@echo "handoff: final files of $(HANDOFF_LEVELS) in $(HANDOFF), the top's from $(HANDOFF_TOP_FLOW)"
 
 # timing sessions read copies of the sequential views without the clock gates' held-open condition
 HANDOFF_LIBERTY := $(HANDOFF)/work/liberty/liberty.done
@@ -94,6 +107,7 @@ $(HANDOFF)/txc_top/txc_top_%.lib: $(HANDOFF)/txc_top/sdc/txc_top_func_%.sdc flow
 	@$(call handoff_env,txc_top,$*) MODEL_SDC=$< MODEL_OUT=$@ $(HANDOFF_OPENROAD) flow/handoff/timing_model_top.tcl \
 	  > $(HANDOFF)/work/timing_model_top_$*.log 2>&1 || { tail -20 $(HANDOFF)/work/timing_model_top_$*.log; exit 1; }
 	@echo "handoff: $@"
+	@grep -h '^clock tree' $(HANDOFF)/work/timing_model_top_$*.log
 
 handoff-views: $(HANDOFF_SDC) $(HANDOFF)/txc_top/txc_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/txc_top/txc_top_$(corner).lib)
 
@@ -126,17 +140,27 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_clock_to_output,$(level),slow,1)))
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_clock_to_output,$(level),fast,3)))
 
+# every model's clock tree paths, the minimum at or below the maximum on each edge
+HANDOFF_MODELS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib))
+$(HANDOFF)/work/clock_tree.txt: $(HANDOFF_MODELS) flow/handoff/clock_tree.tcl
+	@MODELS="$(HANDOFF_MODELS)" tclsh flow/handoff/clock_tree.tcl > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+
 handoff-check: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF)/work/check/$(level)_$(mode)_$(corner).log))) \
-  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,slow fast,$(HANDOFF)/$(level)/reports/timing/clock_to_output_$(corner).rpt))
+  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,slow fast,$(HANDOFF)/$(level)/reports/timing/clock_to_output_$(corner).rpt)) \
+  $(HANDOFF)/work/clock_tree.txt
 	@cat $(filter %.log,$^) | grep -h '^check ' > $(HANDOFF)/work/check/summary.txt
 	@for level in $(HANDOFF_LEVELS); do grep " $$level " $(HANDOFF)/work/check/summary.txt > $(HANDOFF)/$$level/reports/sdc_check.txt; done
 	@cat $(HANDOFF)/work/check/summary.txt
 	@grep -h '^clock to output' $(HANDOFF)/work/clock_to_output_*.log
+	@cat $(HANDOFF)/work/clock_tree.txt
 
-# The read-back must fail on a written SDC from which one port's input delays are removed.
+# The read-back must fail on a written SDC from which one port's input delays are removed, and
+# the clock tree check on the top's fast model with its minimum and maximum swapped.
 HANDOFF_BAD_SDC := $(HANDOFF)/work/bad/txc_slice_func_slow_no_port_delay.sdc
-handoff-bad: $(HANDOFF)/txc_slice/sdc/txc_slice_func_slow.sdc
+HANDOFF_BAD_MODEL := $(HANDOFF)/work/bad/txc_top_fast_swapped.lib
+handoff-bad: $(HANDOFF)/txc_slice/sdc/txc_slice_func_slow.sdc $(HANDOFF)/txc_top/txc_top_fast.lib
 	@mkdir -p $(dir $(HANDOFF_BAD_SDC))
 	@port=$$(grep -m1 '^set_input_delay' $< | grep -o 'get_ports {[^}]*}'); \
 	  awk -v port="$$port" '!(/^set_input_delay/ && index($$0, port))' $< > $(HANDOFF_BAD_SDC); \
@@ -150,6 +174,13 @@ handoff-bad: $(HANDOFF)/txc_slice/sdc/txc_slice_func_slow.sdc
 	  || { echo "handoff-bad: the read-back failed for another reason"; \
 	  tail -20 $(HANDOFF)/work/bad/check.log; exit 1; }
 	@echo "handoff-bad: the missing port delay was found"
+	@sed -e 's/min_clock_tree_path/swapped_clock_tree_path/; s/max_clock_tree_path/min_clock_tree_path/; s/swapped_clock_tree_path/max_clock_tree_path/' \
+	  $(HANDOFF)/txc_top/txc_top_fast.lib > $(HANDOFF_BAD_MODEL)
+	@if MODELS=$(HANDOFF_BAD_MODEL) tclsh flow/handoff/clock_tree.tcl > $(HANDOFF)/work/bad/clock_tree.txt 2>&1; then \
+	  echo "handoff-bad: the clock tree check passed a model with its minimum and maximum swapped"; exit 1; fi
+	@grep -h '^FAIL .*lies above' $(HANDOFF)/work/bad/clock_tree.txt \
+	  || { echo "handoff-bad: the clock tree check failed for another reason"; cat $(HANDOFF)/work/bad/clock_tree.txt; exit 1; }
+	@echo "handoff-bad: the swapped clock tree paths were found"
 
 handoff-manifest:
-	@HANDOFF=$(HANDOFF) HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_LEVELS="$(HANDOFF_LEVELS)" tclsh flow/handoff/manifest.tcl
+	@HANDOFF=$(HANDOFF) HANDOFF_RUN="$(HANDOFF_RUN)" HANDOFF_SOURCES="$(handoff_sources)" tclsh flow/handoff/manifest.tcl
