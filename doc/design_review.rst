@@ -224,6 +224,90 @@ holds.
      - Passed: ``+test=review`` with the assertion enabled, ``make model``,
        ``make model-faults``.
 
+Release 1.1 review
+------------------
+
+The plan for release 1.1, which mends the register-reset erratum by an ECO of
+the released top, was reviewed against the specification and the released
+RTL of the register front end and core side. Rows E1 to E5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 23 7 21 26 18
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - status
+   * - E1
+     - A core reset clears the front end's state that also holds the host's
+       acknowledge phase. With ``reg_ack`` high on an ``ID`` read and a
+       ``rst_n`` pulse, ``reg_ack`` stays high for good, or falls before
+       ``reg_req``.
+     - high
+     - A core reset touches only the request level and the wait for the
+       core's acknowledge. ``reg_ack``, ``reg_rdata`` and the wait for
+       ``reg_req`` to fall stay on the register reset.
+     - Bench reset sweep: a core reset of minimum width at each cycle of an
+       access, ``reg_ack`` high among them, at each core period.
+     - Passed on the patched RTL: the reset sweep's core-reset cuts at the
+       four core periods, ``reg_clk`` at four phases (runs/eco_resets_01.rst),
+       and ``make model``, whose register model finds no error with release
+       1.1's scheme. A front end that puts the host state on the core reset
+       fails the sweep with ``reg_ack`` falling before ``reg_req``.
+   * - E2
+     - With the handshake state off the register reset, a write waiting on
+       ``reg_req`` is started four cycles into a four-cycle register reset.
+     - high
+     - A new command also needs the register reset low and the hold-off
+       counter at zero. The counter stays, on the register reset.
+     - Bench reset sweep: ``reg_req`` held high for a write through a
+       register reset, which must not be performed.
+     - Passed on the patched RTL: eight writes raised two ``reg_clk`` edges
+       into a register reset at each core period (runs/eco_resets_01.rst). A
+       write raised before the front end has seen the reset may be performed
+       once, as the interface document states.
+   * - E3
+     - A minimum-width core reset (four ``clk`` cycles) can fall between two
+       ``reg_clk`` edges, so a register-domain copy of it is never seen and the
+       handshake flip-flops stay unknown at power-on.
+     - high
+     - The handshake half is reset while the synchronized ``memory_ready``
+       level is low, which lasts through the memory clear.
+     - Four-state reset simulation with a four-cycle ``rst_n`` at each
+       ``reg_clk`` phase, and the bench reset sweep with the ``reg_clk`` phase
+       swept over 8 ns.
+     - Passed: ``make reset-x-sim-phases`` on the patched RTL and on the
+       ECO netlist of run eco_top_01, at all eight phases; its bad input,
+       without the handshake half's reset, fails at every phase. The bench's
+       sweep is two-state and leaves power-on to these runs.
+   * - E4
+     - The [frozen] table keeps placement and the clock tree, but the patch
+       adds synchronizer flip-flops and sweeps replaced cells, so the ECO's
+       own sign-off cannot pass.
+     - medium
+     - The new registers and the swept cells are listed under ``except``. The
+       bounds on cells added and removed are the ECO's goals.
+     - The ECO's sign-off run, frozen check.
+     - Passed on run eco_top_01: ``frozen`` 6 of 6 with the 5 added
+       registers and 178 removed cells under ``except``. That run's ECO is
+       not signed off (its route, Alpamayo-TXC release 1.1).
+   * - E5
+     - New flip-flops come from a fresh synthesis as plain flip-flops outside
+       every chain. Stitched, a synchronizer's stages must stay in order and
+       the new shift paths need hold repair.
+     - medium
+     - New flip-flops are scan flip-flops, spliced into the nearest top chain
+       first stage before second, and hold is repaired in every mode on the
+       changed nets.
+     - Shift simulation and flat timing of the ECO netlist, and the ECO's
+       sign-off crossings and timing checks.
+     - Partly: the shift simulation of eco_top_01's ECO netlist passes
+       through every chain, and its crossings pass. Hold repair and flat
+       timing were not run, since that run's route broke timing.
+
 The test column names the tests of each row, and a row is covered once every
 test named in it passes. The status column gives the runs that passed on the
 current RTL.

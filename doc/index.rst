@@ -17,3 +17,4 @@ slices.
    verification
    models
    release
+   release_1_1

@@ -299,10 +299,61 @@ early and late arrival at the top's own registers, with the input driver of
 the constraints on the clock port, and the port budgets count from it. The
 flat range is the own skew check's late arrival at all 15,321 core-clock
 registers, slices included. The model ranges are the Liberty models' clock
-tree paths, which leave out that driver and the derates. The top's model
-gives clock tree paths on ``clk`` that do not describe the tree (at FF its
-minimum, 300.6 ps, lies above its maximum, 227.3 ps), so the flat figures
-stand in their place.
+tree paths, which leave out that driver and the derates.
+
+OpenSTA's model writer picks the earliest and latest register of a clock by
+its whole latency, the slices' internal latency included, and then writes
+only the top's part of that latency. The top's models of release 1.0 are
+therefore short by a slice's internal latency (156 to 231 ps) wherever an
+end of the range lies inside a slice, and at FF their minimum on ``clk``
+lies above their maximum. The hand-off target now writes each clock tree
+path as the whole latency less the source latency, from the same session
+with derates unset, and ``make handoff`` fails a model whose minimum lies
+above its maximum. For the 1.0 models, which stay as shipped, the NIC must
+use these figures on ``clk`` instead, in ps, without derates or the port's
+driver:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - edge
+     - 1.0 model, min to max
+     - corrected, min to max
+     - flat timing, min to max
+   * - SS
+     - rise
+     - 291.0 to 316.0
+     - 451.8 to 547.4
+     - 455.8 to 552.6
+   * - SS
+     - fall
+     - 315.1 to 628.0
+     - 492.4 to 628.0
+     - 499.3 to 628.0
+   * - TT
+     - rise
+     - 237.9 to 260.4
+     - 359.1 to 443.3
+     - not run
+   * - TT
+     - fall
+     - 257.3 to 282.6
+     - 385.6 to 478.6
+     - not run
+   * - FF
+     - rise
+     - 300.6 to 227.3
+     - 300.6 to 383.7
+     - 300.6 to 385.6
+   * - FF
+     - fall
+     - 312.0 to 246.5
+     - 312.0 to 413.1
+     - 312.0 to 418.4
+
+The corrected figures lie 0 to 6.9 ps below flat timing, which was run once
+on the route_top_12 build and is not part of the hand-off target.
 
 Port budgets
 ------------
@@ -598,6 +649,18 @@ sign-off to the thousandth of a picosecond.
      - reads back a func SDC without one port's input delays, and fails
        unless the read-back finds it
 
+Release 1.1
+-----------
+
+Release 1.1 changes the top's register port only (Alpamayo-TXC release 1.1)
+and is made as an ECO of release 1.0's routed top. Outline, pins and pin
+order are those of 1.0, and the ECO's sign-off configuration checks that
+they stay so. The NIC top owner must take the top's new GDS, LEF, Liberty
+models, netlist and SPEF, and time the NIC again with them. The slice's
+views are unchanged. ``make handoff HANDOFF_TOP_FLOW=build/eco/txc_top
+HANDOFF_TOP_SIGNOFF=build/signoff/txc_top_eco HANDOFF_TOP_OWN=build/eco/own``
+writes the hand-off with the ECO'd top, as ``make release`` does.
+
 Weaknesses
 ----------
 
@@ -610,8 +673,10 @@ Weaknesses
   after, run route_top_12). Sign-off's top-only ``clock_skew_ns`` reads
   99.4 ps.
 * The models have no early clock-to-output arcs (Corners and models).
-* The top's model gives clock tree paths on ``clk`` that do not describe
-  the tree (Clocks).
+* The 1.0 top models' clock tree paths on ``clk`` are short by the slices'
+  internal latency (Clocks). The hand-off target corrects them, and its
+  check on the order of minimum and maximum would not have caught the SS and
+  TT models, which were in order but short.
 * Timing, power and IR through the memories rest on a typical-only model and
   are estimates. Sign-off counts the memories' Liberty power (7.69 mW a
   slice), which its settings can add to but not replace. The own IR check

@@ -319,21 +319,36 @@ domain. A reset must stay low for at least four cycles of its clock.
      - Every core register returns to its reset value, including the
        thresholds and counters, and every queue's head, tail, map entries and
        bitmap are lost. ``cplN_ready`` and ``upd_valid`` are low. A beat not
-       yet transferred is lost.
+       yet transferred is lost. The register port keeps ``reg_ack``,
+       ``reg_rdata`` and the host's place in the handshake, so an access
+       already acknowledged completes its four phases as usual.
    * - ``rst_n`` rises
      - Each slice clears its memories in 128 cycles. ``cplN_ready`` stays low
        and the register port withholds ``reg_ack`` until every slice has
        finished. The first record can be accepted on the cycle after
-       ``cplN_ready`` rises.
+       ``cplN_ready`` rises. The port's handshake with the core is held idle
+       until the memory clear has ended, so an access that the core had not
+       acknowledged is performed once after it.
    * - ``reg_rst_n`` low
      - The register front end returns to idle and ``reg_ack`` falls. The
        core keeps every register and all traffic. An access cut by the reset
-       is either performed once or not at all. A write cut by it never
-       writes a value or address other than the one requested.
+       is either performed once or not at all, and its read data are
+       discarded. A write cut by it never writes a value or address other
+       than the one requested. Once the front end has seen the reset, two
+       ``reg_clk`` edges after ``reg_rst_n`` falls, no request is taken
+       while it is low, even with ``reg_req`` held high. A request raised
+       before that may still be performed once.
    * - ``reg_rst_n`` rises
      - The front end accepts a new request no earlier than four ``reg_clk``
-       cycles later, and only once the core has finished any access that was
-       in progress.
+       cycles later, and only once the handshake with the core of any access
+       in progress has ended, at any ratio of the two clocks.
+
+Release 1.0 ended its wait after the four cycles once a synchronized copy of
+the core's busy level was low. The core raises that level up to three core
+cycles after the request, so with a slow core clock a cut access could still
+be in flight, and its acknowledge then completed the next request with the
+wrong data. Release 1.1 keeps the handshake with the core running through a
+register reset instead, as the table states.
 
 Memory BIST
 -----------

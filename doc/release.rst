@@ -1,7 +1,8 @@
 Alpamayo-TXC release 1.0
 ========================
 
-Release 1.0 is commit e8c96da (tag ``v1.0``). Its results come from run route_top_12: one
+Release 1.0 is commit e8c96da. A git tag does not reach the landed
+repository, so each release is named by its commit alone. Its results come from run route_top_12: one
 ``make -j4 signoff SIGNOFF_RECORD=--record`` from a clean checkout of commit
 01ab31b in an empty build folder and an empty ``HOME``, under sign-off 1.6d.
 That commit differs from 01ab31b only in documents, run records, the
@@ -65,20 +66,23 @@ committed.
 Rebuilding
 ----------
 
-From a clean checkout, with the locked limits beside it for sign-off's
-``lock`` check and the tools of the README installed::
+From a clean checkout of e8c96da or of any later commit, with the locked
+limits beside it for sign-off's ``lock`` check and the tools of the README
+installed::
 
-   make release RELEASE_RUN=route_top_12
+   make signoff SIGNOFF_RECORD=--record
+   make release-slice release-top
+   make handoff HANDOFF_RUN=route_top_12
 
-runs ``make signoff`` with ``--record``, sign-off's ``--release`` run of
-each level in ``build/signoff/release_slice`` and
-``build/signoff/release_top``, and ``make handoff``. The target was not run as one
-command for this release: route_top_12 ran its three steps one after the
-other in the same clone (``make signoff``, the two ``--release`` runs, then
-``make handoff HANDOFF_RUN=route_top_12``). Route_top_12's
-``make signoff`` took 2 hours 29 minutes with ``-j4`` on 15 cores. The
-flow pins its thread counts; route_top_12 repeated route_top_11's figures
-at every stage up to the swap ECO, whose inputs were the same.
+rebuild release 1.0 and its hand-off, since release 1.1 leaves 1.0's RTL,
+scripts and targets as they are and adds its own in ``eco/``,
+``flow/eco/`` and ``mk/eco.mk``. In e8c96da ``make release`` ran these three
+steps. It was not run as one command for release 1.0: route_top_12 ran the
+steps one after the other in the same clone. Route_top_12's ``make signoff``
+took 2 hours 29 minutes with ``-j4`` on 15 cores. The flow pins its thread
+counts; route_top_12 repeated route_top_11's figures at every stage up to
+the swap ECO, whose inputs were the same. From release 1.1 on, ``make
+release`` builds release 1.1 (Alpamayo-TXC release 1.1).
 
 Open items
 ----------
@@ -102,8 +106,16 @@ the README and the run records:
 - The Liberty models have no early clock-to-output arcs; the NIC must keep
   up to 19.1 ps (slice) and 14.7 ps (top) at FF as hold margin at the
   outputs.
-- The top's model gives clock tree paths on ``clk`` whose minimum lies
-  above their maximum.
+- The top's model gives clock tree paths on ``clk`` that are short by the
+  slices' internal latency, so that at FF their minimum lies above their
+  maximum. The hand-off target now corrects them, and the integration notes
+  give the figures that the NIC must use with the 1.0 models.
+- The register front end breaks the interface document's rule for a
+  register reset (Resets and start-up) when the core clock is slow: a reset
+  that cuts an access within three core cycles of its request can let the
+  hold-off end first, and the core's acknowledge of the cut access then
+  completes the next request with the wrong data. Release 1.1 mends it
+  (Alpamayo-TXC release 1.1).
 - Timing, power and IR through the memories rest on a typical-only model
   and are estimates.
 - No scan patterns and no SDF are delivered.

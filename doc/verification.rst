@@ -110,6 +110,23 @@ and the ``ID`` read that follows then returns the counter's value. At the
 specified clocks three core cycles are less than one ``reg_clk`` cycle, so
 this cannot happen.
 
+Register-reset sweep (release 1.1)
+----------------------------------
+
+The hold-off above is not enough: the 32 ns run cuts the counter read only
+from 13 cycles after ``reg_req`` rises, and a cut within three core cycles of
+the request still lets the next request complete with the cut access's data
+(Alpamayo-TXC release 1.1). Release 1.1's ``eco/bench.patch`` adds the reset
+sweep, which cuts reads and writes at every ``reg_clk`` edge of the handshake
+with both resets, at core periods of 1.176, 8, 32 and 80 ns
+(runs/eco_resets_01.rst). Under ``signoff/txc_top_eco.toml`` it runs after
+``+test=resets +seed=4 +period_ns=32``, since the bench already has twelve
+runs, sign-off's most. It fails on release 1.0's RTL with 10 errors at 32
+and 80 ns and passes on release 1.1's. The fault
+``eco/faults/link_on_register_reset.patch`` puts the handshake back on the
+register reset, and the ECO configuration's ``faults`` check expects the
+bench to fail on it; that check has not been run yet.
+
 Mutant survivors
 ----------------
 

@@ -320,8 +320,27 @@ foreach net [$block getNets] {
 }
 global_route -congestion_report_file $out/eco_congestion.rpt -verbose
 detailed_route -output_drc $out/eco_drc.rpt -verbose 1
-set violations [llength [regexp -all -inline -line {^violation type} [read [open $out/eco_drc.rpt]]]]
-puts "eco edit: detailed route, $violations violations"
+write_db $out/eco_routed.odb
+
+# The route left one M4 spacing marker against a slice's edge (runs/eco_top_01.rst): the nets
+# that the markers name are taken up and routed again, up to twice.
+for {set pass 0} {1} {incr pass} {
+  set report [read [open $out/eco_drc.rpt]]
+  set violations [llength [regexp -all -inline -line {^violation type} $report]]
+  puts "eco edit: detailed route, $violations violations"
+  if {!$violations || $pass == 2} {
+    break
+  }
+  set nets [lsort -unique [regexp -all -inline {net:\S+} $report]]
+  foreach item $nets {
+    set net [$block findNet [string range $item 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco edit: [llength $nets] nets of the markers routed again"
+  detailed_route -output_drc $out/eco_drc.rpt -verbose 1
+}
 if {$violations} {
   error "the ECO route left $violations violations"
 }

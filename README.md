@@ -24,7 +24,7 @@ with nothing open: slice 29 checks, top 31. Both `--release` runs were made
 again in that clone once it was updated to the release commit, with nothing
 uncommitted, on the same build, with the same verdicts.
 The hand-off views of that run are described in runs/handoff_02.rst and
-`doc/release.rst`. The release commit is e8c96da (tag `v1.0`), which differs from 01ab31b
+`doc/release.rst`. The release commit is e8c96da, which differs from 01ab31b
 only in documents, run records, the renewed `runs/signoff.csv` and the
 `make release` target, none of which a flow stage reads.
 
@@ -36,6 +36,36 @@ through the cell ECO's 16 delay buffers, not by the clock tree; the cell
 ECO script was not reduced; the flow's sessions before the cell ECO keep
 both corners loaded; four mutant survivors a level are argued equivalent,
 not proved; the timing models have no early arcs.
+
+## Release 1.1, in progress
+
+Release 1.1 mends the register-reset erratum: with a slow core clock, a
+register reset that cut an access within three core cycles of its request
+let the next request complete with the cut access's data (an `ID` read
+returned a counter value). The change keeps the register port's handshake
+with the core running through a register reset, and resets it only while
+the memories are cleared (`doc/release_1_1.rst`). It is a patch in `eco/`,
+applied to a copy of the sources, so that `make signoff` still builds
+release 1.0 unchanged.
+
+- The bench's new reset sweep fails on release 1.0's RTL (10 errors, at core
+  periods of 32 and 80 ns) and passes on the patch, as does every other bench
+  run (runs/eco_resets_01.rst). The register model of `make model` finds the
+  erratum on 1.0's scheme and nothing on 1.1's. Sign-off's bench, coverage and
+  mutants checks pass on the patched RTL under `signoff/txc_top_eco.toml`
+  (mutants 86.7%, control 90%).
+- `make eco` copies the changed cones into 1.0's routed top (run eco_top_01,
+  runs/eco_top_01.rst): 229 cells added, 178 removed, none moved. The ECO
+  netlist is equivalent to the patched RTL's synthesis, its frozen, structure
+  and crossings checks pass, and its shift simulation and four-state reset
+  sweep pass.
+- Not signed off: the route of the changed nets did not converge in two
+  attempts, and a route of the whole top rerouted 20,989 nets against the
+  goal of 450 and broke timing (setup -1,671 ps at SS, hold -141 ps at FF).
+  The hold round, the ECO's full sign-off and `make release` were not run.
+  `signoff/pending` lists the `nets_rerouted` goal.
+
+The figures below are release 1.0's.
 
 ## Targets and results
 
@@ -96,6 +126,21 @@ buffers. The RTL is frozen (runs/rtl_freeze.rst).
 
 ## Weaknesses
 
+- Release 1.1 is not signed off: the ECO's route (runs/eco_top_01.rst and
+  the section above). The hold round, the ECO's full sign-off with
+  `--release`, its own scripts other than the shift simulation and the reset
+  sweep, and its hand-off were not run.
+- Two mutants of the patched register port survive the bench: bit 21 of the
+  read data held at 0 (no register read in the bench returns that bit set),
+  and the busy synchronizer's reset value inverted (a request may then be
+  taken two `reg_clk` cycles earlier after the memory clear). Neither has a
+  better test yet.
+- A write raised before the front end has seen a register reset, two
+  `reg_clk` edges after `reg_rst_n` falls, may still be performed once; the
+  interface document states it, and release 1.0 behaves the same.
+- The hand-off's new check on the top's clock tree paths checks their order
+  only; it would not have caught 1.0's SS and TT models, which were in order
+  but short by the slices' internal latency.
 - Core-clock skew meets the limit only through the cell ECO's delay
   buffers: 125.6 ps at SS and 129.6 ps at FF after the detailed route,
   86.1 and 83.5 ps after 16 delay buffers (route_top_12). Five attempts at
@@ -181,7 +226,7 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make ci` | the landing checks (run by `.ci/run`): bench with mutants and coverage at both levels, scanner unit test, slice synthesis and placement, floorplan check and its failing case, early sign-off of both levels, scan and reset simulations |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` at both levels |
 | `make test` | scanner unit test at `SCAN_WIDTH` 128 and 256 |
-| `make model` | the Murphi models of the protocol and the slice pipeline |
+| `make model` | the Murphi models of the protocol, the slice pipeline and the register port's reset handshake (`make model-faults`: each with one rule broken, and the register port with release 1.0's scheme) |
 | `make synth` | synthesis of both levels |
 | `make place-slice`, `make place-top` | floorplan, grid, scan swap and placement |
 | `make stitch`, `make scan-sim` | scan chains and the shift simulation |
@@ -190,7 +235,9 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make final-top` | the top's clock tree, routing, fill, input-setup and slew swap ECO (`flow/back/top_eco.tcl`), cell ECO with skew buffers behind the register group roots and before the slices, SLVT swaps, hold and slew buffers and its route (`flow/back/top_eco_cells.tcl`) and GDS, on twelve threads |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, then the own scripts (`make own`); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make handoff` | after `make signoff`, the hand-off views of each level in `build/handoff/`: database, GDS, netlist, SPEF, LEF, Liberty at three corners (the top's written here), the SDC of every mode and corner written out and read back against sign-off's figures, timing and IR reports and a manifest (`doc/integration.rst`, Hand-off files); `HANDOFF_RUN` names the run in the manifest |
-| `make release RELEASE_RUN=NAME` | the release from a clean checkout: `make signoff` with `--record`, `signoff run --release` of each level in `build/signoff/release_slice` and `build/signoff/release_top`, then `make handoff` (`doc/release.rst`); route_top_12 ran these three steps one by one, not as this one target |
+| `make release RELEASE_RUN=NAME` | release 1.1 from a clean checkout: both levels built as `make signoff` builds them, then 1.0's sign-off with `--record` and the slice's `--release` run beside `make eco`, then `make eco-signoff` with `--release`, then `make handoff` with the ECO'd top (`doc/release_1_1.rst`); not yet run as one target. Release 1.0 is rebuilt by `make signoff`, `make release-slice release-top` and `make handoff` |
+| `make eco` | after `make signoff`, release 1.1's ECO of the routed top in `build/eco/`: the patched sources, their synthesis, the plan of changed cones (`flow/eco/cones.py`), the edit and route (`flow/eco/eco_edit.tcl`), hold repair and 1.0's final stage |
+| `make eco-signoff`, `make eco-bench` | the ECO's sign-off under `signoff/txc_top_eco.toml` with its own scripts, shift simulation and reset phase sweep; the ECO configuration's bench alone, as CI runs it |
 | `make own`, `make own-bad` | the own sign-off scripts, and each on its failing input; `make own-macro-power` gives the memories' access rates and their power by the specification's rule |
 
 Build outputs go to `build/`. The top reads the routed slice's views;
