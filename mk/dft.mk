@@ -86,19 +86,19 @@ reset-x-sim-bad: $(CELL_MODELS)
 	@echo "reset-x-sim-bad: the unknown upd_valid was found"
 
 # A core reset of four clk cycles from power-on, with the first reg_clk edge at each of
-# RESET_PHASES offsets. The top is release 1.1's rtl, or RESET_NETLIST with rtl slices.
+# RESET_PHASES offsets. The top is the rtl, or RESET_NETLIST with rtl slices.
 .PHONY: reset-x-sim-phases reset-x-sim-phases-bad
 RESET_PHASES := 8
 RESET_NETLIST :=
 
 reset-x-sim-phases: $(CELL_MODELS)
-	tclsh scripts/reset_x_sim.tcl patch eco/register_reset.patch $(if $(RESET_NETLIST),netlist $(RESET_NETLIST)) \
+	tclsh scripts/reset_x_sim.tcl $(if $(RESET_NETLIST),netlist $(RESET_NETLIST)) \
 	  phases $(RESET_PHASES) cells $(CELL_MODELS) out $(DFT)/reset/phases
 
 # the phase runs must fail, at every phase, once the handshake half loses its reset
 reset-x-sim-phases-bad: $(CELL_MODELS)
 	@mkdir -p $(DFT)/reset
-	@if tclsh scripts/reset_x_sim.tcl patch "eco/register_reset.patch tests/scan/reset_phase_bad.patch" \
+	@if tclsh scripts/reset_x_sim.tcl patch tests/scan/reset_phase_bad.patch \
 	    phases $(RESET_PHASES) cells $(CELL_MODELS) out $(DFT)/reset/phases_bad > $(DFT)/reset/phases_bad.log 2>&1; then \
 	  echo "reset-x-sim-phases-bad: the phase runs passed an rtl whose handshake has no reset"; exit 1; fi
 	@for index in $$(seq 0 $$(($(RESET_PHASES) - 1))); do \

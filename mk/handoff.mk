@@ -15,9 +15,8 @@ HANDOFF_REPORT_MODES := func shift
 HANDOFF_REPORT_CORNERS := slow fast
 HANDOFF_SPEF := slow_maxrc typical fast_minrc
 
-# The top's final files, its sign-off and its own checks. An ECO'd top is handed off with the
-# slice's views unchanged by pointing these at the ECO's folders, for example
-# HANDOFF_TOP_FLOW=build/eco/txc_top HANDOFF_TOP_SIGNOFF=build/signoff/txc_top_eco HANDOFF_TOP_OWN=build/eco/own
+# The top's final files, its sign-off and its own checks, which can point at another build of the
+# top beside the same slice
 HANDOFF_TOP_FLOW ?= $(FLOW)/txc_top
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/txc_top
 HANDOFF_TOP_OWN ?= $(BUILD)/own
@@ -47,7 +46,7 @@ handoff_copy = mkdir -p $(dir $(2)) && { cmp -s $(1) $(2) || cp $(1) $(2); }
 
 handoff-files:
 	@missing=0; for file in $(HANDOFF_FINAL); do \
-	  test -f $$file || { echo "handoff: $$file does not exist; make signoff builds it, or make eco-signoff for an ECO'd top"; missing=1; }; \
+	  test -f $$file || { echo "handoff: $$file does not exist; make signoff builds it"; missing=1; }; \
 	done; exit $$missing
 	@for sources in $(handoff_sources); do \
 	  IFS=: read level flow signoff own <<< "$$sources"; \

@@ -509,6 +509,7 @@ module txc_top
   top_register_port u_register_port (
     .reg_domain_clk (reg_domain_clk),
     .reg_reset      (reg_reset),
+    .memory_ready   (memory_ready),
     .reg_req        (reg_req),
     .reg_ack        (reg_ack),
     .reg_write      (reg_write),

@@ -42,7 +42,7 @@ set -m
 chains=()
 trap 'for pid in "${chains[@]}"; do kill -- -"$pid" 2> /dev/null; done; exit 130' INT TERM
 
-bench_steps=("bench BENCH_JOBS=$bench_jobs" "eco-bench BENCH_JOBS=$bench_jobs")
+bench_steps=("bench BENCH_JOBS=$bench_jobs")
 chain "${bench_steps[@]}" &
 chains+=($!)
 

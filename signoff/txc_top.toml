@@ -85,7 +85,13 @@ reason = "register reset pin, asynchronous, synchronized by two flip-flops in th
 [[crossing]]
 scheme = "synchroniser"
 from = ["request_level_reg", "core_ack_reg", "core_busy_reg"]
-reason = "four-phase request and acknowledge levels, each taken by a two-flop synchronizer in the other domain"
+gated_by = ["u_register_port.ready_sync_reg"]
+reason = "four-phase request and acknowledge levels, each taken by a two-flop synchronizer in the other domain; the register port's acknowledge and busy synchronizer is cleared by the synchronized memory-ready level, which holds it through the memory clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["memory_ready_reg"]
+reason = "the core's memory-ready level resets the register port's handshake half; it stays low through the memory clear, so a two-flop synchronizer in the register domain sees it at any clock ratio"
 
 [[crossing]]
 scheme = "qualified"
@@ -107,9 +113,14 @@ reason = "the state register takes only its six named codes from reset, so no in
 [[coverage.exclude]]
 module = "top_register_port"
 text = ["default: begin"]
-reason = "the state register takes only its five named codes from reset, so no input reaches the default arm"
+reason = "the host state and the handshake state take only their three named codes each from reset, so no input reaches either default arm"
 
 # the registers run holds the request high after the acknowledge
 [[fault]]
 patch = "tests/faults/register_hold.patch"
+fails = "bench"
+
+# the handshake half back on the register reset: the reset sweep finds the erratum
+[[fault]]
+patch = "tests/faults/link_on_register_reset.patch"
 fails = "bench"
