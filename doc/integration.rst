@@ -502,8 +502,8 @@ lockstep.
 #. Stop traffic (every ``cplN_valid`` low) with ``rst_n`` high.
 #. Raise ``mbist_en`` and hold it. The completion ports accept no record
    meanwhile.
-#. Wait for ``mbist_done``. On the RTL bench it rises 1,324 core cycles after
-   ``mbist_en``.
+#. Wait for ``mbist_done``, which is high from the 1,323rd ``clk`` edge at
+   which ``mbist_en`` is high.
 #. Read ``mbist_fail``, or ``STATUS`` and the fail registers below through
    the register port.
 #. Lower ``mbist_en`` and pulse ``rst_n``, since the test destroys the

@@ -139,13 +139,13 @@ a 16-bit posted tail, both zero after reset. The window of a queue is the 256
 slots from its head, ``(slot - head) mod 65536 < 256``.
 
 An issue is accepted when its buffer's map entry is invalid and its slot is
-inside the window. It then makes the entry valid for its queue and slot,
-and moves the posted tail to ``slot + 1`` when that is further from the head
-than the stored tail, modulo 65,536. The tail therefore never moves back when
+inside the window. It then makes the entry valid for its queue and slot, and
+moves the posted tail to ``slot + 1`` when that is further from the head than
+the stored tail, modulo 65,536. The tail therefore never moves back when
 issues of one queue arrive out of order on different ports. An issue whose
-entry is already valid is dropped and counted as a reissue. An issue outside
-the window is dropped and counted as a window overflow. A dropped issue
-changes nothing else.
+entry is already valid is dropped and counted as a reissue, whatever its
+slot. An issue outside the window is dropped and counted as a window
+overflow. A dropped issue changes nothing else.
 
 A completion is accepted when its buffer's entry is valid, names the same
 queue, and the slot's bit in the reorder bitmap is clear. It then sets the
@@ -198,15 +198,16 @@ Coalescer
 ---------
 
 The coalescer holds 16 entries, each for one queue. A reclaim event merges
-into the entry of its queue, taking the newest head and adding its count,
-or takes a free entry. An entry is flushed as one update when its count
-reaches ``COAL_COUNT``, when its age in core cycles since it was taken
-reaches ``COAL_TIMER``, or when an event of a queue without an entry finds
-no free entry, in which case the oldest entry is flushed. A threshold of 0
-acts as 1. A new threshold applies to every entry from the cycle after the
-register write. While the update stream is held back, the coalescer keeps
-merging events and holds back the slices' reclaim events once its output
-buffer is full. Completions and issues are still accepted while scans wait.
+into the entry of its queue, taking the newest head and adding its count, or
+takes a free entry. An entry is flushed as one update when its count reaches
+``COAL_COUNT``, when its age in core cycles since it was taken reaches
+``COAL_TIMER``, or when an event of a queue without an entry finds no free
+entry, in which case the oldest entry is flushed. A ``COAL_COUNT`` of 0 acts
+as 1, and a ``COAL_TIMER`` of 0 or 1 acts as 2. A new threshold applies to
+every entry from the cycle after the register write. While the update stream
+is held back, the coalescer keeps merging events and holds back the slices'
+reclaim events once its output buffer is full. Completions and issues are
+still accepted while scans wait.
 
 With ``COAL_COUNT`` at 1 and no other traffic, the update of a completion
 leaves at most 16 core cycles after the edge at which the completion was
@@ -252,12 +253,12 @@ increment in the same core cycle leave the counter at zero.
      - ``COAL_COUNT``
      - RW
      - 32
-     - [15:0] count threshold
+     - [15:0] count threshold, [31:16] read zero
    * - 0x00C
      - ``COAL_TIMER``
      - RW
      - 256
-     - [15:0] timer threshold in core cycles
+     - [15:0] timer threshold in core cycles, [31:16] read zero
    * - 0x010
      - ``RSVD_DROPS``
      - counter
@@ -318,10 +319,12 @@ domain. A reset must stay low for at least four cycles of its clock.
    * - ``rst_n`` low
      - Every core register returns to its reset value, including the
        thresholds and counters, and every queue's head, tail, map entries and
-       bitmap are lost. ``cplN_ready`` and ``upd_valid`` are low. A beat not
-       yet transferred is lost. The register port keeps ``reg_ack``,
-       ``reg_rdata`` and the host's place in the handshake, so an access
-       already acknowledged completes its four phases as usual.
+       bitmap are lost. ``cplN_ready`` and ``upd_valid`` fall at the third
+       ``clk`` edge after ``rst_n`` falls. A record taken before then is lost
+       with the reset. A beat not yet transferred is lost. The register port
+       keeps ``reg_ack``, ``reg_rdata`` and the host's place in the
+       handshake, so an access already acknowledged completes its four phases
+       as usual.
    * - ``rst_n`` rises
      - Each slice clears its memories in 128 cycles. ``cplN_ready`` stays low
        and the register port withholds ``reg_ack`` until every slice has
@@ -330,35 +333,32 @@ domain. A reset must stay low for at least four cycles of its clock.
        until the memory clear has ended, so an access that the core had not
        acknowledged is performed once after it.
    * - ``reg_rst_n`` low
-     - The register front end returns to idle and ``reg_ack`` falls. The
-       core keeps every register and all traffic. An access cut by the reset
-       is either performed once or not at all, and its read data are
-       discarded. A write cut by it never writes a value or address other
-       than the one requested. Once the front end has seen the reset, two
-       ``reg_clk`` edges after ``reg_rst_n`` falls, no request is taken
-       while it is low, even with ``reg_req`` held high. A request raised
-       before that may still be performed once.
+     - The register front end returns to idle. ``reg_ack`` falls at the third
+       ``reg_clk`` edge after ``reg_rst_n`` falls and may still rise before
+       it for a request raised earlier. The core keeps every register and all
+       traffic. An access cut by the reset is either performed once or not at
+       all, and its read data are discarded. A write cut by it never writes a
+       value or address other than the one requested. Once the front end has
+       seen the reset, two ``reg_clk`` edges after ``reg_rst_n`` falls, no
+       request is taken while it is low, even with ``reg_req`` held high. A
+       request raised before that may still be performed once.
    * - ``reg_rst_n`` rises
      - The front end accepts a new request no earlier than four ``reg_clk``
        cycles later, and only once the handshake with the core of any access
-       in progress has ended, at any ratio of the two clocks.
-
-Release 1.0 ended its wait after the four cycles once a synchronized copy of
-the core's busy level was low. The core raises that level up to three core
-cycles after the request, so with a slow core clock a cut access could still
-be in flight, and its acknowledge then completed the next request with the
-wrong data. Release 1.1 keeps the handshake with the core running through a
-register reset instead, as the table states.
+       in progress has ended, at any ratio of the two clocks. A request held
+       high through the reset is taken once the hold-off ends.
 
 Memory BIST
 -----------
 
-With ``mbist_en`` high and no traffic, the controller runs March C- on all
-56 macros, every slice in lockstep, at the core clock. ``mbist_done`` rises
-when the test ends and ``mbist_fail`` is then high if any macro failed, with
-the failing macros in ``BIST_FAIL0`` and ``BIST_FAIL1``. The ports accept no
-record while ``mbist_en`` is high. The test destroys the memory contents, so
-the core must be reset after ``mbist_en`` falls and before traffic resumes.
+With ``mbist_en`` high and no traffic, the controller runs March C- on all 56
+macros, every slice in lockstep, at the core clock. ``mbist_done`` rises when
+the test ends and ``mbist_fail`` is then high if any macro failed, with the
+failing macros in ``BIST_FAIL0`` and ``BIST_FAIL1``. ``mbist_done`` and
+``mbist_fail`` hold until ``mbist_en`` rises again or ``rst_n`` falls, and
+``STATUS[0]`` stays set during BIST. The ports accept no record while
+``mbist_en`` is high. The test destroys the memory contents, so the core must
+be reset after ``mbist_en`` falls and before traffic resumes.
 
 Slice ports
 -----------
@@ -422,19 +422,20 @@ synchronous and comes from the top's synchronizer.
      - 1, 1, 8, 8
      - test controls and the slice's eight scan chains
 
-A lane record is the port record without the slice-select and reserved
-bits: opcode [34:33], local queue [32:26], buffer [25:16], slot or status
-[15:0]. The top sends a record only while it holds a credit for the slice.
-It starts with eight and regains one for each bit of ``in_credit``.
+A lane record is the port record without the slice-select and reserved bits:
+opcode [34:33], local queue [32:26], buffer [25:16], slot or status [15:0].
+``in1_valid`` may be high with ``in0_valid`` low. The top sends a record only
+while it holds a credit for the slice. It starts with eight and regains one
+for each bit of ``in_credit``.
 
 A reclaim event is count [31:23] (1 to 256), local queue [22:16] and new
 head [15:0]. ``rcl_ready`` is a level from a register. The slice starts an
 event only while its registered copy of ``rcl_ready`` is high, so the top
-must be able to take the events sent up to four cycles after it lowers
-``rcl_ready``.
+must take the event on the edge that lowers ``rcl_ready`` and those on the
+five edges after it.
 
 A BIST command applies to all seven macros of the slice. A write stores
 ``bist_wdata`` in all 64 bits of row ``bist_addr``. A read with ``bist_cmp``
 compares the row with ``bist_exp`` in all 64 bits when the data returns and
-sets the macro's ``bist_fail`` bit on any difference. ``bist_clear`` clears
-all seven bits.
+sets the macro's ``bist_fail`` bit on any difference. ``bist_cmp`` and
+``bist_exp`` are taken with the read. ``bist_clear`` clears all seven bits.
