@@ -6,7 +6,7 @@ module slice_init (
   output logic       done
 );
 
-  // every row of every macro is written with zeros once after reset
+  // every row of every macro is cleared once after reset
   always_ff @(posedge clk) begin
     if (rst) begin
       clearing <= 1'b1;

@@ -11,6 +11,7 @@ module slice_retire (
   input  logic [1:0]       e4_wait,
   output logic [1:0]       advance,
   input  logic             record_block,
+  input  logic             issue_block,
 
   output logic [3:0]       bank_read,
   output logic [3:0][6:0]  bank_read_row,
@@ -22,8 +23,6 @@ module slice_retire (
   input  logic             done_valid,
   input  logic [6:0]       done_queue,
   input  logic [15:0]      done_head,
-  input  logic [7:0]       done_base,
-  input  logic [8:0]       done_count,
 
   output logic [3:0]       set_write,
   output logic [3:0][6:0]  set_row,
@@ -31,6 +30,12 @@ module slice_retire (
   output logic             tail_write,
   output logic [6:0]       tail_row,
   output logic [15:0]      tail_value,
+  output logic             open_valid,
+  output logic [6:0]       open_queue,
+  output logic [7:0]       open_base,
+  output logic [7:0]       open_stop,
+  output logic [3:0]       open_bank,
+  output logic [3:0][63:0] open_mask,
   output logic [1:0]       map_write,
   output logic [1:0][6:0]  map_write_row,
   output logic [1:0][1:0]  map_write_index,
@@ -53,6 +58,22 @@ module slice_retire (
   localparam logic [2:0] MISMATCH = 3'd4;
   localparam logic [2:0] OUTSIDE = 3'd5;
   localparam logic [2:0] REISSUE = 3'd6;
+  localparam int WINDOW = 256;
+
+  // bit i of the result is set when i >= value
+  function automatic logic [WINDOW-1:0] at_or_above(input logic [7:0] value);
+    logic [15:0] upper_greater;
+    logic [15:0] upper_equal;
+    logic [15:0] lower_at_or_above;
+    for (int i = 0; i < 16; i++) begin
+      upper_greater[i] = 4'(i) > value[7:4];
+      upper_equal[i] = 4'(i) == value[7:4];
+      lower_at_or_above[i] = 4'(i) >= value[3:0];
+    end
+    for (int i = 0; i < WINDOW; i++) begin
+      at_or_above[i] = upper_greater[i / 16] | (upper_equal[i / 16] & lower_at_or_above[i % 16]);
+    end
+  endfunction
 
   logic [1:0]       entry_valid;
   logic [1:0]       needs_bank;
@@ -73,7 +94,7 @@ module slice_retire (
   logic [1:0][1:0]  lane_bank;
   logic [1:0][5:0]  lane_bit;
   logic [1:0]       stored_bit;
-  logic [1:0]       cleared;
+  logic [1:0]       opened;
   logic [1:0]       duplicate;
   logic [1:0]       accepted;
   logic [1:0]       lane_set;
@@ -81,7 +102,12 @@ module slice_retire (
   logic [1:0][2:0]  completion_outcome;
   logic [1:0][2:0]  issue_outcome;
   logic [1:0][2:0]  lane_outcome;
-  logic [1:0][7:0]  done_offset;
+  logic             opened_valid;
+  logic [6:0]       opened_queue;
+  logic [7:0]       opened_base;
+  logic [7:0]       opened_stop;
+  logic [WINDOW-1:0] open_range;
+  logic [7:0]       open_count;
   logic [6:0]       e5_state_queue;
   logic [15:0]      e5_state_slot;
   logic [15:0]      state_next_slot;
@@ -101,10 +127,13 @@ module slice_retire (
     assign bank[lane] = e4_entry[lane][1:0];
   end
 
-  // on a port clash the younger record replays a cycle later, and while a scan holds the ports the pair waits
-  assign clash = (needs_bank[0] & needs_bank[1] & (bank[0] == bank[1])) | (needs_state[0] & needs_state[1]);
-  assign go[0] = e4_valid[0] & ~record_block & ~e4_wait[0];
-  assign go[1] = e4_valid[1] & ~record_block & ~e4_wait[1] & (e4_valid[0] ? (go[0] & ~clash) : 1'b1);
+  // On a port clash the younger record replays a cycle later. An issue goes alone, since the slots that it
+  // opens may lie in any bank. Issues wait while a scan writes the queue-state at their e6.
+  assign clash = (needs_bank[0] & needs_bank[1] & (bank[0] == bank[1])) | (needs_state[0] & needs_state[1])
+               | (needs_state[0] & needs_bank[1]) | (needs_bank[0] & needs_state[1]);
+  assign go[0] = e4_valid[0] & ~record_block & ~e4_wait[0] & ~(needs_state[0] & issue_block);
+  assign go[1] = e4_valid[1] & ~record_block & ~e4_wait[1] & ~(needs_state[1] & issue_block)
+               & (e4_valid[0] ? (go[0] & ~clash) : 1'b1);
   assign advance = go;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank_read
@@ -149,7 +178,9 @@ module slice_retire (
     e5_tail_landed_value <= tail_value;
   end
 
-  // e5 completions: duplicate check on the bank bit, with the set and the scan clear landing at the read edge
+  // e5 completions: duplicate check on the bank bit, with the set and the open landing at the read edge.
+  // Bits of slots from the posted tail on stay set until an issue opens them, so a completion whose
+  // entry names a slot that the head has passed finds its bit set and is a duplicate.
   for (genvar lane = 0; lane < 2; lane++) begin : g_duplicate
     logic [63:0] bank_row;
 
@@ -157,9 +188,11 @@ module slice_retire (
     assign lane_bit[lane] = e5_slot[lane][7:2];
     assign bank_row = bank_data[lane_bank[lane]];
     assign stored_bit[lane] = bank_row[lane_bit[lane]];
-    assign done_offset[lane] = e5_slot[lane] - done_base;
-    assign cleared[lane] = done_valid & (done_queue == e5_queue[lane]) & ({1'b0, done_offset[lane]} < done_count);
-    assign duplicate[lane] = (stored_bit[lane] | e5_set_landed[lane]) & ~cleared[lane];
+    assign opened[lane] = opened_valid & (opened_queue == e5_queue[lane])
+                        & ((opened_stop == opened_base)
+                           | ((opened_stop > opened_base) ? ((e5_slot[lane] >= opened_base) & (e5_slot[lane] < opened_stop))
+                                                          : ((e5_slot[lane] >= opened_base) | (e5_slot[lane] < opened_stop))));
+    assign duplicate[lane] = (stored_bit[lane] & ~opened[lane]) | e5_set_landed[lane];
   end
 
   // e5 issue: the head must lie in [slot - 255, slot + 1) and the stored tail in [head, slot + 1), both taken
@@ -225,6 +258,52 @@ module slice_retire (
   assign tail_write = |lane_tail;
   assign tail_row = e5_state_queue;
   assign tail_value = state_next_slot;
+
+  // e6 open: the slots from the stored tail up to the issue's slot, written with the tail
+  assign open_valid = tail_write;
+  assign open_queue = e5_state_queue;
+  assign open_base = tail[7:0];
+  assign open_stop = state_next_slot[7:0];
+  assign open_count = open_stop - open_base;
+
+  always_comb begin
+    logic [WINDOW-1:0] from_base;
+    logic [WINDOW-1:0] from_stop;
+    from_base = at_or_above(open_base);
+    from_stop = at_or_above(open_stop);
+    if (open_stop == open_base) begin
+      open_range = '1;
+    end else if (open_stop < open_base) begin
+      open_range = from_base | ~from_stop;
+    end else begin
+      open_range = from_base & ~from_stop;
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_open
+    logic [1:0] offset;
+
+    for (genvar i = 0; i < 64; i++) begin : g_bit
+      assign open_mask[b][i] = open_range[4 * i + b];
+    end
+
+    assign offset = 2'(b) - open_base[1:0];
+    assign open_bank[b] = open_valid & ((open_count == '0) | (open_count[7:2] != '0) | (offset < open_count[1:0]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      opened_valid <= 1'b0;
+    end else begin
+      opened_valid <= open_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    opened_queue <= open_queue;
+    opened_base <= open_base;
+    opened_stop <= open_stop;
+  end
 
   assign request = lane_set;
   assign request_queue = e5_queue;

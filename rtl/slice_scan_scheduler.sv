@@ -2,22 +2,22 @@ module slice_scan_scheduler (
   input  logic            clk,
   input  logic            rst,
 
-  input  logic            rcl_ready,
-
   input  logic [1:0]      request,
   input  logic [1:0][6:0] request_queue,
   input  logic            again_valid,
   input  logic [6:0]      again_queue,
 
-  input  logic            records_waiting,
-  output logic            record_block,
+  input  logic            gather_idle,
+  input  logic            busy_valid,
+  input  logic [6:0]      busy_queue,
+  input  logic [1:0]      scan_valid,
+  input  logic [1:0][6:0] scan_queue,
 
   output logic            start_valid,
   output logic [6:0]      start_queue
 );
 
   localparam int QUEUES = 128;
-  localparam logic [2:0] PATIENCE = 3'd4;
 
   // found flag and index of the lowest set bit, as a tree of (any, index) pairs
   function automatic logic [7:0] lowest_set(input logic [QUEUES-1:0] bits);
@@ -41,14 +41,10 @@ module slice_scan_scheduler (
   logic [7:0]        picked_above;
   logic [7:0]        picked_any;
 
-  logic              ready;
   logic [QUEUES-1:0] pending;
   logic              candidate_valid;
   logic [6:0]        candidate_queue;
-  logic [2:0]        waited;
   logic [6:0]        pointer;
-  logic              started;
-  logic              started_earlier;
 
   logic [QUEUES-1:0] excluded;
   logic [QUEUES-1:0] arriving;
@@ -56,37 +52,24 @@ module slice_scan_scheduler (
   logic [1:0]        bypass;
   logic              refill;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ready <= 1'b0;
-    end else begin
-      ready <= rcl_ready;
-    end
-  end
-
-  // a scan takes the ports when no record waits for them, or after four cycles of waiting
-  assign start_valid = candidate_valid & ready & (~records_waiting | (waited == PATIENCE));
+  // a queue starts as soon as the gather is free, since a gather takes only ports that records leave
+  assign start_valid = candidate_valid & gather_idle;
   assign start_queue = candidate_queue;
 
-  // the write ports of a scan are booked for its e10, so no record reads two cycles after a scan read
-  assign record_block = start_valid | started_earlier;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      started <= 1'b0;
-      started_earlier <= 1'b0;
-    end else begin
-      started <= start_valid;
-      started_earlier <= started;
-    end
-  end
-
-  // The next candidate must differ from the queue that starts now. It cannot be the queue started at the
-  // last edge, whose bit was cleared then and which no record could set, since records do not read at a scan read.
+  // The next candidate must differ from the queue that starts now and from every queue still gathered
+  // or scanned, whose head is written only at its e9.
   always_comb begin
     excluded = '0;
     if (candidate_valid) begin
       excluded[candidate_queue] = 1'b1;
+    end
+    if (busy_valid) begin
+      excluded[busy_queue] = 1'b1;
+    end
+    for (int stage = 0; stage < 2; stage++) begin
+      if (scan_valid[stage]) begin
+        excluded[scan_queue[stage]] = 1'b1;
+      end
     end
     arriving = '0;
     for (int lane = 0; lane < 2; lane++) begin
@@ -119,18 +102,14 @@ module slice_scan_scheduler (
     if (rst) begin
       pending <= '0;
       candidate_valid <= 1'b0;
-      waited <= '0;
       pointer <= '0;
     end else begin
       pending <= (pending | arriving) & ~(QUEUES'(start_valid) << candidate_queue);
       if (refill) begin
         candidate_valid <= picked[7] | (|bypass);
-        waited <= '0;
         if (picked[7]) begin
           pointer <= picked[6:0] + 7'd1;
         end
-      end else if (waited != PATIENCE) begin
-        waited <= waited + 3'd1;
       end
     end
   end

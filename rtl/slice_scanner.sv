@@ -4,20 +4,41 @@ module slice_scanner #(
   input  logic             clk,
   input  logic             rst,
 
+  input  logic             rcl_ready,
   input  logic             start_valid,
   input  logic [6:0]       start_queue,
+  output logic             gather_idle,
+  output logic             busy_valid,
+  output logic [6:0]       busy_queue,
+  output logic [1:0]       scan_valid,
+  output logic [1:0][6:0]  scan_queue,
+
+  input  logic [3:0]       bank_read,
+  input  logic             state_read,
+  output logic [3:0]       gather_read,
+  output logic             gather_state_read,
+  output logic [6:0]       gather_row,
+  output logic             record_block,
+  output logic             issue_block,
+
   input  logic [3:0]       set_valid,
   input  logic [3:0][6:0]  set_row,
   input  logic [3:0][5:0]  set_bit,
+  input  logic             open_valid,
+  input  logic [6:0]       open_queue,
+  input  logic [3:0][63:0] open_mask,
+  input  logic [7:0]       open_base,
+  input  logic [7:0]       open_stop,
+  input  logic             tail_write,
+  input  logic [6:0]       tail_row,
+  input  logic [15:0]      tail_value,
 
   input  logic [3:0][63:0] bank_data,
-  input  logic [15:0]      head_data,
+  input  logic [31:0]      state_data,
 
   output logic [6:0]       write_queue,
   output logic             head_write,
   output logic [15:0]      head_value,
-  output logic [3:0]       clear_write,
-  output logic [3:0][63:0] clear_mask,
 
   output logic             again_valid,
   output logic [6:0]       again_queue,
@@ -25,11 +46,11 @@ module slice_scanner #(
   output logic             done_valid,
   output logic [6:0]       done_queue,
   output logic [15:0]      done_head,
-  output logic [7:0]       done_base,
   output logic [8:0]       done_count
 );
 
   localparam int WINDOW = 256;
+  localparam logic [4:0] PATIENCE = 5'd16;
 
   // bit i of the result is set when i >= value
   function automatic logic [WINDOW-1:0] at_or_above(input logic [7:0] value);
@@ -63,100 +84,203 @@ module slice_scanner #(
     leading_ones = all_ones[0] ? 9'(WINDOW) : {1'b0, count[0]};
   endfunction
 
-  logic                  e7_valid;
-  logic [6:0]            e7_queue;
-  logic                  e7_forward;
-  logic [3:0]            e7_set_hit;
-  logic [3:0][5:0]       e7_set_bit;
+  logic                  ready;
+
+  logic                  resident;
+  logic [6:0]            queue;
+  logic [3:0]            have;
+  logic [3:0]            arrive;
+  logic                  have_state;
+  logic                  arrive_state;
+  logic [3:0][63:0]      mirror;
+  logic [15:0]           mirror_head;
+  logic [15:0]           mirror_tail;
+  logic [4:0]            waited;
+
+  logic [3:0]            landed_set;
+  logic [3:0][5:0]       landed_bit;
+  logic                  landed_open;
+  logic [7:0]            landed_base;
+  logic [7:0]            landed_stop;
+  logic                  landed_tail;
+  logic [15:0]           landed_tail_value;
+
+  logic [WINDOW-1:0]     landed_range;
+  logic [3:0][63:0]      captured;
+  logic [3:0][63:0]      view;
+  logic [3:0][63:0]      view_next;
+  logic [15:0]           view_head;
+  logic [15:0]           view_tail;
+  logic [3:0]            missing;
+  logic                  missing_state;
+  logic                  complete;
+  logic                  launch;
+
+  logic [WINDOW-1:0]     window;
+  logic [WINDOW-1:0]     rotated;
 
   logic                  e8_valid;
   logic [6:0]            e8_queue;
   logic [15:0]           e8_head;
+  logic [8:0]            e8_room;
   logic [SCAN_WIDTH-1:0] e8_window;
 
   logic                  e9_valid;
   logic [6:0]            e9_queue;
   logic [15:0]           e9_head;
-  logic [8:0]            e9_count;
+  logic [8:0]            e9_room;
+  logic [8:0]            e9_ones;
 
-  logic                  e9_reclaim;
-  logic [15:0]           head;
-  logic [3:0][63:0]      merged;
-  logic [WINDOW-1:0]     window;
-  logic [WINDOW-1:0]     rotated;
-  logic [SCAN_WIDTH-1:0] tail_cleared;
   logic [8:0]            count;
-  logic [7:0]            base;
-  logic [7:0]            stop;
-  logic                  wrap;
-  logic                  full;
-  logic [WINDOW-1:0]     from_base;
-  logic [WINDOW-1:0]     from_stop;
-  logic [WINDOW-1:0]     reclaimed;
-  logic [1:0]            bank_offset [4];
+  logic                  reclaim;
 
-  assign e9_reclaim = e9_valid & (e9_count != '0);
-
-  // e7: start, with the sets that land on this row at the read edge
   always_ff @(posedge clk) begin
     if (rst) begin
-      e7_valid <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      e7_valid <= start_valid;
+      ready <= rcl_ready;
+    end
+  end
+
+  // gather: each bank row and the queue-state row of the resident queue are read on a cycle when no
+  // record reads that macro, so a scan costs records no read slot. Until the scan launches, the copy
+  // takes every set, open and tail write to the row, so it always equals the memory.
+  assign missing = ~have & ~arrive;
+  assign missing_state = ~have_state & ~arrive_state;
+  assign complete = ~|missing & ~missing_state;
+  assign launch = resident & complete & ready;
+  assign gather_idle = ~resident | launch;
+
+  assign gather_row = start_valid ? start_queue : queue;
+  assign gather_read = {4{start_valid | resident}} & (start_valid ? 4'hf : missing) & ~bank_read;
+  assign gather_state_read = (start_valid | (resident & missing_state)) & ~state_read;
+
+  // after PATIENCE cycles short of a port, records hold back for one cycle
+  assign record_block = resident & (|missing | missing_state) & (waited == PATIENCE);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resident <= 1'b0;
+      have <= '0;
+      arrive <= '0;
+      have_state <= 1'b0;
+      arrive_state <= 1'b0;
+      waited <= '0;
+    end else begin
+      arrive <= gather_read;
+      arrive_state <= gather_state_read;
+      if (start_valid) begin
+        resident <= 1'b1;
+        have <= '0;
+        have_state <= 1'b0;
+        waited <= '0;
+      end else begin
+        if (launch) begin
+          resident <= 1'b0;
+        end
+        have <= have | arrive;
+        have_state <= have_state | arrive_state;
+        if (resident && !complete && waited != PATIENCE) begin
+          waited <= waited + 5'd1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    e7_queue <= start_queue;
-    e7_forward <= e9_reclaim & (e9_queue == start_queue);
-    e7_set_bit <= set_bit;
-  end
-
-  for (genvar b = 0; b < 4; b++) begin : g_set_hit
-    always_ff @(posedge clk) begin
-      e7_set_hit[b] <= set_valid[b] & (set_row[b] == start_queue);
+    if (start_valid) begin
+      queue <= start_queue;
     end
   end
 
-  // a scan of the same queue writes at this read edge: take its head and treat its cleared bits as zero
-  assign head = e7_forward ? done_head : head_data;
-
-  for (genvar b = 0; b < 4; b++) begin : g_merge
-    assign merged[b] = bank_data[b] | ({63'b0, e7_set_hit[b]} << e7_set_bit[b]);
+  // writes that land at a read edge are missing from the data read there
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      landed_set[b] <= set_valid[b] & (set_row[b] == gather_row);
+      landed_bit[b] <= set_bit[b];
+    end
+    landed_open <= open_valid & (open_queue == gather_row);
+    landed_base <= open_base;
+    landed_stop <= open_stop;
+    landed_tail <= tail_write & (tail_row == gather_row);
+    landed_tail_value <= tail_value;
   end
 
+  // the open of a whole window has its stop equal to its base
+  always_comb begin
+    logic [WINDOW-1:0] from_base;
+    logic [WINDOW-1:0] from_stop;
+    from_base = at_or_above(landed_base);
+    from_stop = at_or_above(landed_stop);
+    if (landed_stop == landed_base) begin
+      landed_range = '1;
+    end else if (landed_stop < landed_base) begin
+      landed_range = from_base | ~from_stop;
+    end else begin
+      landed_range = from_base & ~from_stop;
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_view
+    logic [63:0] landed_mask;
+    logic [63:0] open_now;
+    logic [63:0] set_now;
+
+    for (genvar i = 0; i < 64; i++) begin : g_bit
+      assign landed_mask[i] = landed_range[4 * i + b];
+    end
+
+    assign captured[b] = (bank_data[b] | ({63'b0, landed_set[b]} << landed_bit[b])) & ~({64{landed_open}} & landed_mask);
+    assign view[b] = arrive[b] ? captured[b] : mirror[b];
+
+    assign set_now = {63'b0, set_valid[b] & (set_row[b] == queue)} << set_bit[b];
+    assign open_now = {64{open_valid & (open_queue == queue)}} & open_mask[b];
+    assign view_next[b] = (view[b] | set_now) & ~open_now;
+  end
+
+  assign view_head = arrive_state ? state_data[15:0] : mirror_head;
+  assign view_tail = arrive_state ? (landed_tail ? landed_tail_value : state_data[31:16]) : mirror_tail;
+
+  always_ff @(posedge clk) begin
+    mirror <= view_next;
+    if (arrive_state) begin
+      mirror_head <= state_data[15:0];
+    end
+    mirror_tail <= (tail_write && tail_row == queue) ? tail_value : view_tail;
+  end
+
+  // launch: rotate so that the head slot comes first, largest step first so that a narrow scan trims the later steps
   for (genvar s = 0; s < WINDOW; s++) begin : g_window
-    assign window[s] = merged[s % 4][s / 4];
+    assign window[s] = view[s % 4][s / 4];
   end
 
-  // rotate so that the head slot comes first, largest step first so that a narrow scan trims the later steps
   always_comb begin
     rotated = window;
     for (int step = 7; step >= 0; step--) begin
-      if (head[step]) begin
+      if (view_head[step]) begin
         rotated = (rotated >> (1 << step)) | (rotated << (WINDOW - (1 << step)));
       end
     end
   end
 
-  assign tail_cleared = e7_forward ? SCAN_WIDTH'(at_or_above(8'(-done_count[7:0]))) : '0;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       e8_valid <= 1'b0;
     end else begin
-      e8_valid <= e7_valid;
+      e8_valid <= launch;
     end
   end
 
+  // the bits from the posted tail on belong to slots not yet issued, so the head stops at the tail
   always_ff @(posedge clk) begin
-    e8_queue <= e7_queue;
-    e8_head <= head;
-    e8_window <= rotated[SCAN_WIDTH-1:0] & ~tail_cleared;
+    e8_queue <= queue;
+    e8_head <= view_head;
+    e8_room <= 9'(view_tail - view_head);
+    e8_window <= rotated[SCAN_WIDTH-1:0];
   end
 
-  // e8: find the first zero
-  assign count = leading_ones(WINDOW'(e8_window));
+  // e8: a scan that moves the head writes the queue-state at its e9, so no issue reads in this cycle
+  assign issue_block = e8_valid & e8_window[0] & (e8_room != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -169,55 +293,39 @@ module slice_scanner #(
   always_ff @(posedge clk) begin
     e9_queue <= e8_queue;
     e9_head <= e8_head;
-    e9_count <= count;
+    e9_room <= e8_room;
+    e9_ones <= leading_ones(WINDOW'(e8_window));
   end
 
-  // e9: new head and the reclaimed range in bank order
-  assign base = e9_head[7:0];
-  assign {wrap, stop} = {1'b0, base} + {1'b0, e9_count[7:0]};
-  assign full = e9_count[8];
-  assign from_base = at_or_above(base);
-  assign from_stop = at_or_above(stop);
-
-  always_comb begin
-    if (full) begin
-      reclaimed = '1;
-    end else if (wrap) begin
-      reclaimed = from_base | ~from_stop;
-    end else begin
-      reclaimed = from_base & ~from_stop;
-    end
-  end
-
-  for (genvar s = 0; s < WINDOW; s++) begin : g_clear
-    assign clear_mask[s % 4][s / 4] = reclaimed[s];
-  end
-
-  for (genvar b = 0; b < 4; b++) begin : g_clear_write
-    assign bank_offset[b] = 2'(b) - base[1:0];
-    assign clear_write[b] = e9_valid & ((e9_count[8:2] != '0) | ({1'b0, bank_offset[b]} < e9_count[2:0]));
-  end
+  // e9: new head
+  assign count = (e9_ones < e9_room) ? e9_ones : e9_room;
+  assign reclaim = e9_valid & (count != '0);
 
   assign write_queue = e9_queue;
-  assign head_write = e9_reclaim;
-  assign head_value = e9_head + 16'(e9_count);
-  assign again_valid = e9_valid & (e9_count == 9'(SCAN_WIDTH));
+  assign head_write = reclaim;
+  assign head_value = e9_head + 16'(count);
+  assign again_valid = e9_valid & (count == 9'(SCAN_WIDTH));
   assign again_queue = e9_queue;
 
-  // e10: reclaim event, also forwarded to reads that start at this edge
+  // a queue is not gathered again until its head is written
+  assign busy_valid = resident;
+  assign busy_queue = queue;
+  assign scan_valid = {e9_valid, e8_valid};
+  assign scan_queue = {e9_queue, e8_queue};
+
+  // e10: reclaim event, also forwarded to issues that read the queue-state at this edge
   always_ff @(posedge clk) begin
     if (rst) begin
       done_valid <= 1'b0;
     end else begin
-      done_valid <= e9_reclaim;
+      done_valid <= reclaim;
     end
   end
 
   always_ff @(posedge clk) begin
     done_queue <= e9_queue;
     done_head <= head_value;
-    done_base <= base;
-    done_count <= e9_count;
+    done_count <= count;
   end
 
 endmodule

@@ -85,24 +85,36 @@ module txc_slice
   logic             tail_write;
   logic [6:0]       tail_row;
   logic [15:0]      tail_value;
+  logic             open_valid;
+  logic [6:0]       open_queue;
+  logic [7:0]       open_base;
+  logic [7:0]       open_stop;
+  logic [3:0]       open_bank;
+  logic [3:0][63:0] open_mask;
 
   logic [1:0]       request;
   logic [1:0][6:0]  request_queue;
   logic             record_block;
+  logic             issue_block;
   logic             start_valid;
   logic [6:0]       start_queue;
+  logic             gather_idle;
+  logic             busy_valid;
+  logic [6:0]       busy_queue;
+  logic [1:0]       scan_valid;
+  logic [1:0][6:0]  scan_queue;
+  logic [3:0]       gather_read;
+  logic             gather_state_read;
+  logic [6:0]       gather_row;
 
   logic [6:0]       write_queue;
   logic             head_write;
   logic [15:0]      head_value;
-  logic [3:0]       clear_write;
-  logic [3:0][63:0] clear_mask;
   logic             again_valid;
   logic [6:0]       again_queue;
   logic             done_valid;
   logic [6:0]       done_queue;
   logic [15:0]      done_head;
-  logic [7:0]       done_base;
   logic [8:0]       done_count;
 
   logic [1:0]       outcome_valid;
@@ -208,6 +220,7 @@ module txc_slice
     .e4_wait         (e4_wait),
     .advance         (advance),
     .record_block    (record_block),
+    .issue_block     (issue_block),
     .bank_read       (bank_read),
     .bank_read_row   (bank_read_row),
     .bank_data       (bank_data),
@@ -217,14 +230,18 @@ module txc_slice
     .done_valid      (done_valid),
     .done_queue      (done_queue),
     .done_head       (done_head),
-    .done_base       (done_base),
-    .done_count      (done_count),
     .set_write       (set_write),
     .set_row         (set_row),
     .set_bit         (set_bit),
     .tail_write      (tail_write),
     .tail_row        (tail_row),
     .tail_value      (tail_value),
+    .open_valid      (open_valid),
+    .open_queue      (open_queue),
+    .open_base       (open_base),
+    .open_stop       (open_stop),
+    .open_bank       (open_bank),
+    .open_mask       (open_mask),
     .map_write       (map_write),
     .map_write_row   (map_write_row),
     .map_write_index (map_write_index),
@@ -238,43 +255,63 @@ module txc_slice
   );
 
   slice_scan_scheduler u_scheduler (
-    .clk             (slice_clk),
-    .rst             (rst),
-    .rcl_ready       (rcl_ready),
-    .request         (request),
-    .request_queue   (request_queue),
-    .again_valid     (again_valid),
-    .again_queue     (again_queue),
-    .records_waiting (|e4_valid),
-    .record_block    (record_block),
-    .start_valid     (start_valid),
-    .start_queue     (start_queue)
+    .clk           (slice_clk),
+    .rst           (rst),
+    .request       (request),
+    .request_queue (request_queue),
+    .again_valid   (again_valid),
+    .again_queue   (again_queue),
+    .gather_idle   (gather_idle),
+    .busy_valid    (busy_valid),
+    .busy_queue    (busy_queue),
+    .scan_valid    (scan_valid),
+    .scan_queue    (scan_queue),
+    .start_valid   (start_valid),
+    .start_queue   (start_queue)
   );
 
   slice_scanner #(
     .SCAN_WIDTH (SCAN_WIDTH)
   ) u_scanner (
-    .clk         (slice_clk),
-    .rst         (rst),
-    .start_valid (start_valid),
-    .start_queue (start_queue),
-    .set_valid   (set_write),
-    .set_row     (set_row),
-    .set_bit     (set_bit),
-    .bank_data   (bank_data),
-    .head_data   (state_data[15:0]),
-    .write_queue (write_queue),
-    .head_write  (head_write),
-    .head_value  (head_value),
-    .clear_write (clear_write),
-    .clear_mask  (clear_mask),
-    .again_valid (again_valid),
-    .again_queue (again_queue),
-    .done_valid  (done_valid),
-    .done_queue  (done_queue),
-    .done_head   (done_head),
-    .done_base   (done_base),
-    .done_count  (done_count)
+    .clk               (slice_clk),
+    .rst               (rst),
+    .rcl_ready         (rcl_ready),
+    .start_valid       (start_valid),
+    .start_queue       (start_queue),
+    .gather_idle       (gather_idle),
+    .busy_valid        (busy_valid),
+    .busy_queue        (busy_queue),
+    .scan_valid        (scan_valid),
+    .scan_queue        (scan_queue),
+    .bank_read         (bank_read),
+    .state_read        (state_read),
+    .gather_read       (gather_read),
+    .gather_state_read (gather_state_read),
+    .gather_row        (gather_row),
+    .record_block      (record_block),
+    .issue_block       (issue_block),
+    .set_valid         (set_write),
+    .set_row           (set_row),
+    .set_bit           (set_bit),
+    .open_valid        (open_valid),
+    .open_queue        (open_queue),
+    .open_mask         (open_mask),
+    .open_base         (open_base),
+    .open_stop         (open_stop),
+    .tail_write        (tail_write),
+    .tail_row          (tail_row),
+    .tail_value        (tail_value),
+    .bank_data         (bank_data),
+    .state_data        (state_data[31:0]),
+    .write_queue       (write_queue),
+    .head_write        (head_write),
+    .head_value        (head_value),
+    .again_valid       (again_valid),
+    .again_queue       (again_queue),
+    .done_valid        (done_valid),
+    .done_queue        (done_queue),
+    .done_head         (done_head),
+    .done_count        (done_count)
   );
 
   assign rcl_valid = done_valid;
@@ -320,23 +357,33 @@ module txc_slice
     assign map_port_mask[macro] = clearing ? '1 : 64'(map_entry_mask[macro]) << (16 * map_write_index[macro]);
   end
 
-  // bitmap bank ports: sets write ones and scan clears zeros, never in one cycle, so the data takes no late select
+  // Bitmap bank ports: records read first and the gather takes the rest. The memory clear and sets write
+  // ones, an issue's open writes zeros, and an issue never shares a cycle with a set.
   for (genvar b = 0; b < 4; b++) begin : g_bank_port
-    assign bank_port_read[b] = start_valid | bank_read[b];
-    assign bank_port_read_row[b] = start_valid ? start_queue : bank_read_row[b];
-    assign bank_port_write[b] = clearing | set_write[b] | clear_write[b];
-    assign bank_port_row[b] = clearing ? clear_row : (clear_write[b] ? write_queue : set_row[b]);
-    assign bank_port_data[b] = {64{~clearing & ~clear_write[b]}};
-    assign bank_port_mask[b] = {64{clearing}} | (clear_write[b] ? clear_mask[b] : '0) | (64'(set_write[b]) << set_bit[b]);
+    assign bank_port_read[b] = bank_read[b] | gather_read[b];
+    assign bank_port_read_row[b] = bank_read[b] ? bank_read_row[b] : gather_row;
+    assign bank_port_write[b] = clearing | set_write[b] | open_bank[b];
+    assign bank_port_row[b] = clearing ? clear_row : (open_bank[b] ? open_queue : set_row[b]);
+    assign bank_port_data[b] = {64{clearing | set_write[b]}};
+    assign bank_port_mask[b] = {64{clearing}} | (open_bank[b] ? open_mask[b] : '0) | (64'(set_write[b]) << set_bit[b]);
   end
 
-  // queue-state port: issues write the tail, scans the head
-  assign state_port_read = start_valid | state_read;
-  assign state_port_read_row = start_valid ? start_queue : state_read_row;
+  // queue-state port: issues write the tail, scans the head, never in one cycle
+  assign state_port_read = state_read | gather_state_read;
+  assign state_port_read_row = state_read ? state_read_row : gather_row;
   assign state_port_write = clearing | head_write | tail_write;
   assign state_port_row = clearing ? clear_row : (head_write ? write_queue : tail_row);
   assign state_port_data = clearing ? '0 : {32'b0, tail_value, head_value};
   assign state_port_mask = {{32{clearing}}, {16{clearing | tail_write}}, {16{clearing | head_write}}};
+
+  always_ff @(posedge slice_clk) begin
+    if (!rst) begin
+      assert (!(head_write && tail_write))
+        else $error("head of queue %0d and tail of queue %0d written in one cycle", write_queue, tail_row);
+      assert (!(|(open_bank & set_write)))
+        else $error("open of queue %0d and a set share a bank write port", open_queue);
+    end
+  end
 
   txc_sram u_map0 (
     .clk           (slice_clk),
