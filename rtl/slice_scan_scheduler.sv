@@ -104,7 +104,8 @@ module slice_scan_scheduler (
       candidate_valid <= 1'b0;
       pointer <= '0;
     end else begin
-      pending <= (pending | arriving) & ~(QUEUES'(start_valid) << candidate_queue);
+      // a set of this cycle lands after the start's read, so its request stays
+      pending <= (pending & ~(QUEUES'(start_valid) << candidate_queue)) | arriving;
       if (refill) begin
         candidate_valid <= picked[7] | (|bypass);
         if (picked[7]) begin

@@ -26,7 +26,6 @@ module slice_scanner #(
   input  logic [3:0][5:0]  set_bit,
   input  logic             open_valid,
   input  logic [6:0]       open_queue,
-  input  logic [3:0][63:0] open_mask,
   input  logic [7:0]       open_base,
   input  logic [7:0]       open_stop,
   input  logic             tail_write,
@@ -106,7 +105,6 @@ module slice_scanner #(
   logic [15:0]           landed_tail_value;
 
   logic [WINDOW-1:0]     landed_range;
-  logic [3:0][63:0]      captured;
   logic [3:0][63:0]      view;
   logic [3:0][63:0]      view_next;
   logic [15:0]           view_head;
@@ -142,9 +140,10 @@ module slice_scanner #(
     end
   end
 
-  // gather: each bank row and the queue-state row of the resident queue are read on a cycle when no
-  // record reads that macro, so a scan costs records no read slot. Until the scan launches, the copy
-  // takes every set, open and tail write to the row, so it always equals the memory.
+  // Gather: each bank row and the queue-state row of the resident queue are read on a cycle when no
+  // record reads that macro, so a scan costs records no read slot. The view of a cycle is the memory as
+  // it stood before the last edge: data read at that edge, or the copy, which takes each write a cycle
+  // after it lands. A launch therefore sees one consistent state of the row, a cycle old.
   assign missing = ~have & ~arrive;
   assign missing_state = ~have_state & ~arrive_state;
   assign complete = ~|missing & ~missing_state;
@@ -193,7 +192,7 @@ module slice_scanner #(
     end
   end
 
-  // writes that land at a read edge are missing from the data read there
+  // writes of this cycle, for the copy of the row gathered from the next cycle on
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
       landed_set[b] <= set_valid[b] & (set_row[b] == gather_row);
@@ -223,30 +222,22 @@ module slice_scanner #(
 
   for (genvar b = 0; b < 4; b++) begin : g_view
     logic [63:0] landed_mask;
-    logic [63:0] open_now;
-    logic [63:0] set_now;
 
     for (genvar i = 0; i < 64; i++) begin : g_bit
       assign landed_mask[i] = landed_range[4 * i + b];
     end
 
-    assign captured[b] = (bank_data[b] | ({63'b0, landed_set[b]} << landed_bit[b])) & ~({64{landed_open}} & landed_mask);
-    assign view[b] = arrive[b] ? captured[b] : mirror[b];
-
-    assign set_now = {63'b0, set_valid[b] & (set_row[b] == queue)} << set_bit[b];
-    assign open_now = {64{open_valid & (open_queue == queue)}} & open_mask[b];
-    assign view_next[b] = (view[b] | set_now) & ~open_now;
+    assign view[b] = arrive[b] ? bank_data[b] : mirror[b];
+    assign view_next[b] = (view[b] | ({63'b0, landed_set[b]} << landed_bit[b])) & ~({64{landed_open}} & landed_mask);
   end
 
   assign view_head = arrive_state ? state_data[15:0] : mirror_head;
-  assign view_tail = arrive_state ? (landed_tail ? landed_tail_value : state_data[31:16]) : mirror_tail;
+  assign view_tail = arrive_state ? state_data[31:16] : mirror_tail;
 
   always_ff @(posedge clk) begin
     mirror <= view_next;
-    if (arrive_state) begin
-      mirror_head <= state_data[15:0];
-    end
-    mirror_tail <= (tail_write && tail_row == queue) ? tail_value : view_tail;
+    mirror_head <= view_head;
+    mirror_tail <= landed_tail ? landed_tail_value : view_tail;
   end
 
   // launch: rotate so that the head slot comes first, largest step first so that a narrow scan trims the later steps

@@ -295,7 +295,6 @@ module txc_slice
     .set_bit           (set_bit),
     .open_valid        (open_valid),
     .open_queue        (open_queue),
-    .open_mask         (open_mask),
     .open_base         (open_base),
     .open_stop         (open_stop),
     .tail_write        (tail_write),
