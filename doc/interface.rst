@@ -154,6 +154,13 @@ as an unknown buffer. One whose entry names another queue is counted as a
 queue mismatch, and the entry is left as it was. One whose slot bit is
 already set is counted as a duplicate, and its entry is invalidated.
 
+A map entry keeps the low eight bits of its slot, and a completion is taken to
+be of the one slot in its queue's window with those bits. A completion whose
+own slot the head has already passed, which only a second buffer issued on one
+slot can leave behind, is therefore counted as a duplicate while that window
+slot lies at or beyond the posted tail. Once that slot has been issued, the
+completion is taken as its completion.
+
 A completion that follows its own issue on the same port always sees that
 issue's outcome, however close behind it arrives. If the issue was dropped,
 the completion is dropped as an unknown buffer or a queue mismatch.

@@ -62,22 +62,27 @@ by its timer.
 Pipeline model
 --------------
 
-``murphi/txc_pipeline.m`` fires one rule per core cycle. Records move from
-the input queue through E3 to E6, scans from E7 to E10, and every port use
-of the buffer map, the four bitmap banks and the queue-state is checked
-against one read and one write a cycle. A read returns the table contents
-at the start of the cycle in which its stage uses them. This is what the
-plan's forwarding from every write in flight gives, so the model checks the
-protocol on the assumption that forwarding is complete. Writes of the same
-cycle are added only where the plan forwards them: the E6 issue write into a
-completion's E4 check, and the sets and the scan writeback that land on a
-scan's E7 read edge. At E8 the model compares the scan's merged read with
-the newest table contents, so a forward that the plan leaves out is an
-error.
+``murphi/txc_pipeline.m`` fires one rule per core cycle of one slice. Records
+pass from the input queue through the E3 map read, the entry check at E4 and
+the bank or queue-state read at E5 to the writes at E6. A scan reads its
+queue's rows from its E7 edge on, launches at E8, counts at E9 and writes the
+head at E10. The model holds the buffer map, the bitmap banks and the
+queue-state as tables, the scheduler's request bits and candidate, and the
+scanner's copy of the rows that it gathers.
+
+Every write lands at the edge that ends its cycle, and a read at that edge
+returns the row as it stood before the edge, as the macros do. A write
+therefore reaches a read on its own edge only through a forward that the
+design has. These are the set and the open that land at a completion's E5
+read, the head of the E10 event and the tail that land at an issue's E5 read,
+the set, open and tail that land at a gather read, and the map writes
+forwarded at E3 and E4. Every read and write of the map macros, the bitmap
+banks and the queue-state, the gather's reads and the opens included, is
+checked against one read and one write per macro and cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 34 34
+   :widths: 40 30 30
 
    * - size
      - ``pipeline``
@@ -85,48 +90,105 @@ error.
    * - queues
      - 1
      - 2
-   * - buffers, map macros
-     - 2, 1
-     - 2, 1
+   * - buffers, each in a map macro of its own
+     - 2
+     - 2
    * - window (stands for 256)
      - 4 slots
      - 2 slots
    * - slot modulus (stands for 65,536)
      - 8
      - 4
-   * - bitmap banks
-     - 4
+   * - bitmap banks (stand for 4)
+     - 2
      - 2
    * - ``SCAN_WIDTH`` (stands for 128)
      - 2
      - 1
-   * - input queue
-     - 1 entry
-     - 1 entry
+   * - ``PATIENCE`` (stands for 16)
+     - 1 cycle
+     - 1 cycle
+   * - input queue (stands for 8 entries)
+     - 2 entries
+     - 2 entries
+   * - records sent per cycle
+     - 1
+     - 1
    * - issues outside the window
      - yes
      - no
    * - ``rcl_ready`` low for any number of cycles
      - yes
-     - no, scans start as soon as the scheduler allows
+     - no, a gathered scan launches at once
 
-Both configurations come from one file. The second is made by ``make
-model`` with ``sed`` on the constants, and it adds what one queue cannot
-show: two completions of different queues on one bank at E5, and a scan of
-one queue among the records of the other.
+Both configurations come from one file. The second is made by ``make model``
+with ``sed`` on the constants. With two banks, each bank row of the first
+configuration holds two positions of the window, so an open and a set can
+meet on one bank. The second configuration adds what one queue cannot show:
+two completions of different queues on one bank at E5, a scan of one queue
+among the records of the other, and a choice between two waiting queues.
 
-The stalls and bypasses are those of the plan. A record that needs a port
-that an older record holds replays a cycle, and the records behind it stay
-in order. A scan takes every bank read port and the queue-state read port at
-E7, when no record waits at E5 or after four cycles of waiting, and no set or
-issue read is granted two cycles after a scan read. No scan starts for a
-queue whose previous scan is at E8 or E9. A scan whose count equals
-``SCAN_WIDTH`` requests its queue again. A completion is held before its E3
-map read while an older issue of its buffer is at E3, E4 or E5. At E6 the
-posted tail is written only when ``slot + 1`` is further from the head than
-the stored tail, modulo the slot modulus. Issues write only the tail, the
-scanner writes only the head, and an issue writes its map entry only after
-its window check, as the plan has it since design review R5 and R6.
+The stalls and bypasses are those of the design. Two records leave the input
+queue together only when they name different map macros, and E3 moves to E4
+only once every record at E4 has been granted. At the E5 grant the records
+go in order, and the younger replays a cycle when both need one bank or both
+are issues. An issue is granted alone, because its open may reach any bank.
+A record waits one cycle at E4 while an older record of its buffer is at E5
+and then takes that record's map write, and older writes reach it by the
+forwards at E4 and E3. No issue is granted while a scan that moves the head
+is at E8, so an issue's tail write never meets the head write at E10. When a
+gather has been short of a port for ``PATIENCE`` cycles, every record is held
+for one cycle.
+
+The memory clear sets every bitmap bit. A completion is a duplicate when its
+bit is set and was not opened at its read edge, or when the record ahead sets
+it on that edge. An accepted completion sets its bit and requests a scan of
+its queue. An accepted issue writes its map entry. When ``slot + 1`` lies
+further from the head than the stored tail, modulo the slot modulus, the
+issue also writes the tail and opens (clears) the positions from the stored
+tail up to ``slot + 1`` at the same edge. Scans never write the banks.
+
+The scheduler keeps one request bit per queue and a candidate. The candidate
+starts when no gather is resident or the resident one launches in that
+cycle, and the start clears its request. No queue becomes the candidate
+while it is the candidate, is gathered, or has a scan at E8 or E9. With no
+request waiting, an accepted completion at E6 becomes the candidate at once.
+The gather reads each bank row of its queue and the queue's row of the
+queue-state on an edge at which no record reads that macro, merges the
+writes that land at the read edge, and from then on takes every set, open
+and tail write to those rows. It launches once every row is held and the
+registered ``rcl_ready`` is high. The count is the number of set bits from
+the head up to the first clear one, at most ``SCAN_WIDTH`` and never past the
+posted tail. A count of 0 writes nothing, and a count equal to
+``SCAN_WIDTH`` requests the queue again.
+
+In addition to the properties below, the pipeline model checks the scan's
+copy and the bits beyond the tail. At launch the copy must equal the tables.
+A head write must start at the stored head, stop at the posted tail at the
+latest, and pass only slots whose issue and completion were both accepted.
+Between the head and the tail the bitmap holds exactly the completed slots,
+and from the tail on every bit is set. A completion whose entry names a slot
+that the head has passed therefore finds its bit set while the slot's
+position lies at or beyond the tail. The model's source never sends such a
+completion, since it takes one slot issued on two buffers, so this property
+is checked on the bitmap alone.
+
+Writing the model took the following decisions.
+
+* The round-robin order of the scheduler is left open. The candidate may be
+  any queue that the scheduler is allowed to pick.
+* The registered ``rcl_ready`` may be low only while a gathered scan could
+  launch, and it is high once the source stops, so that a drained pipeline
+  is not mistaken for one held back by the top.
+* Each buffer has a map macro of its own, so two records can leave the input
+  queue as a pair. The source sends one record a cycle, and pairs form
+  behind a stall.
+* A set that lands on the start edge of its queue's scan is merged into the
+  copy, and its request is cleared with the start. No run leaves a slot
+  behind because of it.
+* The entry that a record checks at E4 is the map as it stands at the start
+  of the cycle. The forwards at E3 and E4 and the wait behind a record of the
+  same buffer at E5 give exactly this.
 
 Properties
 ----------
@@ -285,25 +347,42 @@ restated at full size for the testbench.
      - issue of a buffer whose entry another descriptor holds
      - 257
    * - 4
-     - ``pipeline_without_HOLD_COMPLETION``
-     - issue of a buffer whose entry another descriptor holds
-     - 1,807
+     - ``pipeline_without_WAIT_SAME_BUFFER``
+     - completion finds no valid entry for its buffer
+     - 296
    * - 5
      - ``pipeline_without_TAIL_FURTHEST``
      - invariant "tail covers every accepted issue" failed
-     - 1,069
+     - 1,078
    * - 6
-     - ``pipeline_without_SCAN_AFTER_WRITEBACK``
-     - head passes an incomplete slot
-     - 55,109
+     - ``pipeline_without_OPEN_WITH_TAIL``
+     - invariant "bitmap holds exactly the completed slots before the tail"
+       failed
+     - 262
    * - 7
-     - ``pipeline_without_BOOK_SCAN_WRITES``
-     - queue-state write port used twice
-     - 20,962
+     - ``pipeline_without_ISSUE_ALONE``
+     - bank write port used twice
+     - 23,151
    * - 8
+     - ``pipeline_without_ISSUE_BLOCK``
+     - queue-state write port used twice
+     - 17,393
+   * - 9
+     - ``pipeline_without_MERGE_AT_READ_EDGE``
+     - scan copy differs from the bank rows at launch
+     - 5,517
+   * - 10
+     - ``pipeline_without_HEAD_AT_TAIL``
+     - head passes the posted tail
+     - 14,387
+   * - 11
+     - ``pipeline_without_SCAN_AFTER_WRITEBACK``
+     - scan copy differs from the queue-state row at launch
+     - 30,341
+   * - 12
      - ``pipeline_without_SCAN_AGAIN_AT_WIDTH``
      - invariant "a drained slice has returned every slot" failed
-     - 153,319
+     - 217,785
 
 **1. Completion behind its own issue, message level.** Port 0 carries the
 issue of buffer B for slot 0 of queue Q and then its completion. The map
@@ -331,80 +410,116 @@ the head stop at 1.
 
 **4. Completion directly behind its own issue.** On one port in consecutive
 cycles: the issue of B for slot 0 of Q, its completion, and a new issue of B
-for slot 1.
+for slot 1. The table gives the stage of each record in each cycle, and a
+record at E5 writes at the edge that ends the cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 18 18 36
+   :widths: 10 20 35 35
 
    * - cycle
      - E3
      - E4
      - E5
-     - E6
    * - 1
      - issue 0
-     -
      -
      -
    * - 2
      - completion
      - issue 0
      -
-     -
    * - 3
      - issue 1
-     - completion
-     - issue 0
-     -
+     - completion waits
+     - issue 0 writes B valid
    * - 4
-     -
      - issue 1
      - completion
-     - issue 0 writes B valid
+     -
+   * - 5
+     -
+     - issue 1 waits
+     - completion invalidates B
+   * - 6
+     -
+     - issue 1
+     -
 
-In cycle 3 the completion's check forwards the issue's intended write and
-invalidates an entry that the macro still holds invalid. In cycle 4 the
-issue writes B valid after its completion, and issue 1 finds B valid and is
-dropped as a reissue. Slot 1 never returns. Test: this sequence on one port
-must give two issues and two completions accepted, no reissue, and head 2.
+In cycle 3 the completion would read the map entry before issue 0's write
+lands. Without the wait it finds B invalid and is counted as a completion of
+an unknown buffer, and slot 0 never returns. Issue 1 waits in the same way
+in cycle 5, or it would find B valid and be dropped as a reissue. Test: this
+sequence on one port must give two issues and two completions accepted, no
+unknown buffer and no reissue, and head 2.
 
 **5. Issues out of order, cycle level.** The issue of slot 1 of Q enters E3
-one cycle before the issue of slot 0. At E6 the first writes tail 2 and the
-second tail 1. Test: as 2.
+one cycle before the issue of slot 0. At E6 the first writes tail 2 and
+opens positions 0 and 1, and the second writes tail 1, behind the accepted
+slot 1. Test: as 2.
 
-**6. Second scan before the first writes back.** Slots 0 and 1 of Q are
-issued, and their completions enter E3 two cycles apart. The first sets its
-bit at E6 while the second is at E4, and the scan waits while the second is
-at E5. The scan then reads at E7 on the edge at which the second completion
-sets its bit, merges both bits and counts 2, and the second set leaves the
-request set. One cycle later, with the first scan at E8, a second scan of Q
-reads head 0 and both bits again. Both scans write head 2 and send a count
-of 2, four slots for two completions. Test: in an idle slice, completions of
-slots 0 and 1 of one queue one and two cycles apart with ``rcl_ready`` high,
-and again with it low for one to four cycles from the first set. The events
-of Q must add up to 2 and the head must be 2.
+**6. Open after the tail write.** The issue of slot 0 of Q writes tail 1 at
+E6. If position 0 were opened one edge later, it would read set for a cycle
+between head 0 and tail 1, as if slot 0 had completed, and a scan that
+gathered the row in that cycle would move the head past slot 0. Test: as 9,
+whose scan reads the rows on the edge of a tail write.
 
-**7. Scan writeback meets an issue.** Slot 0 of Q is issued and completed on
-one port. Counting cycle 1 as the cycle in which the issue is at E3, the
-completion sets its bit at E6 in cycle 7 and the scan reads at E7 in cycle
-8. The issue of slot 1 of Q is at E3 in the same cycle 8, reads the
-queue-state at E5 in cycle 10 and writes the tail at E6 in cycle 11, the
-cycle in which the scan writes the head. A set of another queue on a bank
-that the scan clears meets it in the same way, which is the failing case of
-design review R4. Test: the issue of slot 0, its completion, then the issue
-of slot 1 at E3 in the cycle after the completion's E6. Q's head must be 1,
-the tail 2, and slot 1 must still complete. The same with a completion of
-another queue on a cleared bank in place of the issue.
+**7. Issue granted with a completion.** Slot 1 of Q is issued and completed,
+and slot 0 is issued. The completion of slot 0 and the issue of slot 2 then
+leave the input queue as one pair. Granted together, they write one bank on
+the same edge, with the set of position 0 and the open of position 2, which
+share a bank among the model's two. With four banks the same happens to the
+completion of slot 0 and the issue of slot 4. Test: with slots 0 to 3 of Q
+issued, the completion of slot 0 and the issue of slot 4 reach the slice in
+one cycle on two ports. Q's head must reach 1 and its tail 5, and the
+slice's assertion on a bank write port shared by an open and a set must not
+fire.
 
-**8. Scan at full width.** Slots 0, 1 and 2 of Q complete while ``rcl_ready``
-is low. The first scan counts 2, its full width, and moves the head to 2.
-Nothing requests Q again, so slot 2 stays completed and unreturned once
-traffic stops. At ``SCAN_WIDTH`` 128 the same happens to slot 128 when slots
-0 to 128 complete before a scan, or slots 1 to 128 complete before slot 0.
-Test: the scanner unit test at 128 (``make test``) and a bench case with
-slots 0 to 128 of one queue: the head must reach 129 and the counts must add
-up to 129.
+**8. Issue on a scan's head write.** Slot 0 of Q is issued and completed, and
+the scan of Q starts in the cycle after the completion's E6. The issue of
+slot 1 enters E3 on the edge after the completion's E6 and reaches its E5
+grant in the cycle in which the scan, with a count of 1, is at E8. Without
+the block its tail write lands at E10 with the scan's head write. Test: this
+sequence. Q's head must be 1 and its tail 2, slot 1 must still complete, and
+the slice's assertion on a head and a tail written in one cycle must not
+fire.
+
+**9. Writes on a gather's read edge.** The issue of slot 0 of Q enters E3 in
+cycle 1, its completion in cycle 3 and the issue of slot 1 in cycle 4. The
+completion's set makes Q the candidate at once, and the scan starts on the
+next edge, the one at which the issue of slot 1 writes tail 2 and opens
+position 1. The gather reads every row on that edge, and the rows it reads
+exclude that edge's writes. Without the merge its copy keeps tail 1 and
+position 1 set. Test: this sequence. Q's head must be 1 after the scan and
+its tail 2, and slot 1 must still complete and return.
+
+**10. Head past the posted tail.** In a slice just out of its memory clear,
+slot 0 of Q is issued and completed. The scan's copy has position 0 set by
+the completion and every later position set by the clear. Without the limit
+at the tail the scan counts its full width and moves the head to 2, past
+tail 1. At full size the head would jump by ``SCAN_WIDTH``. Test: after the
+memory clear, the issue and completion of slot 0 of Q must give one event
+with a count of 1, and head 1.
+
+**11. Second scan before the first writes back.** The issue of slot 0 of Q,
+its completion, the issue of slot 1 and its completion enter E3 in cycles 1,
+3, 4 and 6. The first scan starts after slot 0's completion and counts 1.
+Slot 1's completion sets its bit on the first scan's E9 edge, and without the
+exclusion Q becomes the candidate at once. The second scan then reads the
+queue-state row on the E10 edge at which the first writes head 1, so it reads
+head 0. Test: this sequence must give head 2, and the events of Q must add up
+to 2.
+
+**12. Scan at full width.** Slot 1 of Q completes first, and the scan that it
+starts counts nothing. Slot 0 completes next, and slot 2's completion sets
+its bit on the edge at which the scan that slot 0 started reads the bank
+rows. That scan merges the set, counts 2, its full width, and moves the head
+to 2, and slot 2's request is cleared with the start. Nothing requests Q
+again, so slot 2 stays completed and unreturned once traffic stops. At
+``SCAN_WIDTH`` 128 the same happens to slot 128 when slots 1 to 128 complete
+before slot 0. Test: the scanner unit test at 128 (``make test``) and a bench
+case with slots 1 to 128 of one queue completing before slot 0. The head must
+reach 129 and the counts must add up to 129.
 
 Running the models
 ------------------
@@ -421,7 +536,7 @@ Running the models
        in ``build/murphi/``. It fails on an error, a deadlock, or a run
        longer than 300 s.
    * - ``make model-faults``
-     - runs the eight models of the table above, one thread each, and fails
+     - runs the twelve models of the table above, one thread each, and fails
        if any of them ends without a counterexample. The trace of each is in
        ``build/murphi/NAME.log``.
 

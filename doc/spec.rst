@@ -155,14 +155,18 @@ Slice units
      - Eight entries. Up to two records leave a cycle, in order.
    * - scheduler
      - Grants each cycle's reads of the map macros, the bitmap banks and the
-       queue-state, and books the write ports of scans. It holds records for
-       the hazards below and picks the queue to scan.
+       queue-state to records and holds them for the hazards below. It picks
+       the queue to scan, whose rows the scanner reads on the ports that
+       records leave.
    * - buffer map
      - Binds each of the slice's 1,024 buffer IDs to a local queue and the
        low eight bits of a slot.
    * - reorder bitmaps
      - One bit for each slot of each queue's 256-slot window, interleaved by
-       slot over four banks and updated by read-modify-write.
+       slot over four banks and updated by read-modify-write. A bit is set
+       for a slot whose completion has been accepted and for every slot at
+       or beyond the posted tail. An issue that moves the tail clears the
+       bits of the slots that it adds to the window's issued part.
    * - queue-state
      - The head and the posted tail of each queue.
    * - scan requests
@@ -170,9 +174,11 @@ Slice units
        when the queue's scan starts. Requests that arrive while a queue waits
        are served by one scan.
    * - scanner
-     - ``SCAN_WIDTH`` bits wide. It rotates the window to start at the head,
-       finds the first clear bit, advances the head to it and clears the
-       reclaimed bits. At 128 one scan reclaims at most half a window.
+     - ``SCAN_WIDTH`` bits wide. It gathers the queue's four bank rows and
+       its queue-state row, rotates the window to start at the head, finds
+       the first clear bit and advances the head to it, at most to the posted
+       tail. It writes only the head. At 128 one scan reclaims at most half a
+       window.
    * - counters
      - The eight slice counters of Alpamayo-TXC interface, Register port,
        read and cleared over the ``cfg_`` bus.
@@ -212,26 +218,26 @@ the read edge.
      - duplicate check on bit ``slot[7:2]``, bit set and map entry
        invalidated under the bit mask, scan request set
      - window check, then map entry and posted tail written under the bit
-       mask
+       mask, with the bits from the stored tail up to the slot cleared
      -
    * - E7
      -
      -
-     - all four banks and the head read
+     - scan started; each bank row and the queue-state row read on this
+       edge or on the first later one at which no record reads that macro
    * - E8
      -
      -
-     - sets written at the E7 edge merged, window rotated to start at the
-       head
+     - once every row is held, window rotated to start at the head, room to
+       the posted tail formed
    * - E9
      -
      -
-     - first clear bit found, count formed
+     - first clear bit found, count formed and limited to the room
    * - E10
      -
      -
-     - head written and reclaimed bits cleared under the bit mask, event
-       registered
+     - head written, event registered
 
 A completion takes its slot from its map entry and does not read the
 queue-state. A completion whose entry is valid for its queue invalidates the
@@ -242,6 +248,12 @@ tail. Neither a dropped issue nor a completion of an unknown buffer or with a
 queue mismatch writes anything. The pending count is the posted tail less the
 head and is not stored, so issues write only the tail and the scanner writes
 only the head.
+
+The bits of slots not yet issued read as set. A completion whose entry names a
+slot that the head has passed, which only a second buffer issued on one slot
+leaves behind, therefore finds its bit set and is a duplicate. Once the slot
+one window on has been issued, that entry and the new slot's entry are alike in
+every stored bit, so the slice takes such a completion as the new slot's.
 
 Two records leave the input queue together only when they name different map
 macros, so each stage holds at most one record of each map macro. Every map
@@ -282,29 +294,31 @@ Hazards
        younger's E4 edge and is forwarded without a wait. Three stages
        ahead, it lands on the younger's E3 read edge and replaces the read
        data. An older record that writes nothing leaves the entry as read.
-   * - A scan writes all four banks and the queue-state at E10, where sets
-       and issues write at E6.
-     - A scan books the bank and queue-state write ports for its E10. The
-       scheduler grants no set or issue read two cycles after a scan read.
-   * - A queue is scanned again before its previous scan has written back,
-       so both scans count the same slots.
-     - A queue's request bit is cleared when its scan starts. No record is
-       granted a read in that cycle, so a new request for the queue arrives
-       two cycles after the start at the earliest and becomes the candidate
-       on the next edge. A queue is therefore scanned again three cycles
-       after its previous start at the earliest, with its E7 read on the
-       edge of the previous scan's E10 writes. That scan's head replaces the
-       head read, and the bits that it clears are taken as clear in E8. The
-       pipeline model allows this spacing (Alpamayo-TXC protocol models,
-       Decisions).
-   * - A set of the scanned queue is written on the edge of the scan's E7
-       read.
-     - E8 merges that set into the window, and its request is cleared with
-       the start. A set written later sets the queue's request again, and a
-       later scan serves it.
-   * - A set reads a bank row whose clear is still in flight.
-     - The pending clear is forwarded to the set's duplicate check, and the
-       set writes only its own bit, so no cleared bit is restored.
+   * - A scan writes the head at E10, where issues write the tail at E6.
+     - No issue is granted its E5 read in the cycle before a scan's E10 that
+       moves a head, so the two never share the queue-state write port.
+       Completions are not held.
+   * - Records use every read port of a macro that a scan needs.
+     - The scan reads each row on the first edge at which no record reads
+       that macro. After 16 cycles without a row, every record is held for
+       one cycle.
+   * - A queue is scanned again before its previous scan has written its
+       head, so both scans count the same slots.
+     - No queue starts while it is gathered or its scan is at E8 or E9, so a
+       scan reads the head that the queue's previous scan wrote.
+   * - A set, an open or a tail write reaches a row that the scan has
+       already read.
+     - The scan keeps a copy of each row that it has read and adds every
+       such write to it a cycle after it lands, so at E8 it sees the whole
+       row as it stood one edge before. A write that lands later sets the
+       queue's request, and a later scan serves it. A request that arrives in
+       the cycle in which its queue starts stays set, since its write lands
+       after the start's read.
+   * - A completion reads a bank row on the edge on which an issue of its
+       queue clears bits of that row.
+     - The issue's cleared range is forwarded to the completion's duplicate
+       check. An issue is granted alone, so no set shares a bank's write port
+       with an issue's clear.
    * - Issues of one queue arrive out of order on different ports, so a
        later issue has a smaller slot.
      - The posted tail moves only away from the head. E6 writes
@@ -322,23 +336,23 @@ Hazards
      - A scan whose count equals ``SCAN_WIDTH`` sets the queue's request
        again.
    * - The top cannot take reclaim events.
-     - No scan starts while the slice's registered copy of ``rcl_ready`` is
-       low. A scan can still start in the cycle in which the top lowers
-       ``rcl_ready``, so the slice may send events up to four cycles after
+     - No scan passes E8 while the slice's registered copy of ``rcl_ready``
+       is low. A scan can still pass it in the cycle in which the top lowers
+       ``rcl_ready``, so the slice may send events on up to four edges after
        it, and the top must take them. The top's event queue for each slice
        has six entries and keeps ``rcl_ready`` high only while it is empty,
        so it holds the event taken on the edge that lowers ``rcl_ready`` and
        the five that can follow it.
 
-The scheduler gives the scan of a waiting queue, picked in round-robin order,
-a cycle when no record waits at E4 for its E5 read, or after the scan has
-waited four cycles.
+The scheduler starts the next waiting queue, picked in round-robin order, as
+soon as the previous scan has its rows.
 
 Start-up
 ~~~~~~~~
 
-After a core reset each slice writes zeros to all 128 rows of its seven
-macros, one row a cycle, and then raises ``cfg_init_done``. The top keeps
+After a core reset each slice writes all 128 rows of its seven macros, one row
+a cycle, ones into the bitmap banks and zeros elsewhere, and then raises
+``cfg_init_done``. The top keeps
 ``cplN_ready`` low until every slice has finished.
 
 Memories
@@ -369,7 +383,9 @@ gate on each of its two clocks, enabled by that port's access.
    * - reorder bitmap
      - 4
      - Bank ``slot[1:0]``. Row ``r`` of each bank holds the 64 window bits of
-       local queue ``r`` in that bank, slot at bit ``slot[7:2]``.
+       local queue ``r`` in that bank, slot at bit ``slot[7:2]``. A set bit
+       stands for an accepted completion, or for a slot at or beyond the
+       posted tail.
    * - queue-state
      - 1
      - Row ``r`` holds the head of local queue ``r`` at [15:0] and its posted
@@ -436,15 +452,13 @@ eight credits carry 1.6 records a cycle into one slice. The sustained
 workload sends each slice 0.5 records a cycle on average, so credits limit
 only bursts.
 
-Inside a slice, each scan holds the bank and queue-state read ports in its E7
-cycle and again two cycles later. At the workload's rate of 0.25 completions a
-cycle per slice, with one scan per completion at worst, scans take half of the
-E5 read cycles. The 0.25 issues and 0.25 sets a cycle use the queue-state
-port and the banks in the other half, which they share because the ports are
-separate. The throughput figure is measured by the bench's sustained workload
-run (``+test=workload``), which counts records of both kinds accepted at the
-ports. On the RTL it measured 3.93 records a cycle, 15,730 records in a
-steady window of 4,000 cycles.
+Inside a slice, a scan reads only the ports that records leave and writes only
+the head, so completions of different banks retire two a cycle while scans
+run. An issue goes alone and may wait a cycle for a scan's head write. The
+throughput figure is measured by the bench's sustained workload run
+(``+test=workload``), which counts records of both kinds accepted at the
+ports, and the slice's own rate by ``+test=review`` with a slice fed two
+records a cycle (Alpamayo-TXC verification).
 
 Clocks, resets and modes
 ------------------------
@@ -490,14 +504,16 @@ A core reset alone clears the core domain. ``cplN_ready`` stays low through
 the reset and the memory clear, and the register port withholds ``reg_ack``
 until the clear has finished.
 
-A register reset alone clears the handshake front end and leaves the core's
-registers and traffic untouched. The flops that hold the captured address,
-write flag and data have no reset, so an access that the core has already
-taken is performed with the values that were requested. After the reset the
-front end takes no request for four ``reg_clk`` cycles, and not until a
-synchronized core-busy level is low. The four cycles let a busy level that
-the core raised before the reset cross the synchronizer, so no new request
-can overwrite the captured values while the core still uses them. The
+A register reset alone clears the host side of the register port and leaves
+the core's registers and traffic untouched. The port's handshake with the
+core is not reset by it. A synchronized copy of the core's memory-ready level
+holds the handshake in reset while the memories are cleared, so an access that
+the core has already taken runs to its end, and its acknowledge is never taken
+for a later request. The flops that hold the captured address, write flag and
+data have no reset, so that access is performed with the values that were
+requested. After the reset the front end takes no request for four
+``reg_clk`` cycles, and not until the handshake is idle and a synchronized
+core-busy level is low. The
 outcomes seen at the ports are given in Alpamayo-TXC interface, Resets and
 start-up.
 
@@ -737,9 +753,9 @@ For IR, each macro counts 1.0 mW when read and written every cycle, scaled by
 its read and write rates in the sustained workload, in place of the internal
 power of its Liberty view (1.345 pJ for each edge of each clock, or 4.6 mW at
 that rate). At the workload's 0.5 records a cycle per slice, a map macro is
-read and written a quarter of the cycles, a bank about a sixteenth for sets
-plus one scan in four cycles at most, and the queue-state a quarter for
-issues plus the scans. This bounds the macros at about 2.3 mW a slice and
+read and written a quarter of the cycles, a bank about a sixteenth for sets and
+as much for the bits that issues clear, plus one scan read in four cycles at
+most, and the queue-state a quarter for issues plus the scans. This bounds the macros at about 2.3 mW a slice and
 18 mW for the engine, against 56 mW with every macro at full rate.
 
 Budgets

@@ -158,14 +158,16 @@ package txc_model_pkg;
       end
       slot = map_slot[slice][buffer];
       offset = slot - reported[queue];
-      distance = frontier_distance(queue);
       if (offset < 512 && !done[queue][slot[8:0]] && !done[queue][slot[8:0] ^ 9'd256]) begin
         return COMPLETION_ACCEPTED;
       end
-      if (offset < 512 && done[queue][slot[8:0]] && offset >= 16'(distance)) begin
+
+      // A completed slot is a duplicate whether its bit is still set or the head has passed it. An entry is
+      // written only inside the window, so one that lies behind the reported head names a slot already passed.
+      if (offset >= 512 || done[queue][slot[8:0]]) begin
         return DUPLICATE;
       end
-      reason = $sformatf("completion of queue %0d slot %0d, which its head may have passed", queue, slot);
+      reason = $sformatf("completion of queue %0d slot %0d while slot %0d is complete", queue, slot, slot ^ 16'd256);
       return UNPREDICTABLE;
     endfunction
 

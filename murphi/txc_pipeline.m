@@ -1,21 +1,25 @@
--- WINDOW, MODULUS and SCAN_WIDTH stand for 256, 65536 and 128
+-- WINDOW, MODULUS, SCAN_WIDTH and PATIENCE stand for 256, 65536, 128 and 16
 const
   QUEUES: 1;
   BUFFERS: 2;
   WINDOW: 4;
   MODULUS: 8;
-  BANKS: 4;
+  BANKS: 2;
   SCAN_WIDTH: 2;
-  INPUT_DEPTH: 1;
-  PATIENCE: 4;
+  INPUT_DEPTH: 2;
+  PATIENCE: 1;
   FAULTY_ISSUES: true;
   EVENT_BACKPRESSURE: true;
 
   -- rules under test, each set false by one fault run
-  HOLD_COMPLETION: true;
+  WAIT_SAME_BUFFER: true;
   TAIL_FURTHEST: true;
+  OPEN_WITH_TAIL: true;
+  ISSUE_ALONE: true;
+  ISSUE_BLOCK: true;
+  MERGE_AT_READ_EDGE: true;
+  HEAD_AT_TAIL: true;
   SCAN_AFTER_WRITEBACK: true;
-  BOOK_SCAN_WRITES: true;
   SCAN_AGAIN_AT_WIDTH: true;
 
 type
@@ -25,11 +29,13 @@ type
   index_t: 0..WINDOW-1;
   bank_t: 0..BANKS-1;
   count_t: 0..SCAN_WIDTH;
+  span_t: 1..WINDOW;
 
   opcode_t: enum { ISSUE, COMPLETE };
 
-  -- slot of a completion and faulty are ghost fields, and index is the
-  -- window index that a completion takes from its map entry at E4
+  -- The slot of a completion and faulty are ghost fields. A completion takes
+  -- index from its map entry and duplicate from its bank read, an issue takes
+  -- head and tail from its queue-state read.
   record_t: record
     opcode: opcode_t;
     queue: queue_t;
@@ -37,6 +43,9 @@ type
     slot: slot_t;
     faulty: boolean;
     index: index_t;
+    duplicate: boolean;
+    head: slot_t;
+    tail: slot_t;
   end;
 
   stage_t: record
@@ -56,13 +65,24 @@ type
   end;
 
   window_t: array[index_t] of boolean;
+  windows_t: array[queue_t] of window_t;
+  banks_t: array[bank_t] of boolean;
 
-  -- E7 read with the writes landing at the read edge merged, seen at E8
-  read_t: record
+  -- copy of one queue's bank rows and queue-state row, with the rows held so far
+  gather_t: record
+    resident: boolean;
+    queue: queue_t;
+    held: banks_t;
+    held_state: boolean;
+    bits: window_t;
+    head: slot_t;
+    tail: slot_t;
+    waited: 0..PATIENCE;
+  end;
+
+  candidate_t: record
     valid: boolean;
     queue: queue_t;
-    head: slot_t;
-    bits: window_t;
   end;
 
   scan_t: record
@@ -70,6 +90,13 @@ type
     queue: queue_t;
     head: slot_t;
     count: count_t;
+  end;
+
+  open_t: record
+    valid: boolean;
+    queue: queue_t;
+    base: index_t;
+    span: span_t;
   end;
 
   descriptor_state_t: enum { FREE, ALLOCATED, ISSUED };
@@ -88,23 +115,25 @@ var
   faulty_open: array[queue_t] of boolean;
   stopped: boolean;
 
-  -- tables
+  -- tables, each buffer in a map macro of its own
   map: array[buffer_t] of map_entry_t;
-  bitmap: array[queue_t] of window_t;
+  bitmap: windows_t;
   head: array[queue_t] of slot_t;
   tail: array[queue_t] of slot_t;
-  request: array[queue_t] of boolean;
 
-  -- pipeline
+  -- scheduler and scanner
+  pending: array[queue_t] of boolean;
+  candidate: candidate_t;
+  gather: gather_t;
+  e8: scan_t;
+  e9: scan_t;
+  late_open: open_t;
+
+  -- records
   input: input_t;
   e3: stage_t;
   e4: stage_t;
   e5: stage_t;
-  e6: stage_t;
-  e8: read_t;
-  e9: scan_t;
-  e10: scan_t;
-  waited: 0..PATIENCE;
 
   -- ghost state
   issued: array[queue_t] of array[slot_t] of boolean;
@@ -120,13 +149,14 @@ begin
   return (origin + steps) % MODULUS;
 end;
 
--- read port of a record at E5, BANKS standing for the queue-state
-function bank_of(r: record_t): 0..BANKS;
+function bank_of(i: index_t): bank_t;
 begin
-  if r.opcode = COMPLETE then
-    return r.index % BANKS;
-  endif;
-  return BANKS;
+  return i % BANKS;
+end;
+
+function covers(o: open_t; i: index_t): boolean;
+begin
+  return (i + WINDOW - o.base) % WINDOW < o.span;
 end;
 
 procedure push(var s: stage_t; r: record_t);
@@ -135,17 +165,10 @@ begin
   s.count := s.count + 1;
 end;
 
-procedure drop_front(var s: stage_t; n: 0..2);
+procedure clear_stage(var s: stage_t);
 begin
-  if n = 1 & s.count = 2 then
-    s.entry[0] := s.entry[1];
-  endif;
-  s.count := s.count - n;
-  for k: 0..1 do
-    if k >= s.count then
-      undefine s.entry[k];
-    endif;
-  endfor;
+  s.count := 0;
+  undefine s.entry;
 end;
 
 procedure pop_input();
@@ -159,11 +182,11 @@ begin
   undefine input.entry[input.count];
 end;
 
-function issue_of(s: stage_t; b: buffer_t): boolean;
+function has_buffer(s: stage_t; b: buffer_t): boolean;
 begin
   for k: 0..1 do
     if k < s.count then
-      if s.entry[k].opcode = ISSUE & s.entry[k].buffer = b then
+      if s.entry[k].buffer = b then
         return true;
       endif;
     endif;
@@ -171,34 +194,88 @@ begin
   return false;
 end;
 
-function eligible(q: queue_t): boolean;
+function gathered(): boolean;
 begin
-  if !request[q] then
+  if !gather.resident | !gather.held_state then
     return false;
+  endif;
+  for k: bank_t do
+    if !gather.held[k] then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+function starting(ready: boolean): boolean;
+begin
+  return candidate.valid & (!gather.resident | (ready & gathered()));
+end;
+
+-- queues that the scheduler may not pick: the candidate, the queue gathered
+-- and the queues whose head is still to be written
+function excluded(q: queue_t): boolean;
+begin
+  if candidate.valid then
+    if candidate.queue = q then
+      return true;
+    endif;
+  endif;
+  if gather.resident then
+    if gather.queue = q then
+      return true;
+    endif;
   endif;
   if SCAN_AFTER_WRITEBACK then
     if e8.valid then
       if e8.queue = q then
-        return false;
+        return true;
       endif;
     endif;
     if e9.valid then
       if e9.queue = q then
-        return false;
+        return true;
       endif;
     endif;
   endif;
-  return true;
+  return false;
 end;
 
-function any_eligible(): boolean;
+function any_available(): boolean;
 begin
   for q: queue_t do
-    if eligible(q) then
+    if pending[q] & !excluded(q) then
       return true;
     endif;
   endfor;
   return false;
+end;
+
+-- the first completion at E5 that sets its bit and may become the candidate at once
+function bypass_lane(): 0..2;
+begin
+  for k: 0..1 do
+    if k < e5.count then
+      if e5.entry[k].opcode = COMPLETE then
+        if !e5.entry[k].duplicate & !excluded(e5.entry[k].queue) then
+          return k;
+        endif;
+      endif;
+    endif;
+  endfor;
+  return 2;
+end;
+
+-- a low ready matters only to a gather that could launch
+function ready_allowed(ready: boolean): boolean;
+begin
+  return ready | (EVENT_BACKPRESSURE & !stopped & gathered());
+end;
+
+-- the scheduler refills its candidate from the pending queues
+function choosing(ready: boolean): boolean;
+begin
+  return (!candidate.valid | starting(ready)) & any_available();
 end;
 
 procedure inject(b: buffer_t);
@@ -223,10 +300,10 @@ end;
 
 function quiet(): boolean;
 begin
-  if !stopped | input.count > 0 | e3.count > 0 | e4.count > 0 | e5.count > 0 | e6.count > 0 then
+  if !stopped | input.count > 0 | e3.count > 0 | e4.count > 0 | e5.count > 0 then
     return false;
   endif;
-  if e8.valid | e9.valid | e10.valid then
+  if e8.valid | e9.valid | gather.resident | candidate.valid | late_open.valid then
     return false;
   endif;
   for b: buffer_t do
@@ -235,7 +312,7 @@ begin
     endif;
   endfor;
   for q: queue_t do
-    if request[q] | faulty_open[q] then
+    if pending[q] | faulty_open[q] then
       return false;
     endif;
   endfor;
@@ -258,8 +335,8 @@ ruleset q: queue_t; b: buffer_t do
     next_slot[q] := advance(next_slot[q], 1);
   end;
 
-  -- no other slot of the queue is allocated until this issue reaches E6,
-  -- so that its slot stays outside the window
+  -- no other slot of the queue is allocated until this issue has been
+  -- checked, so that its slot stays outside the window
   rule "allocate outside the window"
     FAULTY_ISSUES & !stopped & source[b].state = FREE & !faulty_open[q]
     & distance(head[q], next_slot[q]) < WINDOW
@@ -289,316 +366,450 @@ begin
   stopped := false;
 end;
 
--- One core cycle. A read returns the table contents at the start of the
--- cycle in which its stage uses it, which is what forwarding from every
--- write in flight gives. Writes of the same cycle are added only where the
--- plan forwards them. ready is the slice's registered copy of rcl_ready.
-procedure cycle(ready: boolean; pick: queue_t);
+procedure open_positions(o: open_t; var bank_write: banks_t; var open_now: windows_t);
 var
-  old_bitmap: array[queue_t] of window_t;
+  touched: banks_t;
+begin
+  for k: bank_t do
+    touched[k] := false;
+  endfor;
+  for i: index_t do
+    if covers(o, i) then
+      touched[bank_of(i)] := true;
+      bitmap[o.queue][i] := false;
+      open_now[o.queue][i] := true;
+    endif;
+  endfor;
+  for k: bank_t do
+    if touched[k] then
+      if bank_write[k] then
+        error "bank write port used twice";
+      endif;
+      bank_write[k] := true;
+    endif;
+  endfor;
+end;
+
+-- One core cycle, ending at its edge. Every write lands at that edge, and a
+-- read at that edge returns the row as it was before it, so the writes of the
+-- same edge reach a reader only through the forwards that the design has.
+-- ready is the slice's registered copy of rcl_ready.
+procedure cycle(ready: boolean);
+var
+  old_map: array[buffer_t] of map_entry_t;
+  old_bitmap: windows_t;
   old_head: array[queue_t] of slot_t;
   old_tail: array[queue_t] of slot_t;
   old_e5: stage_t;
-  old_e9: scan_t;
-  old_e10: scan_t;
-  landing: array[queue_t] of window_t;
-  raise: array[queue_t] of boolean;
-  map_write: boolean;
-  bank_write: array[bank_t] of boolean;
+  set_now: windows_t;
+  open_now: windows_t;
+  tail_now: array[queue_t] of boolean;
+  arriving: array[queue_t] of boolean;
+  map_write: array[buffer_t] of boolean;
+  bank_read: banks_t;
+  bank_write: banks_t;
+  state_read: boolean;
   state_write: boolean;
+  complete: boolean;
+  launch: boolean;
+  start: boolean;
+  record_block: boolean;
+  issue_block: boolean;
+  next_candidate: candidate_t;
+  lane: 0..2;
   r: record_t;
   entry: map_entry_t;
+  o: open_t;
   q: queue_t;
   s: slot_t;
-  n: 0..2;
+  room: slot_t;
   count: count_t;
-  start: boolean;
-  blocked: boolean;
-  moving: boolean;
-  held: boolean;
-  scan: read_t;
+  valid: array[0..1] of boolean;
+  needs_bank: array[0..1] of boolean;
+  needs_state: array[0..1] of boolean;
+  waits: array[0..1] of boolean;
+  bank: array[0..1] of bank_t;
+  go: array[0..1] of boolean;
+  clash: boolean;
+  rest: stage_t;
 begin
-  start := ready & eligible(pick) & (e5.count = 0 | waited = PATIENCE);
-  if ready & any_eligible() & !start then
-    waited := (waited < PATIENCE) ? waited + 1 : PATIENCE;
-  else
-    waited := 0;
+  -- decisions on the registers at the start of the cycle
+  complete := gathered();
+  launch := complete & ready;
+  start := starting(ready);
+  record_block := gather.resident & !complete & gather.waited = PATIENCE;
+  issue_block := false;
+  if ISSUE_BLOCK & e8.valid then
+    issue_block := e8.count > 0;
   endif;
 
+  -- a candidate taken from the waiting queues gets its queue from the rule's pick
+  undefine next_candidate;
+  next_candidate.valid := false;
+  if !candidate.valid | start then
+    lane := bypass_lane();
+    if any_available() then
+      next_candidate.valid := true;
+    elsif lane < 2 then
+      next_candidate.valid := true;
+      next_candidate.queue := e5.entry[lane].queue;
+    endif;
+  else
+    next_candidate := candidate;
+  endif;
+
+  old_map := map;
   old_bitmap := bitmap;
   old_head := head;
   old_tail := tail;
   old_e5 := e5;
-  old_e9 := e9;
-  old_e10 := e10;
   for p: queue_t do
-    raise[p] := false;
+    tail_now[p] := false;
+    arriving[p] := false;
     for i: index_t do
-      landing[p][i] := false;
+      set_now[p][i] := false;
+      open_now[p][i] := false;
     endfor;
   endfor;
-  map_write := false;
+  for b: buffer_t do
+    map_write[b] := false;
+  endfor;
   for k: bank_t do
+    bank_read[k] := false;
     bank_write[k] := false;
   endfor;
+  state_read := false;
   state_write := false;
 
-  -- e10: head write, clears and reclaim event
-  if e10.valid then
-    q := e10.queue;
-    if e10.count > 0 then
-      state_write := true;
+  -- e9: head write at the E10 edge
+  if e9.valid then
+    q := e9.queue;
+    if e9.count > 0 then
+      if e9.head != head[q] then
+        error "reclaim events of a queue do not chain";
+      endif;
       for i: 0..SCAN_WIDTH-1 do
-        if i < e10.count then
-          s := advance(e10.head, i);
-          if !completed[q][s] | !issued[q][s] then
-            error "head passes an incomplete slot";
+        if i < e9.count then
+          s := advance(e9.head, i);
+          if distance(head[q], s) >= distance(head[q], tail[q]) then
+            error "head passes the posted tail";
           endif;
-          completed[q][s] := false;
+          if !issued[q][s] | !completed[q][s] then
+            error "head passes a slot whose completion was not accepted";
+          endif;
           issued[q][s] := false;
-          bitmap[q][s % WINDOW] := false;
-          bank_write[s % BANKS] := true;
+          completed[q][s] := false;
         endif;
       endfor;
-      head[q] := advance(e10.head, e10.count);
+      state_write := true;
+      head[q] := advance(e9.head, e9.count);
     endif;
-    if SCAN_AGAIN_AT_WIDTH & e10.count = SCAN_WIDTH then
-      raise[q] := true;
+    if SCAN_AGAIN_AT_WIDTH & e9.count = SCAN_WIDTH then
+      arriving[q] := true;
     endif;
   endif;
 
-  -- e6: bit set and scan request, or window check with map and tail writes
+  -- open left over from the last cycle's tail write
+  if late_open.valid then
+    open_positions(late_open, bank_write, open_now);
+    undefine late_open;
+    late_open.valid := false;
+  endif;
+
+  -- e5: E6 writes, a bit set and scan request, or the window check with map
+  -- entry, tail and open
   for k: 0..1 do
-    if k < e6.count then
-      r := e6.entry[k];
+    if k < e5.count then
+      r := e5.entry[k];
       q := r.queue;
       if r.opcode = COMPLETE then
-        if r.faulty then
-          error "completion of a dropped issue sets a bit";
+        if map_write[r.buffer] then
+          error "map write port used twice";
         endif;
-        if old_bitmap[q][r.index] then
+        map_write[r.buffer] := true;
+        undefine map[r.buffer];
+        map[r.buffer].valid := false;
+        if r.duplicate then
           error "completion finds its bit set";
         endif;
-        if distance(old_head[q], r.slot) >= WINDOW then
-          error "completion outside the window sets an aliased bit";
-        endif;
-        if bank_write[r.index % BANKS] then
-          error "bank write port used twice";
+        if !issued[q][r.slot] then
+          error "completion of a slot whose issue was not accepted";
         endif;
         if completed[q][r.slot] then
           error "completion counted twice";
         endif;
-        bank_write[r.index % BANKS] := true;
-        completed[q][r.slot] := true;
+        if bank_write[bank_of(r.index)] then
+          error "bank write port used twice";
+        endif;
+        bank_write[bank_of(r.index)] := true;
         bitmap[q][r.index] := true;
-        landing[q][r.index] := true;
-        raise[q] := true;
-      else
-        if distance(old_head[q], r.slot) < WINDOW then
-          if r.faulty then
-            error "issue outside the window is accepted";
-          endif;
-          if map_write then
-            error "map write port used twice";
-          endif;
-          if issued[q][r.slot] then
-            error "slot issued twice";
-          endif;
-          map_write := true;
-          map[r.buffer].valid := true;
-          map[r.buffer].queue := q;
-          map[r.buffer].index := r.slot % WINDOW;
-          issued[q][r.slot] := true;
-          if !TAIL_FURTHEST | distance(old_head[q], advance(r.slot, 1)) > distance(old_head[q], old_tail[q]) then
-            if state_write then
-              error "queue-state write port used twice";
-            endif;
-            state_write := true;
-            tail[q] := advance(r.slot, 1);
-          endif;
-        elsif !r.faulty then
-          error "issue inside the window is dropped";
-        endif;
+        set_now[q][r.index] := true;
+        completed[q][r.slot] := true;
+        arriving[q] := true;
+      elsif distance(r.head, r.slot) < WINDOW then
         if r.faulty then
-          faulty_open[q] := false;
+          error "issue outside the window is accepted";
         endif;
+        if issued[q][r.slot] then
+          error "slot issued twice";
+        endif;
+        if map_write[r.buffer] then
+          error "map write port used twice";
+        endif;
+        map_write[r.buffer] := true;
+        map[r.buffer].valid := true;
+        map[r.buffer].queue := q;
+        map[r.buffer].index := r.slot % WINDOW;
+        issued[q][r.slot] := true;
+        if !TAIL_FURTHEST | distance(r.head, r.tail) < distance(r.head, advance(r.slot, 1)) then
+          if state_write then
+            error "queue-state write port used twice";
+          endif;
+          state_write := true;
+          tail[q] := advance(r.slot, 1);
+          tail_now[q] := true;
+          o.valid := true;
+          o.queue := q;
+          o.base := r.tail % WINDOW;
+          o.span := ((advance(r.slot, 1) % WINDOW + WINDOW - o.base - 1) % WINDOW) + 1;
+          if OPEN_WITH_TAIL then
+            open_positions(o, bank_write, open_now);
+          else
+            late_open := o;
+          endif;
+        endif;
+      elsif !r.faulty then
+        error "issue inside the window is dropped";
+      endif;
+      if r.opcode = ISSUE & r.faulty then
+        faulty_open[q] := false;
       endif;
     endif;
   endfor;
-  e6.count := 0;
-  undefine e6.entry;
+  clear_stage(e5);
 
-  -- e9 to e10
-  e10 := e9;
-
-  -- e8: find the first zero, the forwarded read being equal to the newest contents
-  if e8.valid then
-    q := e8.queue;
-    if e8.head != old_head[q] | e8.bits != old_bitmap[q] then
-      error "scan read misses a write that the plan does not forward";
+  -- e8 to e9, and launch into e8, whose copy must equal the tables
+  e9 := e8;
+  undefine e8;
+  e8.valid := false;
+  if launch then
+    q := gather.queue;
+    for i: index_t do
+      if gather.bits[i] != old_bitmap[q][i] then
+        error "scan copy differs from the bank rows at launch";
+      endif;
+    endfor;
+    if gather.head != old_head[q] | gather.tail != old_tail[q] then
+      error "scan copy differs from the queue-state row at launch";
     endif;
+    room := distance(gather.head, gather.tail);
     count := 0;
     for i: 0..SCAN_WIDTH-1 do
-      if count = i & e8.bits[advance(e8.head, i) % WINDOW] then
+      if count = i & gather.bits[advance(gather.head, i) % WINDOW] & (!HEAD_AT_TAIL | i < room) then
         count := i + 1;
       endif;
     endfor;
-    e9.valid := true;
-    e9.queue := q;
-    e9.head := e8.head;
-    e9.count := count;
-  else
-    undefine e9;
-    e9.valid := false;
+    e8.valid := true;
+    e8.queue := q;
+    e8.head := gather.head;
+    e8.count := count;
   endif;
 
-  -- e7: a scan takes every bank and the queue-state read port, with the
-  -- sets and the scan writeback that land at its read edge merged
-  undefine scan;
-  scan.valid := false;
-  if start then
-    request[pick] := false;
-    scan.valid := true;
-    scan.queue := pick;
-    scan.head := old_head[pick];
-    for i: index_t do
-      scan.bits[i] := old_bitmap[pick][i] | landing[pick][i];
-    endfor;
-    if old_e10.valid then
-      if old_e10.queue = pick & old_e10.count > 0 then
-        for i: 0..SCAN_WIDTH-1 do
-          if i < old_e10.count then
-            scan.bits[advance(old_e10.head, i) % WINDOW] := false;
-          endif;
-        endfor;
-        scan.head := advance(old_e10.head, old_e10.count);
-      endif;
-    endif;
-  endif;
-  e8 := scan;
-
-  for p: queue_t do
-    if raise[p] then
-      request[p] := true;
-    endif;
-  endfor;
-
-  -- e5: bank or queue-state read, none while a scan reads or two cycles
-  -- after one, the younger replaying on a clash
-  blocked := start | (BOOK_SCAN_WRITES & old_e9.valid);
-  n := 0;
-  if !blocked & e5.count > 0 then
-    n := 1;
-    if e5.count = 2 then
-      if bank_of(e5.entry[0]) != bank_of(e5.entry[1]) then
-        n := 2;
-      endif;
-    endif;
-  endif;
+  -- E5 grant in order, the younger replaying on a port clash. The forwards of
+  -- map writes at E3 and E4 make a record's entry the map as it stands, except
+  -- for the write of a record of its buffer at E5, for which it waits a cycle.
   for k: 0..1 do
-    if k < n then
-      push(e6, e5.entry[k]);
-    endif;
-  endfor;
-  drop_front(e5, n);
-
-  -- e4: entry check, the completion invalidates unless an older write
-  -- holds the map write port, in which case it replays
-  n := 0;
-  moving := true;
-  for k: 0..1 do
-    if moving & k < e4.count & e5.count < 2 then
+    valid[k] := k < e4.count;
+    needs_bank[k] := false;
+    needs_state[k] := false;
+    waits[k] := false;
+    bank[k] := 0;
+    if valid[k] then
       r := e4.entry[k];
-      entry := map[r.buffer];
-      moving := false;
+      entry := old_map[r.buffer];
+      waits[k] := WAIT_SAME_BUFFER & has_buffer(old_e5, r.buffer);
       if r.opcode = COMPLETE then
-        if !HOLD_COMPLETION & issue_of(old_e5, r.buffer) then
-          entry.valid := true;
-          entry.queue := r.queue;
-          entry.index := r.slot % WINDOW;
+        if entry.valid then
+          needs_bank[k] := entry.queue = r.queue;
+          bank[k] := bank_of(entry.index);
         endif;
+      else
+        needs_state[k] := !entry.valid;
+      endif;
+    endif;
+  endfor;
+  clash := (needs_bank[0] & needs_bank[1] & bank[0] = bank[1]) | (needs_state[0] & needs_state[1])
+         | (ISSUE_ALONE & ((needs_state[0] & needs_bank[1]) | (needs_bank[0] & needs_state[1])));
+  go[0] := valid[0] & !record_block & !waits[0] & !(needs_state[0] & issue_block);
+  go[1] := valid[1] & !record_block & !waits[1] & !(needs_state[1] & issue_block) & go[0] & !clash;
+
+  clear_stage(rest);
+  for k: 0..1 do
+    if valid[k] & !go[k] then
+      push(rest, e4.entry[k]);
+    elsif go[k] then
+      r := e4.entry[k];
+      q := r.queue;
+      entry := old_map[r.buffer];
+      if r.opcode = COMPLETE then
         if !entry.valid then
           if !r.faulty then
             error "completion finds no valid entry for its buffer";
           endif;
-          moving := true;
-        elsif entry.queue != r.queue then
+        elsif entry.queue != q then
           error "completion finds an entry of another queue";
         elsif entry.index != r.slot % WINDOW then
           error "completion finds an entry of another descriptor";
-        elsif !map_write then
-          map_write := true;
-          undefine map[r.buffer];
-          map[r.buffer].valid := false;
+        else
+          if bank_read[bank[k]] then
+            error "bank read port used twice";
+          endif;
+          bank_read[bank[k]] := true;
           r.index := entry.index;
+          -- the set or open landing at the read edge forwarded
+          r.duplicate := (old_bitmap[q][r.index] & !open_now[q][r.index]) | set_now[q][r.index];
           push(e5, r);
-          moving := true;
         endif;
       else
         if entry.valid then
           error "issue of a buffer whose entry another descriptor holds";
         endif;
+        if state_read then
+          error "queue-state read port used twice";
+        endif;
+        state_read := true;
+        -- head forwarded from the scan event at E10, which head already holds
+        r.head := head[q];
+        r.tail := old_tail[q];
+        if tail_now[q] then
+          r.tail := tail[q];
+        endif;
         push(e5, r);
-        moving := true;
-      endif;
-      if moving then
-        n := k + 1;
       endif;
     endif;
   endfor;
-  drop_front(e4, n);
+  e4 := rest;
 
-  -- e3 to e4
-  n := 0;
-  for k: 0..1 do
-    if k < e3.count & e4.count < 2 & n = k then
-      push(e4, e3.entry[k]);
-      n := k + 1;
+  -- gather: the rows held take this edge's writes, and the missing rows are
+  -- read on the ports that records leave free, with the writes landing at the
+  -- read edge merged
+  if start then
+    q := candidate.queue;
+    undefine gather;
+    gather.resident := true;
+    gather.queue := q;
+    gather.waited := 0;
+    gather.held_state := false;
+    for k: bank_t do
+      gather.held[k] := false;
+    endfor;
+  elsif launch then
+    undefine gather;
+    gather.resident := false;
+  elsif gather.resident then
+    q := gather.queue;
+    for i: index_t do
+      if gather.held[bank_of(i)] then
+        gather.bits[i] := (gather.bits[i] | set_now[q][i]) & !open_now[q][i];
+      endif;
+    endfor;
+    if gather.held_state & tail_now[q] then
+      gather.tail := tail[q];
     endif;
-  endfor;
-  drop_front(e3, n);
-
-  -- e2: every buffer of the model sits in one map macro, so one record a
-  -- cycle reads it. A completion waits until no older issue of its buffer
-  -- is before E6 in the cycle of its read.
-  if input.count > 0 & e3.count < 2 then
-    r := input.entry[0];
-    held := false;
-    if HOLD_COMPLETION & r.opcode = COMPLETE then
-      held := issue_of(e3, r.buffer) | issue_of(e4, r.buffer) | issue_of(e5, r.buffer);
+    if !complete & gather.waited < PATIENCE then
+      gather.waited := gather.waited + 1;
     endif;
-    if !held then
-      push(e3, r);
-      pop_input();
+  endif;
+  if gather.resident then
+    q := gather.queue;
+    for k: bank_t do
+      if !gather.held[k] & !bank_read[k] then
+        bank_read[k] := true;
+        gather.held[k] := true;
+        for i: index_t do
+          if bank_of(i) = k then
+            gather.bits[i] := old_bitmap[q][i];
+            if MERGE_AT_READ_EDGE then
+              gather.bits[i] := (gather.bits[i] | set_now[q][i]) & !open_now[q][i];
+            endif;
+          endif;
+        endfor;
+      endif;
+    endfor;
+    if !gather.held_state & !state_read then
+      state_read := true;
+      gather.held_state := true;
+      gather.head := old_head[q];
+      gather.tail := old_tail[q];
+      if MERGE_AT_READ_EDGE & tail_now[q] then
+        gather.tail := tail[q];
+      endif;
     endif;
   endif;
 
+  -- scheduler
+  for p: queue_t do
+    if arriving[p] then
+      pending[p] := true;
+    endif;
+  endfor;
+  if start then
+    pending[candidate.queue] := false;
+  endif;
+  candidate := next_candidate;
+
+  -- e3 to e4 once every record at e4 has gone, and E3 map reads from the
+  -- input queue, two only when they name different map macros
+  if e4.count = 0 then
+    e4 := e3;
+    clear_stage(e3);
+  endif;
+  if e3.count = 0 & input.count > 0 then
+    push(e3, input.entry[0]);
+    pop_input();
+    if input.count > 0 then
+      if input.entry[0].buffer != e3.entry[0].buffer then
+        push(e3, input.entry[0]);
+        pop_input();
+      endif;
+    endif;
+  endif;
 end;
 
--- ready only matters while a scan may start, and it stays high once
--- allocation stops, so that a drained slice stutters
-ruleset ready: boolean; pick: queue_t do
+-- ready stays high once allocation stops, so that a drained slice stutters
+ruleset ready: boolean do
 
   rule "cycle"
-    (ready | (EVENT_BACKPRESSURE & !stopped & any_eligible()))
-    & (eligible(pick) | !any_eligible())
+    ready_allowed(ready) & !choosing(ready)
   ==>
   begin
-    cycle(ready, pick);
+    cycle(ready);
+  end;
+
+endruleset;
+
+-- the scheduler's round robin is left open, so pick is any queue that it may choose
+ruleset ready: boolean; pick: queue_t do
+
+  rule "cycle with a pick"
+    ready_allowed(ready) & choosing(ready) & pending[pick] & !excluded(pick)
+  ==>
+  begin
+    cycle(ready);
+    candidate.queue := pick;
   end;
 
 endruleset;
 
 -- the source sends the record of buffer b, the issue of an allocated
 -- descriptor or the completion of an issued one
-ruleset ready: boolean; pick: queue_t; b: buffer_t do
+ruleset ready: boolean; b: buffer_t do
 
   rule "cycle with a record sent"
-    (ready | (EVENT_BACKPRESSURE & !stopped & any_eligible()))
-    & (eligible(pick) | !any_eligible()) & source[b].state != FREE
+    ready_allowed(ready) & !choosing(ready) & source[b].state != FREE
   ==>
   begin
-    cycle(ready, pick);
+    cycle(ready);
     if input.count < INPUT_DEPTH then
       inject(b);
     endif;
@@ -606,6 +817,22 @@ ruleset ready: boolean; pick: queue_t; b: buffer_t do
 
 endruleset;
 
+ruleset ready: boolean; pick: queue_t; b: buffer_t do
+
+  rule "cycle with a pick and a record sent"
+    ready_allowed(ready) & choosing(ready) & pending[pick] & !excluded(pick) & source[b].state != FREE
+  ==>
+  begin
+    cycle(ready);
+    candidate.queue := pick;
+    if input.count < INPUT_DEPTH then
+      inject(b);
+    endif;
+  end;
+
+endruleset;
+
+-- the memory clear sets every bitmap bit
 startstate
 begin
   for b: buffer_t do
@@ -619,9 +846,9 @@ begin
     faulty_open[q] := false;
     head[q] := 0;
     tail[q] := 0;
-    request[q] := false;
+    pending[q] := false;
     for i: index_t do
-      bitmap[q][i] := false;
+      bitmap[q][i] := true;
     endfor;
     for s: slot_t do
       issued[q][s] := false;
@@ -629,23 +856,21 @@ begin
     endfor;
   endfor;
   stopped := false;
-  input.count := 0;
-  undefine input.entry;
-  e3.count := 0;
-  undefine e3.entry;
-  e4.count := 0;
-  undefine e4.entry;
-  e5.count := 0;
-  undefine e5.entry;
-  e6.count := 0;
-  undefine e6.entry;
+  undefine candidate;
+  candidate.valid := false;
+  undefine gather;
+  gather.resident := false;
   undefine e8;
   e8.valid := false;
   undefine e9;
   e9.valid := false;
-  undefine e10;
-  e10.valid := false;
-  waited := 0;
+  undefine late_open;
+  late_open.valid := false;
+  input.count := 0;
+  undefine input.entry;
+  clear_stage(e3);
+  clear_stage(e4);
+  clear_stage(e5);
 end;
 
 -- properties
@@ -658,11 +883,21 @@ invariant "tail covers every accepted issue"
       end
   end;
 
-invariant "bitmap holds exactly the completed slots"
+invariant "bitmap holds exactly the completed slots before the tail"
   forall q: queue_t do
     forall s: slot_t do
-      (distance(head[q], s) < WINDOW -> bitmap[q][s % WINDOW] = completed[q][s])
-      & (distance(head[q], s) >= WINDOW -> !completed[q][s] & !issued[q][s])
+      (distance(head[q], s) < distance(head[q], tail[q]) -> bitmap[q][s % WINDOW] = completed[q][s])
+      & (completed[q][s] -> issued[q][s])
+    end
+  end;
+
+-- the position of a passed slot then stands for a slot not yet issued
+invariant "a completion of a passed slot finds its bit set"
+  forall q: queue_t do
+    forall s: slot_t do
+      distance(s, head[q]) > 0 & distance(s, head[q]) <= WINDOW
+      & distance(head[q], advance(s, WINDOW)) >= distance(head[q], tail[q])
+      -> bitmap[q][s % WINDOW]
     end
   end;
 
@@ -670,5 +905,6 @@ invariant "a drained slice has returned every slot"
   quiet()
   -> forall q: queue_t do
        head[q] = next_slot[q]
-       & forall i: index_t do !bitmap[q][i] end
+       & tail[q] = next_slot[q]
+       & forall s: slot_t do !completed[q][s] end
      end;

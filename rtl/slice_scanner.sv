@@ -14,7 +14,9 @@ module slice_scanner #(
   output logic [1:0][6:0]  scan_queue,
 
   input  logic [3:0]       bank_read,
+  input  logic [3:0][6:0]  bank_read_row,
   input  logic             state_read,
+  input  logic [6:0]       state_read_row,
   output logic [3:0]       gather_read,
   output logic             gather_state_read,
   output logic [6:0]       gather_row,
@@ -24,13 +26,8 @@ module slice_scanner #(
   input  logic [3:0]       set_valid,
   input  logic [3:0][6:0]  set_row,
   input  logic [3:0][5:0]  set_bit,
-  input  logic             open_valid,
-  input  logic [6:0]       open_queue,
-  input  logic [7:0]       open_base,
-  input  logic [7:0]       open_stop,
   input  logic             tail_write,
   input  logic [6:0]       tail_row,
-  input  logic [15:0]      tail_value,
 
   input  logic [3:0][63:0] bank_data,
   input  logic [31:0]      state_data,
@@ -49,22 +46,10 @@ module slice_scanner #(
 );
 
   localparam int WINDOW = 256;
-  localparam logic [4:0] PATIENCE = 5'd16;
-
-  // bit i of the result is set when i >= value
-  function automatic logic [WINDOW-1:0] at_or_above(input logic [7:0] value);
-    logic [15:0] upper_greater;
-    logic [15:0] upper_equal;
-    logic [15:0] lower_at_or_above;
-    for (int i = 0; i < 16; i++) begin
-      upper_greater[i] = 4'(i) > value[7:4];
-      upper_equal[i] = 4'(i) == value[7:4];
-      lower_at_or_above[i] = 4'(i) >= value[3:0];
-    end
-    for (int i = 0; i < WINDOW; i++) begin
-      at_or_above[i] = upper_greater[i / 16] | (upper_equal[i / 16] & lower_at_or_above[i % 16]);
-    end
-  endfunction
+  // A gather short of a port for PATIENCE cycles holds records for one cycle. Under lasting contention
+  // records then lose at most one cycle in 65, and scans of 128 slots every 65 cycles still reclaim two
+  // slots a cycle.
+  localparam logic [6:0] PATIENCE = 7'd64;
 
   // number of ones before the first zero, as a tree of (all ones, count) pairs
   function automatic logic [8:0] leading_ones(input logic [WINDOW-1:0] bits);
@@ -94,17 +79,12 @@ module slice_scanner #(
   logic [3:0][63:0]      mirror;
   logic [15:0]           mirror_head;
   logic [15:0]           mirror_tail;
-  logic [4:0]            waited;
+  logic [6:0]            waited;
 
   logic [3:0]            landed_set;
   logic [3:0][5:0]       landed_bit;
-  logic                  landed_open;
-  logic [7:0]            landed_base;
-  logic [7:0]            landed_stop;
-  logic                  landed_tail;
-  logic [15:0]           landed_tail_value;
+  logic                  landed_issue;
 
-  logic [WINDOW-1:0]     landed_range;
   logic [3:0][63:0]      view;
   logic [3:0][63:0]      view_next;
   logic [15:0]           view_head;
@@ -113,6 +93,10 @@ module slice_scanner #(
   logic                  missing_state;
   logic                  complete;
   logic                  launch;
+  logic [3:0]            wanted;
+  logic [3:0]            shared;
+  logic                  wanted_state;
+  logic                  shared_state;
 
   logic [WINDOW-1:0]     window;
   logic [WINDOW-1:0]     rotated;
@@ -142,19 +126,28 @@ module slice_scanner #(
 
   // Gather: each bank row and the queue-state row of the resident queue are read on a cycle when no
   // record reads that macro, so a scan costs records no read slot. The view of a cycle is the memory as
-  // it stood before the last edge: data read at that edge, or the copy, which takes each write a cycle
-  // after it lands. A launch therefore sees one consistent state of the row, a cycle old.
+  // it stood before the last edge: data read at that edge, or the copy, which takes each set a cycle
+  // after it lands. A launch therefore sees one consistent state of the row, a cycle old. An issue of
+  // the queue, which writes its tail and clears bits, drops the copy, and the rows are read again.
   assign missing = ~have & ~arrive;
   assign missing_state = ~have_state & ~arrive_state;
   assign complete = ~|missing & ~missing_state;
   assign launch = resident & complete & ready;
   assign gather_idle = ~resident | launch;
 
+  // a record's read of the gathered row serves the gather too
   assign gather_row = start_valid ? start_queue : queue;
-  assign gather_read = {4{start_valid | resident}} & (start_valid ? 4'hf : missing) & ~bank_read;
-  assign gather_state_read = (start_valid | (resident & missing_state)) & ~state_read;
+  assign wanted = {4{start_valid | resident}} & (start_valid ? 4'hf : missing);
+  assign wanted_state = start_valid | (resident & missing_state);
+  assign gather_read = wanted & ~bank_read;
+  assign gather_state_read = wanted_state & ~state_read;
 
-  // after PATIENCE cycles short of a port, records hold back for one cycle
+  for (genvar b = 0; b < 4; b++) begin : g_shared
+    assign shared[b] = wanted[b] & bank_read[b] & (bank_read_row[b] == gather_row);
+  end
+
+  assign shared_state = wanted_state & state_read & (state_read_row == gather_row);
+
   assign record_block = resident & (|missing | missing_state) & (waited == PATIENCE);
 
   always_ff @(posedge clk) begin
@@ -166,8 +159,8 @@ module slice_scanner #(
       arrive_state <= 1'b0;
       waited <= '0;
     end else begin
-      arrive <= gather_read;
-      arrive_state <= gather_state_read;
+      arrive <= gather_read | shared;
+      arrive_state <= gather_state_read | shared_state;
       if (start_valid) begin
         resident <= 1'b1;
         have <= '0;
@@ -177,10 +170,10 @@ module slice_scanner #(
         if (launch) begin
           resident <= 1'b0;
         end
-        have <= have | arrive;
-        have_state <= have_state | arrive_state;
+        have <= landed_issue ? '0 : (have | arrive);
+        have_state <= ~landed_issue & (have_state | arrive_state);
         if (resident && !complete && waited != PATIENCE) begin
-          waited <= waited + 5'd1;
+          waited <= waited + 7'd1;
         end
       end
     end
@@ -198,37 +191,12 @@ module slice_scanner #(
       landed_set[b] <= set_valid[b] & (set_row[b] == gather_row);
       landed_bit[b] <= set_bit[b];
     end
-    landed_open <= open_valid & (open_queue == gather_row);
-    landed_base <= open_base;
-    landed_stop <= open_stop;
-    landed_tail <= tail_write & (tail_row == gather_row);
-    landed_tail_value <= tail_value;
-  end
-
-  // the open of a whole window has its stop equal to its base
-  always_comb begin
-    logic [WINDOW-1:0] from_base;
-    logic [WINDOW-1:0] from_stop;
-    from_base = at_or_above(landed_base);
-    from_stop = at_or_above(landed_stop);
-    if (landed_stop == landed_base) begin
-      landed_range = '1;
-    end else if (landed_stop < landed_base) begin
-      landed_range = from_base | ~from_stop;
-    end else begin
-      landed_range = from_base & ~from_stop;
-    end
+    landed_issue <= tail_write & (tail_row == gather_row);
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_view
-    logic [63:0] landed_mask;
-
-    for (genvar i = 0; i < 64; i++) begin : g_bit
-      assign landed_mask[i] = landed_range[4 * i + b];
-    end
-
     assign view[b] = arrive[b] ? bank_data[b] : mirror[b];
-    assign view_next[b] = (view[b] | ({63'b0, landed_set[b]} << landed_bit[b])) & ~({64{landed_open}} & landed_mask);
+    assign view_next[b] = view[b] | ({63'b0, landed_set[b]} << landed_bit[b]);
   end
 
   assign view_head = arrive_state ? state_data[15:0] : mirror_head;
@@ -237,7 +205,7 @@ module slice_scanner #(
   always_ff @(posedge clk) begin
     mirror <= view_next;
     mirror_head <= view_head;
-    mirror_tail <= landed_tail ? landed_tail_value : view_tail;
+    mirror_tail <= view_tail;
   end
 
   // launch: rotate so that the head slot comes first, largest step first so that a narrow scan trims the later steps

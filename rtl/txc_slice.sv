@@ -1,7 +1,7 @@
 module txc_slice
   import txc_pkg::*;
 #(
-  parameter int SCAN_WIDTH = 256
+  parameter int SCAN_WIDTH = 128
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -284,7 +284,9 @@ module txc_slice
     .scan_valid        (scan_valid),
     .scan_queue        (scan_queue),
     .bank_read         (bank_read),
+    .bank_read_row     (bank_read_row),
     .state_read        (state_read),
+    .state_read_row    (state_read_row),
     .gather_read       (gather_read),
     .gather_state_read (gather_state_read),
     .gather_row        (gather_row),
@@ -293,13 +295,8 @@ module txc_slice
     .set_valid         (set_write),
     .set_row           (set_row),
     .set_bit           (set_bit),
-    .open_valid        (open_valid),
-    .open_queue        (open_queue),
-    .open_base         (open_base),
-    .open_stop         (open_stop),
     .tail_write        (tail_write),
     .tail_row          (tail_row),
-    .tail_value        (tail_value),
     .bank_data         (bank_data),
     .state_data        (state_data[31:0]),
     .write_queue       (write_queue),

@@ -105,6 +105,69 @@ module txc_tb;
     .mbist_fail (mbist_fail)
   );
 
+  // a slice of its own, driven by the bench through the slice ports; its clock runs only while a test uses it
+  logic        single_on;
+  logic        single_clk;
+  logic        single_rst_n = 0;
+  logic        single_in0_valid = 0;
+  logic [34:0] single_in0_data = 0;
+  logic        single_in1_valid = 0;
+  logic [34:0] single_in1_data = 0;
+  logic [1:0]  single_in_credit;
+  logic        single_rcl_valid;
+  logic        single_rcl_ready = 0;
+  logic [31:0] single_rcl_data;
+  logic        single_cfg_valid = 0;
+  logic [2:0]  single_cfg_addr = 0;
+  logic [31:0] single_cfg_rdata;
+  logic        single_init_done;
+  logic [6:0]  single_bist_fail;
+  logic [7:0]  single_scan_out;
+
+  assign single_clk = clk & single_on;
+
+  // Every run resets the slice with its clock running and then stops the clock. The sign-off of the slice reads
+  // the first slice's reset in the bench, which is this one, and a reset held for the whole run would fail there.
+  initial begin
+    single_on = 1;
+    repeat (8) @(negedge clk);
+    single_on = 0;
+    @(negedge clk);
+    single_rst_n = 1;
+  end
+
+  txc_slice single_slice (
+    .clk           (single_clk),
+    .rst_n         (single_rst_n),
+    .clk_en        (single_on),
+    .in0_valid     (single_in0_valid),
+    .in0_data      (single_in0_data),
+    .in1_valid     (single_in1_valid),
+    .in1_data      (single_in1_data),
+    .in_credit     (single_in_credit),
+    .rcl_valid     (single_rcl_valid),
+    .rcl_ready     (single_rcl_ready),
+    .rcl_data      (single_rcl_data),
+    .cfg_valid     (single_cfg_valid),
+    .cfg_write     (1'b0),
+    .cfg_addr      (single_cfg_addr),
+    .cfg_rdata     (single_cfg_rdata),
+    .cfg_init_done (single_init_done),
+    .bist_en       (1'b0),
+    .bist_we       (1'b0),
+    .bist_re       (1'b0),
+    .bist_addr     (7'b0),
+    .bist_wdata    (1'b0),
+    .bist_cmp      (1'b0),
+    .bist_exp      (1'b0),
+    .bist_clear    (1'b0),
+    .bist_fail     (single_bist_fail),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'b0),
+    .scan_out      (single_scan_out)
+  );
+
   txc_model model = new();
 
   // verdict
@@ -1853,6 +1916,8 @@ module txc_tb;
     expect_head(a, head + 1, "after the reserved records and the real completion");
     check_counters(8'b0010_0100);
 
+    stale_completion(0);
+
     // the reserved-record counter stops at 65535, and a write clears it
     for (int i = 0; i < 65540; i++) begin
       record = {2'(2 + i % 2), 46'(random_below(1 << 30))};
@@ -1870,6 +1935,117 @@ module txc_tb;
     reg_write_register(counter_address(2, 0), 32'hFFFF_FFFF);
     model.clear_counter(2, 0);
     check_counters();
+  endtask
+
+  function automatic int last_head_of(int queue, longint since);
+    int head = -1;
+    foreach (update_log[i]) begin
+      if (update_log[i].queue == queue && update_log[i].presented >= since) begin
+        head = update_log[i].head;
+      end
+    end
+    return head;
+  endfunction
+
+  // Two buffers issued on slot 0 of queue 559 (slice 2, local queue 69) and completed on port 0, the second after
+  // the head has passed slot 0. That completion is a duplicate and sets no bit, since the bit of slot 0 stands for
+  // slot 256 once the head has passed it. With issued_early, slot 256 is issued on buffer 757 before the stale
+  // completion arrives, a case that the slice's map entry and bitmap cannot tell from a second buffer of slot 256,
+  // and the next window then checks that no bit was left for slot 512.
+  task automatic stale_completion(bit issued_early);
+    int        queue = queue_of(3'd2, 7'd69);
+    string     label = "stale completion";
+    string     waiting = "never issued";
+    longint    since;
+    int        head;
+    bit [31:0] accepted;
+    bit [31:0] duplicates;
+    bit [31:0] overflows;
+
+    if (issued_early) begin
+      label = "slot 256 issued before the stale completion";
+      waiting = "issued on buffer 757 and not completed";
+    end
+    set_thresholds(1, 16);
+    expect_head(queue, 0, {label, ", before the first issue"});
+    send(0, issue_record(10'(queue), 10'd500, 16'h0000), ISSUE_ACCEPTED);
+    send(0, issue_record(10'(queue), 10'd501, 16'h0000), ISSUE_ACCEPTED);
+    since = cycle;
+    send(0, completion_record(10'(queue), 10'd500), COMPLETION_ACCEPTED);
+    wait_update(queue, since, 200);
+    expect_head(queue, 1, {label, ", slot 0 completed on buffer 500"});
+    if (issued_early) begin
+      send(0, issue_record(10'(queue), 10'd757, 16'h0100), ISSUE_ACCEPTED);
+    end
+    send(0, completion_record(10'(queue), 10'd501), DUPLICATE);
+    wait_ports_idle(100);
+    wait_cycles(40);
+    reg_read(counter_address(2, COUNT_COMPLETIONS), accepted);
+    reg_read(counter_address(2, COUNT_DUPLICATES), duplicates);
+    if (accepted != model.counters[2][COUNT_COMPLETIONS] || duplicates != model.counters[2][COUNT_DUPLICATES]) begin
+      fail($sformatf("%s: the completion of buffer 501 for slot 0 of queue %0d after head 1 passed the slot leaves slice 2 at %0d completions accepted and %0d duplicates, expected %0d and %0d, a duplicate",
+                     label, queue, accepted, duplicates, model.counters[2][COUNT_COMPLETIONS], model.counters[2][COUNT_DUPLICATES]));
+    end
+
+    // slots 1 to 255, each issued on a free buffer and completed at once
+    for (int slot = 1; slot < 256; slot++) begin
+      send(0, issue_record(10'(queue), 10'(501 + slot), 16'(slot)), ISSUE_ACCEPTED);
+      send(0, completion_record(10'(queue), 10'(501 + slot)), COMPLETION_ACCEPTED);
+    end
+    wait_ports_idle(2000);
+    wait_cycles(100);
+    head = last_head_of(queue, since);
+    if (head != 256) begin
+      fail($sformatf("%s: slots 0 to 255 of queue %0d complete and slot 256 %s, so its last update must carry head 256 (0x0100), but it carries %0d (0x%04h)",
+                     label, queue, waiting, head, 16'(head)));
+    end
+
+    // slot 256 on a free buffer, or its waiting buffer 757, takes the head to 257
+    since = cycle;
+    if (!issued_early) begin
+      send(0, issue_record(10'(queue), 10'd757, 16'h0100), ISSUE_ACCEPTED);
+      wait_ports_idle(100);
+      wait_cycles(40);
+      reg_read(counter_address(2, COUNT_WINDOW), overflows);
+      if (overflows != model.counters[2][COUNT_WINDOW]) begin
+        fail($sformatf("%s: the issue of slot 256 of queue %0d at head 256 leaves slice 2 at %0d window overflows, expected %0d",
+                       label, queue, overflows, model.counters[2][COUNT_WINDOW]));
+      end
+    end
+    send(0, completion_record(10'(queue), 10'd757), COMPLETION_ACCEPTED);
+    wait_update(queue, since, 200);
+    wait_cycles(40);
+    head = last_head_of(queue, since);
+    if (head < 0) begin
+      fail($sformatf("%s: the completion of slot 256 of queue %0d on buffer 757 must move the head to 257 (0x0101), but no update followed",
+                     label, queue));
+    end else if (head != 257) begin
+      fail($sformatf("%s: the completion of slot 256 of queue %0d on buffer 757 must move the head to 257 (0x0101), but the last update carries %0d",
+                     label, queue, head));
+    end
+    if (!issued_early) begin
+      return;
+    end
+
+    // slot 512 shares its bit with slots 0 and 256 and is never issued, so the head stops there
+    since = cycle;
+    for (int slot = 257; slot < 512; slot++) begin
+      send(0, issue_record(10'(queue), 10'(245 + slot), 16'(slot)), ISSUE_ACCEPTED);
+      send(0, completion_record(10'(queue), 10'(245 + slot)), COMPLETION_ACCEPTED);
+    end
+    wait_ports_idle(2000);
+    wait_cycles(100);
+    head = last_head_of(queue, since);
+    if (head != 512) begin
+      fail($sformatf("%s: slots 257 to 511 of queue %0d complete and slot 512 never issued, so its last update must carry head 512 (0x0200), but it carries %0d (0x%04h)",
+                     label, queue, head, 16'(head)));
+    end
+  endtask
+
+  task automatic test_stale_issued();
+    start_up();
+    stale_completion(1);
+    check_counters(8'b0000_0100);
   endtask
 
   // seven slices keep the merge busy with events; the eighth slice's one event still passes within a few turns
@@ -2603,6 +2779,20 @@ module txc_tb;
     expect_head(queue, head + 256, "window after out-of-order issues");
   endtask
 
+  // The top carries at most 1.6 records a cycle into one slice, eight credits over a credit loop of five cycles
+  // (Alpamayo-TXC specification, Latency and throughput). A slice fed by the bench with its credits returned at once
+  // takes two. The interface gives no pipeline depth of the slice, so the bounds allow 8 cycles of fill and drain
+  // over the ideal time of each run.
+  localparam real TOP_SLICE_RATE = 1.6;
+  localparam real SLICE_RATE = 2.0;
+  localparam int  RATE_ALLOWANCE_CYCLES = 8;
+  localparam int  BLAST_COMPLETIONS = 512;
+
+  function automatic real rate_bound(int completions, real ideal_rate);
+    real ideal_cycles = completions / ideal_rate;
+    return completions / (ideal_cycles + RATE_ALLOWANCE_CYCLES);
+  endfunction
+
   // review: two completions a cycle into one slice, different queues, banks and map macros
   task automatic blast(int slice, int port_a, int port_b, output real rate);
     int          queues [16];
@@ -2952,8 +3142,306 @@ module txc_tb;
     note($sformatf("four ports to one slice: a waiting port saw at most %0d records taken by the others", most));
   endtask
 
+  // single slice: a pair of lane records goes in whenever two credits are free, credits count again at once,
+  // rcl_ready stays high and every event is checked against the head before it
+  typedef struct {
+    bit [34:0] lane0;
+    bit [34:0] lane1;
+  } lane_pair_t;
+
+  lane_pair_t single_pairs [$];
+  bit         single_serving = 0;
+  int         single_credits = 0;
+  longint     single_pairs_sent = 0;
+  longint     single_starved = 0;
+  longint     single_first_edge = -1;
+  bit [31:0]  single_target = 0;
+  longint     single_done_edge = -1;
+  bit [15:0]  single_head [128];
+  longint     single_event_total = 0;
+  longint     single_reclaimed = 0;
+
+  function automatic bit [34:0] lane_record(bit completion, int local_queue, int buffer, bit [15:0] slot);
+    return {1'b0, completion, 7'(local_queue), 10'(buffer), completion ? 16'(random_below(65536)) : slot};
+  endfunction
+
+  always @(negedge clk) begin
+    if (single_serving) begin
+      single_serve();
+    end
+  end
+
+  function automatic void single_serve();
+    lane_pair_t pair;
+    bit [8:0]   count;
+    bit [6:0]   local_queue;
+    bit [15:0]  head;
+
+    single_credits += int'(single_in_credit[0]) + int'(single_in_credit[1]);
+    if (single_credits > 8) begin
+      fail($sformatf("single slice: in_credit gave back %0d credits with eight input-queue entries", single_credits));
+      single_credits = 8;
+    end
+
+    if (single_rcl_valid) begin
+      count = single_rcl_data[31:23];
+      local_queue = single_rcl_data[22:16];
+      head = single_rcl_data[15:0];
+      if (count == 0 || count > 256 || head - single_head[local_queue] != 16'(count)) begin
+        fail($sformatf("single slice: event of local queue %0d counts %0d slots and moves the head from %0d to %0d", local_queue,
+                       count, single_head[local_queue], head));
+      end
+      single_head[local_queue] = head;
+      single_event_total++;
+      single_reclaimed += count;
+    end
+
+    // cfg_valid stays high on counter 0 while a rate is measured, and the value read now was asked for two edges ago
+    if (single_cfg_valid && single_done_edge < 0 && single_target != 0 && single_cfg_rdata >= single_target) begin
+      single_done_edge = cycle - 2;
+    end
+
+    if (single_pairs.size() > 0 && single_credits >= 2) begin
+      pair = single_pairs.pop_front();
+      single_in0_valid = 1;
+      single_in0_data = pair.lane0;
+      single_in1_valid = 1;
+      single_in1_data = pair.lane1;
+      single_credits -= 2;
+      if (single_pairs_sent == 0) begin
+        single_first_edge = cycle + 1;
+      end
+      single_pairs_sent++;
+    end else begin
+      single_starved += single_pairs.size() > 0 ? 1 : 0;
+      single_in0_valid = 0;
+      single_in1_valid = 0;
+    end
+  endfunction
+
+  // the clock and clk_en run only here, after a reset and the memory clear
+  task automatic single_start();
+    int waited = 0;
+
+    single_on = 1;
+    single_rst_n = 0;
+    single_rcl_ready = 1;
+    wait_cycles(8);
+    single_rst_n = 1;
+    while (!single_init_done && waited < CLEAR_CYCLES + 100) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!single_init_done) begin
+      fail("single slice: cfg_init_done did not rise after reset");
+    end
+    note($sformatf("single slice: memory clear took %0d cycles", waited));
+    single_credits = 8;
+    single_reclaimed = 0;
+    single_event_total = 0;
+    for (int q = 0; q < 128; q++) begin
+      single_head[q] = 0;
+    end
+    single_serving = 1;
+  endtask
+
+  task automatic single_stop();
+    single_serving = 0;
+    single_in0_valid = 0;
+    single_in1_valid = 0;
+    single_in0_data = 0;
+    single_in1_data = 0;
+    single_cfg_valid = 0;
+    single_cfg_addr = 0;
+    single_rcl_ready = 0;
+    wait_cycles(2);
+    single_on = 0;
+  endtask
+
+  task automatic single_send(lane_pair_t pairs [$], int limit);
+    int waited = 0;
+    foreach (pairs[i]) begin
+      single_pairs.push_back(pairs[i]);
+    end
+    while ((single_pairs.size() > 0 || single_credits < 8) && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (single_pairs.size() > 0 || single_credits < 8) begin
+      fail($sformatf("single slice: %0d pairs still to send and %0d credits free after %0d cycles", single_pairs.size(),
+                     single_credits, limit));
+    end
+  endtask
+
+  // counter k through the cfg port, held for four cycles so that the read lands whatever its latency
+  task automatic single_read(int kind, output bit [31:0] value);
+    single_cfg_addr = 3'(kind);
+    single_cfg_valid = 1;
+    wait_cycles(4);
+    value = single_cfg_rdata;
+    single_cfg_valid = 0;
+    wait_cycles(1);
+  endtask
+
+  task automatic single_wait_reclaimed(longint slots, longint events_before, longint reclaimed_before, int limit, string what);
+    int waited = 0;
+    while (single_reclaimed < reclaimed_before + slots && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(20);
+    note($sformatf("single slice, %s: %0d reclaim events for %0d slots", what, single_event_total - events_before,
+                   single_reclaimed - reclaimed_before));
+    if (single_reclaimed - reclaimed_before != slots) begin
+      fail($sformatf("single slice, %s: events reclaimed %0d slots, expected %0d", what, single_reclaimed - reclaimed_before, slots));
+    end
+  endtask
+
+  // Completions per cycle from the edge that takes the first pair to the edge at which counter 0 counts the last
+  // completion accepted, against two a cycle less the allowance over the ideal of one pair a cycle.
+  task automatic single_measure(string figure, lane_pair_t pairs [$]);
+    bit [31:0] base;
+    int        completions = 2 * pairs.size();
+    longint    cycles;
+    real       rate = 0.0;
+    real       bound = rate_bound(completions, SLICE_RATE);
+    int        waited = 0;
+
+    single_read(COUNT_COMPLETIONS, base);
+    single_cfg_addr = 3'(COUNT_COMPLETIONS);
+    single_cfg_valid = 1;
+    single_target = base + 32'(completions);
+    single_done_edge = -1;
+    single_pairs_sent = 0;
+    single_starved = 0;
+    wait_cycles(4);
+    single_send(pairs, 8 * pairs.size() + 200);
+    while (single_done_edge < 0 && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    single_cfg_valid = 0;
+    single_target = 0;
+    if (single_done_edge < 0) begin
+      fail($sformatf("single slice, %s: counter 0 did not reach %0d completions accepted", figure, completions));
+    end else begin
+      cycles = single_done_edge - single_first_edge + 1;
+      rate = real'(completions) / real'(cycles);
+      note($sformatf("%s %0.4f: %0d completions in %0d cycles, bound %0.4f (two a cycle, %0d cycles over the ideal %0d), %0d cycles waiting for credits",
+                     figure, rate, completions, cycles, bound, RATE_ALLOWANCE_CYCLES, pairs.size(), single_starved));
+      if (rate < bound) begin
+        fail($sformatf("single slice, %s: %0.4f completions a cycle, %0d in %0d cycles, below %0.4f", figure, rate, completions,
+                       cycles, bound));
+      end
+    end
+    $display("FIGURE %s %0.4f", figure, rate);
+  endtask
+
+  // local queues 0 to 99 with eight slots each, lane 0 on even queues and buffers, lane 1 on odd ones; each pair
+  // names two queues, two map macros and two banks, lane 1's slot one bank after lane 0's
+  task automatic single_spread();
+    lane_pair_t issues [$];
+    lane_pair_t completions [$];
+    bit [15:0]  head = single_head[0];
+    longint     reclaimed = single_reclaimed;
+    longint     events = single_event_total;
+    int         next;
+
+    for (int k = 0; k < 50; k++) begin
+      for (int j = 0; j < 8; j++) begin
+        issues.push_back('{lane0: lane_record(0, 2 * k, 2 * (8 * k + j), head + 16'(j)),
+                           lane1: lane_record(0, 2 * k + 1, 2 * (8 * k + j) + 1, head + 16'(j))});
+      end
+    end
+    single_send(issues, 4000);
+    wait_cycles(20);
+    for (int j = 0; j < 8; j++) begin
+      next = (j + 1) % 8;
+      for (int k = 0; k < 50; k++) begin
+        completions.push_back('{lane0: lane_record(1, 2 * k, 2 * (8 * k + j), 0), lane1: lane_record(1, 2 * k + 1, 2 * (8 * k + next) + 1, 0)});
+      end
+    end
+    single_measure("slice_completions_per_cycle", completions);
+    single_wait_reclaimed(800, events, reclaimed, 2000, "100 queues");
+    for (int q = 0; q < 100; q++) begin
+      if (single_head[q] != head + 16'd8) begin
+        fail($sformatf("single slice: local queue %0d ends at head %0d, expected %0d", q, single_head[q], head + 16'd8));
+      end
+    end
+  endtask
+
+  // Every slot of a window but the head's completed in pairs, so that no head moves until the head's slot
+  // completes at the end. One queue takes both lanes (slot 2i on lane 0, 2i + 1 on lane 1), or queue a takes
+  // lane 0 and queue b lane 1 (slot i + 1 of a with slot i + 2 of b).
+  task automatic single_behind_head(int a, int b, string figure);
+    lane_pair_t issues [$];
+    lane_pair_t completions [$];
+    bit [15:0]  head = single_head[a];
+    longint     reclaimed = single_reclaimed;
+    longint     events = single_event_total;
+
+    if (a == b) begin
+      for (int i = 0; i < 128; i++) begin
+        issues.push_back('{lane0: lane_record(0, a, 2 * i, head + 16'(2 * i)), lane1: lane_record(0, a, 2 * i + 1, head + 16'(2 * i + 1))});
+      end
+      for (int i = 1; i < 128; i++) begin
+        completions.push_back('{lane0: lane_record(1, a, 2 * i, 0), lane1: lane_record(1, a, 2 * i + 1, 0)});
+      end
+    end else begin
+      for (int i = 0; i < 256; i++) begin
+        issues.push_back('{lane0: lane_record(0, a, 2 * i, head + 16'(i)), lane1: lane_record(0, b, 2 * i + 1, head + 16'(i))});
+      end
+      for (int i = 0; i < 254; i++) begin
+        completions.push_back('{lane0: lane_record(1, a, 2 * (i + 1), 0), lane1: lane_record(1, b, 2 * (i + 2) + 1, 0)});
+      end
+    end
+    single_send(issues, 4000);
+    wait_cycles(20);
+    single_measure(figure, completions);
+    wait_cycles(40);
+    if (single_event_total != events) begin
+      fail($sformatf("single slice, %s: %0d events while the head's slot was incomplete", figure, single_event_total - events));
+    end
+
+    // the slots held back
+    completions.delete();
+    if (a == b) begin
+      completions.push_back('{lane0: lane_record(1, a, 0, 0), lane1: lane_record(1, a, 1, 0)});
+    end else begin
+      completions.push_back('{lane0: lane_record(1, a, 510, 0), lane1: lane_record(1, b, 3, 0)});
+      completions.push_back('{lane0: lane_record(1, a, 0, 0), lane1: lane_record(1, b, 1, 0)});
+    end
+    single_send(completions, 400);
+    single_wait_reclaimed(a == b ? 256 : 512, events, reclaimed, 2000, figure);
+    if (single_head[a] != head + 16'd256 || single_head[b] != head + 16'd256) begin
+      fail($sformatf("single slice, %s: heads end at %0d and %0d, expected %0d", figure, single_head[a], single_head[b],
+                     head + 16'd256));
+    end
+  endtask
+
+  // the slice's own rates, and its counters against what was sent
+  task automatic single_slice_rates();
+    bit [31:0] data;
+    int        completions = 800 + 256 + 512;
+
+    single_start();
+    single_spread();
+    single_behind_head(100, 100, "slice_completions_per_cycle_one_queue");
+    single_behind_head(102, 103, "slice_completions_per_cycle_two_queues");
+    for (int k = 0; k < 8; k++) begin
+      single_read(k, data);
+      if (data != (k == COUNT_COMPLETIONS || k == COUNT_ISSUES ? completions : 0)) begin
+        fail($sformatf("single slice: counter %0d reads %0d, expected %0d", k, data,
+                       k == COUNT_COMPLETIONS || k == COUNT_ISSUES ? completions : 0));
+      end
+    end
+    single_stop();
+  endtask
+
   task automatic test_review();
     real rate;
+    real slowest = 2.0;
+    real top_bound = rate_bound(BLAST_COMPLETIONS, TOP_SLICE_RATE);
     int  queues [$];
     int  port_a;
     int  port_b;
@@ -2969,15 +3457,18 @@ module txc_tb;
     scheduler_sweep();
     scheduler_wrap();
 
-    // every slice takes completions two a cycle; the far slices again after mixed traffic from all four ports
+    // every slice takes completions as fast as its credits allow; the far slices again after mixed traffic from all four ports
     set_thresholds(32, 16);
     for (int slice = 0; slice < 8; slice++) begin
       port_a = slice < 4 ? 3 : 0;
       port_b = slice < 4 ? 2 : 1;
       blast(slice, port_a, port_b, rate);
-      note($sformatf("slice %0d: %0.3f completions a cycle from ports %0d and %0d", slice, rate, port_a, port_b));
-      if (rate <= 1.1) begin
-        fail($sformatf("slice %0d retires %0.3f completions a cycle of different queues and banks", slice, rate));
+      slowest = rate < slowest ? rate : slowest;
+      note($sformatf("slice %0d: %0.3f completions a cycle from ports %0d and %0d, bound %0.3f", slice, rate, port_a, port_b,
+                     top_bound));
+      if (rate < top_bound) begin
+        fail($sformatf("slice %0d retires %0.3f completions a cycle of different queues and banks through the top, below %0.3f",
+                       slice, rate, top_bound));
       end
       bank_blast(slice, port_a, port_b);
       set_thresholds(32, 16);
@@ -2994,13 +3485,17 @@ module txc_tb;
       drain_generator(4000);
       settle(2000);
       blast(slice, port_a, port_b, rate);
-      note($sformatf("slice %0d after mixed traffic: %0.3f completions a cycle", slice, rate));
-      if (rate <= 1.1) begin
-        fail($sformatf("slice %0d retires %0.3f completions a cycle after mixed traffic", slice, rate));
+      slowest = rate < slowest ? rate : slowest;
+      note($sformatf("slice %0d after mixed traffic: %0.3f completions a cycle, bound %0.3f", slice, rate, top_bound));
+      if (rate < top_bound) begin
+        fail($sformatf("slice %0d retires %0.3f completions a cycle after mixed traffic through the top, below %0.3f", slice,
+                       rate, top_bound));
       end
     end
+    $display("FIGURE slice_completions_per_cycle_through_top %0.4f", slowest);
     settle(2000);
     check_counters();
+    single_slice_rates();
   endtask
 
   // a run on a slowed core clock gets its limit in proportion
@@ -3055,6 +3550,7 @@ module txc_tb;
       "registers": test_registers();
       "bist": test_bist();
       "review": test_review();
+      "stale_issued": test_stale_issued();
       default: fail({"no test named ", test_name});
     endcase
     if ($test$plusargs("reset_sweep")) begin
