@@ -58,7 +58,7 @@
       "+test=latency",
       "+test=random +seed=7",
       "+test=resets +seed=3",
-      "+test=resets +seed=4 +period_ns=32",
+      "+test=resets +seed=4 +period_ns=32 +reset_sweep",
       "+test=errors",
       "+test=backpressure +seed=5",
       "+test=registers",

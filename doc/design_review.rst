@@ -159,12 +159,16 @@ holds.
      - Every record reads the queue-state at E5 through its one read port,
        so two completions of different queues never retire in one cycle.
      - high
-     - Completions do not read the queue-state.
-     - ``+test=review`` offers each slice two completions a cycle of
-       different queues, banks and map macros and requires more than 1.1 a
-       cycle. ``+test=workload``.
-     - Passed: ``+test=review`` at 1.214 completions a cycle into every
-       slice, ``+test=workload``.
+     - Completions do not read the queue-state, and a scan reads only the
+       ports that records leave (row S2 below).
+     - ``+test=review`` feeds one slice two completions a cycle of different
+       queues and banks and requires two a cycle less 8 cycles for the fill
+       and drain of the run, and every slice of the top 1.6 a cycle, the
+       credit bound, less 8 cycles. ``+test=workload``.
+     - Passed: a slice at 1.9656 completions a cycle (800 of 100 queues in
+       407 cycles, bound 1.9608), 1.9389 on one queue and 1.9690 on two
+       behind an open head; every slice of the top at 1.5987;
+       ``+test=workload``.
    * - R11
      - Slice chosen by ``q[2:0]``. 64 queues at a stride of 8 or 16 all land
        in slice 0, which takes at most two records a cycle.
@@ -318,3 +322,73 @@ whose twelve runs all pass. ``make model`` runs the Murphi models, and
 must find a counterexample. ``make test`` runs the scanner unit test, and
 ``scripts/check_floorplan`` is the floorplan check in CI. The placement and
 scan records are kept in ``runs/``.
+
+Slice pipeline review
+---------------------
+
+Two faults of the slice were found after layout, and the pipeline that mends
+them was reviewed again. Rows S1 to S4 hold the cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 23 7 21 26 18
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - status
+   * - S1
+     - Two buffers issued on slot 0 of one queue, the first completed, the
+       head moved to 1, then the second completed: its map entry keeps
+       ``slot[7:0]``, so it set the bit of slot 256. With slots 1 to 255
+       completed, the head passed slot 256, which was never issued.
+     - high
+     - The bits of slots from the posted tail on stay set until an issue
+       that moves the tail clears them, scans never clear bits, and the head
+       stops at the posted tail. The second completion finds its bit set and
+       is a duplicate. Once slot 256 has been issued, the two map entries are
+       equal in every stored bit, as are the bitmap, head and tail, so no
+       design with the specification's 16-bit entries can tell the stale
+       completion from slot 256's.
+     - ``+test=errors`` (the case above, head and counters checked).
+       ``+test=stale_issued`` (slot 256 issued before the stale completion),
+       outside the sign-off list: ``make bench-stale-issued``.
+     - Passed: ``+test=errors``. Failed, a listed miss:
+       ``+test=stale_issued`` counts the stale completion as slot 256's.
+   * - S2
+     - Every accepted completion requested a scan, and a scan held the record
+       read slot in its start cycle and two cycles later. A slice fed two
+       completions a cycle of different banks retired 1.214 a cycle.
+     - high
+     - A scan reads each bank row and the queue-state row on an edge at which
+       no record reads that macro, and writes only the head. Issues clear
+       bits and go alone.
+     - ``+test=review``, the slice rate runs (row R10).
+     - Passed: 1.9656 completions a cycle.
+   * - S3
+     - The gather keeps a copy of rows read on different edges. A write that
+       lands on a row between its read and the scan's launch, or on the read
+       edge itself, would leave the copy behind the memory.
+     - high
+     - The copy takes each set a cycle after it lands and is compared as the
+       row stood one edge before the launch; an issue of the queue drops it;
+       a request that arrives in the start cycle stays pending.
+     - Scanner unit test (``make test``), the pipeline model (``make
+       model``) with its faults, the bench.
+     - Passed: ``make test`` at ``SCAN_WIDTH`` 128 and 256, ``make model``,
+       sign-off's bench. A random testbench of one slice, kept outside the
+       repository, ran 12 runs of about 74,000 completions on the gather's
+       first form (before the shared reads, the dropped copy and the
+       64-cycle hold) and found no fault; it was not run on the final form.
+   * - S4
+     - A gather short of a port held records after 16 cycles: with two banks
+       used every cycle for 50 cycles at a time, the slice lost 27 cycles in
+       427. Held after 128 cycles, two waiting queues among eight were not
+       reclaimed during 200 cycles of sets to one bank.
+     - medium
+     - Records are held after 64 cycles short of a port, and a record's read
+       of the gathered row serves the gather.
+     - ``+test=review``: the slice rate runs and the one-bank run.
+     - Passed: both.

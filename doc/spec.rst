@@ -69,7 +69,7 @@ Names
      - G0 = {0, 7}, G1 = {1, 6}, G2 = {2, 5}, G3 = {3, 4}
    * - sizing parameter
      - ``SCAN_WIDTH`` of ``txc_slice``, planned at 256, accepted from 128
-       to 256
+       to 256, built at 128
 
 Slice select
 ------------
@@ -300,20 +300,23 @@ Hazards
        Completions are not held.
    * - Records use every read port of a macro that a scan needs.
      - The scan reads each row on the first edge at which no record reads
-       that macro. After 16 cycles without a row, every record is held for
-       one cycle.
+       that macro, and a record's read of the same row serves the scan too.
+       After 64 cycles without a row, every record is held for one cycle, so
+       records lose at most one cycle in 65 and a scan of 128 slots every 65
+       cycles still reclaims two slots a cycle.
    * - A queue is scanned again before its previous scan has written its
        head, so both scans count the same slots.
      - No queue starts while it is gathered or its scan is at E8 or E9, so a
        scan reads the head that the queue's previous scan wrote.
    * - A set, an open or a tail write reaches a row that the scan has
        already read.
-     - The scan keeps a copy of each row that it has read and adds every
-       such write to it a cycle after it lands, so at E8 it sees the whole
-       row as it stood one edge before. A write that lands later sets the
-       queue's request, and a later scan serves it. A request that arrives in
-       the cycle in which its queue starts stays set, since its write lands
-       after the start's read.
+     - The scan keeps a copy of each row that it has read and adds every set
+       to it a cycle after it lands, so at E8 it sees the whole row as it
+       stood one edge before. An issue of the queue, whose tail write comes
+       with its open, drops the copy, and the rows are read again. A set
+       that lands later sets the queue's request, and a later scan serves
+       it. A request that arrives in the cycle in which its queue starts
+       stays set, since its set lands after the start's read.
    * - A completion reads a bank row on the edge on which an issue of its
        queue clears bits of that row.
      - The issue's cleared range is forwarded to the completion's duplicate
@@ -805,7 +808,11 @@ Budgets
      - 299 um\ :sup:`2` in a slice
 
 Cells. At first synthesis, with ``SCAN_WIDTH`` 256, the slice has 18,812
-cells and the top 17,370 (the run record First synthesis). The slice is 18% under
+cells and the top 17,370 (the run record First synthesis). The scan's gather
+adds a copy of 256 bits and its merge, which at ``SCAN_WIDTH`` 256 would take
+the slice to 57.9% in the outline fixed at RTL freeze. At 128, the narrower
+rotate, window register and first-zero tree pay for it, and the slice
+synthesizes to 18,721 cells and 2,096 um\ :sup:`2` (54.2% with scan). The slice is 18% under
 its budget and the top 24% over it, most of the top's flip-flops being in the
 reclaim merge, the coalescer and the slice pickers.
 

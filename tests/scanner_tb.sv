@@ -154,6 +154,7 @@ module scanner_tb #(
   logic [3:0]  gather_got = '0;
   logic [3:0]  shared = '0;
   logic        issue_landed = 1'b0;
+  logic        issue_landed_before = 1'b0;
   logic        shared_state = 1'b0;
   logic        gather_got_state = 1'b0;
   int          gather_short = 0;
@@ -435,8 +436,9 @@ module scanner_tb #(
     end
     check(record_block == (gather_valid && !complete && gather_short >= PATIENCE),
           $sformatf("record_block %0d after %0d cycles short of a port", record_block, gather_short));
+    // an issue of the queue that lands just before the held edge drops rows that were read before it
     if (blocked_last && gather_valid) begin
-      check(complete, "gather incomplete after record_block");
+      check(complete || issue_landed || issue_landed_before, "gather incomplete after record_block");
     end
 
     // scan stages
@@ -613,6 +615,7 @@ module scanner_tb #(
         gather_got_state = (!issue_landed && gather_got_state) || gather_state_read || shared_state;
       end
     end
+    issue_landed_before = issue_landed;
     issue_landed = tail_write && tail_row == (start_valid ? start_queue : gather_queue);
 
     stage[3] = stage[2];
