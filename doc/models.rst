@@ -68,17 +68,17 @@ the bank or queue-state read at E5 to the writes at E6. A scan reads its
 queue's rows from its E7 edge on, launches at E8, counts at E9 and writes the
 head at E10. The model holds the buffer map, the bitmap banks and the
 queue-state as tables, the scheduler's request bits and candidate, and the
-scanner's copy of the rows that it gathers.
+scanner's view of the rows that it gathers.
 
 Every write lands at the edge that ends its cycle, and a read at that edge
 returns the row as it stood before the edge, as the macros do. A write
 therefore reaches a read on its own edge only through a forward that the
 design has. These are the set and the open that land at a completion's E5
 read, the head of the E10 event and the tail that land at an issue's E5 read,
-the set, open and tail that land at a gather read, and the map writes
-forwarded at E3 and E4. Every read and write of the map macros, the bitmap
-banks and the queue-state, the gather's reads and the opens included, is
-checked against one read and one write per macro and cycle.
+and the map writes forwarded at E3 and E4. The gather has no forward. Every
+read and write of the map macros, the bitmap banks and the queue-state, the
+gather's reads and the opens included, is checked against one read and one
+write per macro and cycle.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ checked against one read and one write per macro and cycle.
    * - ``SCAN_WIDTH`` (stands for 128)
      - 2
      - 1
-   * - ``PATIENCE`` (stands for 16)
+   * - ``PATIENCE`` (stands for 64)
      - 1 cycle
      - 1 cycle
    * - input queue (stands for 8 entries)
@@ -126,7 +126,9 @@ with ``sed`` on the constants. With two banks, each bank row of the first
 configuration holds two positions of the window, so an open and a set can
 meet on one bank. The second configuration adds what one queue cannot show:
 two completions of different queues on one bank at E5, a scan of one queue
-among the records of the other, and a choice between two waiting queues.
+among the records of the other, a choice between two waiting queues, and a
+gather that reads its bank rows before an issue of its queue lands and its
+queue-state row after it, because the other queue's issue holds the port.
 
 The stalls and bypasses are those of the design. Two records leave the input
 queue together only when they name different map macros, and E3 moves to E4
@@ -138,7 +140,8 @@ and then takes that record's map write, and older writes reach it by the
 forwards at E4 and E3. No issue is granted while a scan that moves the head
 is at E8, so an issue's tail write never meets the head write at E10. When a
 gather has been short of a port for ``PATIENCE`` cycles, every record is held
-for one cycle.
+for one cycle. The RTL waits 64 cycles, and the model waits one, so that the
+hold is reached at the model's depth. The rule is the same at any value.
 
 The memory clear sets every bitmap bit. A completion is a duplicate when its
 bit is set and was not opened at its read edge, or when the record ahead sets
@@ -150,28 +153,37 @@ tail up to ``slot + 1`` at the same edge. Scans never write the banks.
 
 The scheduler keeps one request bit per queue and a candidate. The candidate
 starts when no gather is resident or the resident one launches in that
-cycle, and the start clears its request. No queue becomes the candidate
-while it is the candidate, is gathered, or has a scan at E8 or E9. With no
-request waiting, an accepted completion at E6 becomes the candidate at once.
+cycle. The start clears its queue's request, but a request that arrives in
+the start cycle stays set, because its set lands on the start's read edge.
+No queue becomes the candidate while it is the candidate, is gathered, or has
+a scan at E8 or E9. With no request waiting, an accepted completion at E6
+becomes the candidate at once.
+
 The gather reads each bank row of its queue and the queue's row of the
-queue-state on an edge at which no record reads that macro, merges the
-writes that land at the read edge, and from then on takes every set, open
-and tail write to those rows. It launches once every row is held and the
-registered ``rcl_ready`` is high. The count is the number of set bits from
-the head up to the first clear one, at most ``SCAN_WIDTH`` and never past the
-posted tail. A count of 0 writes nothing, and a count equal to
+queue-state on an edge at which no record reads that macro. A record that
+reads the same row on that edge serves the gather too. The view of a held
+row is the memory as it stood before the last edge: the data read at that
+edge, or the scanner's copy, which takes each set of the row one cycle after
+it lands. The copy takes no open and no tail write. From the cycle after an
+issue of the queue lands, every row held is dropped and read again. The scan
+launches once every row is held and the registered ``rcl_ready`` is high, and
+it counts on the view, so a set that lands on the launch edge or the edge
+before it is left to a later scan of its queue. The count is the number of
+set bits from the head up to the first clear one, at most ``SCAN_WIDTH`` and
+never past the posted tail. A count of 0 writes nothing, and a count equal to
 ``SCAN_WIDTH`` requests the queue again.
 
 In addition to the properties below, the pipeline model checks the scan's
-copy and the bits beyond the tail. At launch the copy must equal the tables.
-A head write must start at the stored head, stop at the posted tail at the
-latest, and pass only slots whose issue and completion were both accepted.
-Between the head and the tail the bitmap holds exactly the completed slots,
-and from the tail on every bit is set. A completion whose entry names a slot
-that the head has passed therefore finds its bit set while the slot's
-position lies at or beyond the tail. The model's source never sends such a
-completion, since it takes one slot issued on two buffers, so this property
-is checked on the bitmap alone.
+view and the bits beyond the tail. At launch the view must equal the rows as
+they stood before the last edge, which the model keeps as a ghost copy once
+every row is held. A head write must start at the stored head, stop at the
+posted tail at the latest, and pass only slots whose issue and completion
+were both accepted. Between the head and the tail the bitmap holds exactly
+the completed slots, and from the tail on every bit is set. A completion
+whose entry names a slot that the head has passed therefore finds its bit
+set while the slot's position lies at or beyond the tail. The model's source
+never sends such a completion, since it takes one slot issued on two
+buffers, so this property is checked on the bitmap alone.
 
 Writing the model took the following decisions.
 
@@ -183,9 +195,10 @@ Writing the model took the following decisions.
 * Each buffer has a map macro of its own, so two records can leave the input
   queue as a pair. The source sends one record a cycle, and pairs form
   behind a stall.
-* A set that lands on the start edge of its queue's scan is merged into the
-  copy, and its request is cleared with the start. No run leaves a slot
-  behind because of it.
+* The model keeps the writes of the last edge to the gathered rows as the
+  RTL does, as that edge's sets and a flag for an issue. It keeps the sets
+  and the flag only while a row is held, and the ghost copy only once every
+  row is held, so that idle fields stay undefined.
 * The entry that a record checks at E4 is the map as it stands at the start
   of the cycle. The forwards at E3 and E4 and the wait behind a record of the
   same buffer at E5 give exactly this.
@@ -243,13 +256,13 @@ stores one state for each permutation of them.
      - 12,627,556
      - 69 s
    * - ``pipeline``
-     - 2,977,520
-     - 10,601,376
-     - 76 s
+     - 5,452,800
+     - 18,201,024
+     - 201 s
    * - ``pipeline_queues``
-     - 4,364,660
-     - 18,747,548
-     - 169 s
+     - 4,022,140
+     - 11,778,868
+     - 142 s
 
 No error, counterexample or deadlock was found in the three runs.
 
@@ -266,27 +279,20 @@ Writing the models took the following decisions.
 * The source issues a slot only inside the window of the newest head that
   the host has received. The slice's head is never behind the host's, so
   the window check never drops such an issue, and both models confirm it.
-* A set that lands on the edge of its queue's scan grant leaves the request
-  set, even when the scan merges the set. The follow-up scan then finds
-  nothing to reclaim, and a scan with a count of 0 writes nothing and sends
-  no event, because an event counts 1 to 256.
-* A new scan of a queue may read on the edge at which the queue's previous
-  scan writes back at E10, and takes that scan's head and clears by
-  forwarding. The check at E8 shows that this forward, with the sets landing
-  on the read edge, is all that a scan needs. A queue is then scanned at
-  most once every three cycles. The stricter reading, with no start while
-  the previous scan is at E10, only delays a scan, as a low ``rcl_ready``
-  does in the model.
-* The plan's E4 invalidate and an older issue's E6 write can meet on the map
-  macro's write port. The model holds the completion at E4 for a cycle,
-  where the plan holds it before its E3 read. Both delay the invalidate by
-  one cycle.
+* A set that lands on the start's read edge of its queue's scan leaves the
+  request set, even when the copy takes the set before the scan launches.
+  The follow-up scan then finds nothing to reclaim, and a scan with a count
+  of 0 writes nothing and sends no event, because an event counts 1 to 256.
+* No queue starts while it is gathered or its scan is at E8 or E9, so the
+  next gather of a queue reads its row after the previous scan's head write
+  has landed, and the gather needs no forward of the head. A queue is then
+  scanned at most once every five cycles.
 * A pipeline stage takes a record whenever it has room, so records bunched
-  up by a stall move on as a pair. With one map macro a single record
-  enters E3 each cycle, and pairs form only behind a stall.
-* The registered ``rcl_ready`` gates the start of a scan. It is held high
-  once the source stops, so that a drained pipeline is not mistaken for one
-  held back by the top.
+  up by a stall move on as a pair. The source sends one record a cycle, so
+  pairs form only behind a stall.
+* The registered ``rcl_ready`` gates the launch of a gathered scan. It is
+  held high once the source stops, so that a drained pipeline is not
+  mistaken for one held back by the top.
 * An issue outside the window uses a slot one window beyond the next slot
   of its queue, and the source issues no other slot of that queue until the
   issue is checked. Otherwise the head could move past it and the slot
@@ -302,16 +308,13 @@ Left out
 * More than one slice, the crossbar's credits, the reclaim merge and the
   corridor registers. Each slice keeps its events in order and the merge
   passes them in order, which the protocol model takes as given.
-* Two records entering E3 in one cycle, because the model has one map
-  macro. The input queue has one entry in place of eight.
+* More than one record a cycle from the source, and an input queue deeper
+  than two entries.
 * Coalescer thresholds other than a count of 2, more than one entry, and
   beats of more than one update.
 * The timing of the forward paths themselves. Reads are taken to return the
   newest value, as the plan requires, so a missing forward in the RTL is
   left to the testbench.
-* A completion invalidate written at E6 instead of E4. That choice needs its
-  own forwarding to a record of the same buffer behind it, which the model
-  does not check.
 * Livelock. The deadlock check finds states from which no step changes the
   state, and a loop of states that never drains would pass it. In the
   protocol model every step after the source stops consumes an outstanding
@@ -362,27 +365,35 @@ restated at full size for the testbench.
    * - 7
      - ``pipeline_without_ISSUE_ALONE``
      - bank write port used twice
-     - 23,151
+     - 24,065
    * - 8
      - ``pipeline_without_ISSUE_BLOCK``
      - queue-state write port used twice
-     - 17,393
+     - 17,647
    * - 9
      - ``pipeline_without_MERGE_AT_READ_EDGE``
-     - scan copy differs from the bank rows at launch
-     - 5,517
+     - scan view differs from the bank rows at launch
+     - 11,226
    * - 10
      - ``pipeline_without_HEAD_AT_TAIL``
      - head passes the posted tail
-     - 14,387
+     - 14,843
    * - 11
      - ``pipeline_without_SCAN_AFTER_WRITEBACK``
-     - scan copy differs from the queue-state row at launch
-     - 30,341
+     - scan view differs from the queue-state row at launch
+     - 49,663
    * - 12
      - ``pipeline_without_SCAN_AGAIN_AT_WIDTH``
      - invariant "a drained slice has returned every slot" failed
-     - 217,785
+     - 216,970
+   * - 13
+     - ``pipeline_without_DROP_COPY_ON_ISSUE``
+     - scan view differs from the bank rows at launch
+     - 9,859
+   * - 14
+     - ``pipeline_without_REQUEST_STAYS_AT_START``
+     - invariant "a drained slice has returned every slot" failed
+     - 27,514
 
 **1. Completion behind its own issue, message level.** Port 0 carries the
 issue of buffer B for slot 0 of queue Q and then its completion. The map
@@ -461,7 +472,7 @@ slot 1. Test: as 2.
 **6. Open after the tail write.** The issue of slot 0 of Q writes tail 1 at
 E6. If position 0 were opened one edge later, it would read set for a cycle
 between head 0 and tail 1, as if slot 0 had completed, and a scan that
-gathered the row in that cycle would move the head past slot 0. Test: as 9,
+gathered the row in that cycle would move the head past slot 0. Test: as 13,
 whose scan reads the rows on the edge of a tail write.
 
 **7. Issue granted with a completion.** Slot 1 of Q is issued and completed,
@@ -484,17 +495,18 @@ sequence. Q's head must be 1 and its tail 2, slot 1 must still complete, and
 the slice's assertion on a head and a tail written in one cycle must not
 fire.
 
-**9. Writes on a gather's read edge.** The issue of slot 0 of Q enters E3 in
-cycle 1, its completion in cycle 3 and the issue of slot 1 in cycle 4. The
-completion's set makes Q the candidate at once, and the scan starts on the
-next edge, the one at which the issue of slot 1 writes tail 2 and opens
-position 1. The gather reads every row on that edge, and the rows it reads
-exclude that edge's writes. Without the merge its copy keeps tail 1 and
-position 1 set. Test: this sequence. Q's head must be 1 after the scan and
-its tail 2, and slot 1 must still complete and return.
+**9. Set on a gather's read edge.** The issues of slots 0 and 1 of Q and
+their completions enter E3 in cycles 1 to 4. Slot 0's set makes Q the
+candidate at once, and the scan starts in the next cycle and reads every row
+on the edge at which slot 1's set lands. The rows it reads exclude that set,
+and the copy takes it one cycle later. Without that, and with ``rcl_ready``
+low for one cycle, the scan launches with position 1 clear in its view while
+the rows as they stood before the last edge have it set. Test: this
+sequence, with ``rcl_ready`` low for one cycle once the rows are read. Q's
+head must reach 2, and the events of Q must add up to 2.
 
 **10. Head past the posted tail.** In a slice just out of its memory clear,
-slot 0 of Q is issued and completed. The scan's copy has position 0 set by
+slot 0 of Q is issued and completed. The scan's view has position 0 set by
 the completion and every later position set by the clear. Without the limit
 at the tail the scan counts its full width and moves the head to 2, past
 tail 1. At full size the head would jump by ``SCAN_WIDTH``. Test: after the
@@ -503,23 +515,55 @@ with a count of 1, and head 1.
 
 **11. Second scan before the first writes back.** The issue of slot 0 of Q,
 its completion, the issue of slot 1 and its completion enter E3 in cycles 1,
-3, 4 and 6. The first scan starts after slot 0's completion and counts 1.
-Slot 1's completion sets its bit on the first scan's E9 edge, and without the
-exclusion Q becomes the candidate at once. The second scan then reads the
-queue-state row on the E10 edge at which the first writes head 1, so it reads
-head 0. Test: this sequence must give head 2, and the events of Q must add up
-to 2.
+3, 4 and 6. The first scan starts after slot 0's completion, reads its rows
+on the edge at which slot 1's issue lands, launches on the rows from before
+that edge and counts 1. Slot 1's completion sets its bit on the first scan's
+E9 edge, and without the exclusion Q becomes the candidate at once. The
+second scan then reads the queue-state row on the E10 edge at which the first
+writes head 1, so its view holds head 0, and it would count slot 0 again.
+Test: this sequence must give head 2, and the events of Q must add up to 2.
 
 **12. Scan at full width.** Slot 1 of Q completes first, and the scan that it
 starts counts nothing. Slot 0 completes next, and slot 2's completion sets
-its bit on the edge at which the scan that slot 0 started reads the bank
-rows. That scan merges the set, counts 2, its full width, and moves the head
-to 2, and slot 2's request is cleared with the start. Nothing requests Q
-again, so slot 2 stays completed and unreturned once traffic stops. At
+its bit on the edge at which Q becomes the candidate again, one edge before
+that scan reads its rows. The scan counts 2, its full width, and moves the
+head to 2, and its start clears slot 2's request. Nothing requests Q again,
+so slot 2 stays completed and unreturned once traffic stops. At
 ``SCAN_WIDTH`` 128 the same happens to slot 128 when slots 1 to 128 complete
 before slot 0. Test: the scanner unit test at 128 (``make test``) and a bench
 case with slots 1 to 128 of one queue completing before slot 0. The head must
 reach 129 and the counts must add up to 129.
+
+**13. Issue on a gather's read edge.** The issue of slot 0 of Q enters E3 in
+cycle 1, its completion in cycle 3 and the issue of slot 1 in cycle 4. The
+completion's set makes Q the candidate at once, and the scan starts in the
+next cycle and reads every row on the edge at which the issue of slot 1
+writes tail 2 and opens position 1. Its view holds tail 1 and position 1
+set, the rows as they stood before that edge, which is right for a launch in
+the next cycle. With ``rcl_ready`` low for that cycle and without the drop,
+the scan launches a cycle later on the same view, while the rows before the
+last edge hold tail 2 and position 1 clear. This view is old but
+consistent, and the harm comes when the rows are read on both sides of the
+issue. With two queues and the view check taken out, the same fault moves
+the head past a slot that never completed. The bank rows of Q are read on
+the edge at which its issue of slot 1 lands, and the queue-state row one
+edge later, because the other queue's issue reads the queue-state on the
+first edge. The view then pairs position 1 set with tail 2. Tests: this
+sequence, with ``rcl_ready`` low for one cycle once the rows are read, and a
+second one in which the issue of slot 1 of Q and the issue of slot 0 of
+another queue enter E3 in consecutive cycles while Q is waiting to be
+scanned. In both, Q's head must not pass 1 until slot 1 completes, and slot
+1 must then return.
+
+**14. Request in its queue's start cycle.** The issues of slots 0 and 1 of Q
+and their completions enter E3 in cycles 1 to 4, as in 9. Slot 0's set makes
+Q the candidate, and the scan starts in the cycle in which slot 1's request
+arrives. Its rows are read on the edge at which slot 1's set lands, and the
+scan launches in the next cycle on the rows from before that edge, so it
+counts 1. If the start cleared slot 1's request, nothing would request Q
+again, and slot 1 would stay completed and unreturned once traffic stops.
+Test: this sequence with ``rcl_ready`` high. Q's head must reach 2, and the
+events of Q must add up to 2.
 
 Running the models
 ------------------
@@ -536,7 +580,7 @@ Running the models
        in ``build/murphi/``. It fails on an error, a deadlock, or a run
        longer than 300 s.
    * - ``make model-faults``
-     - runs the twelve models of the table above, one thread each, and fails
+     - runs the fourteen models of the table above, one thread each, and fails
        if any of them ends without a counterexample. The trace of each is in
        ``build/murphi/NAME.log``.
 

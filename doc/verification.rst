@@ -6,7 +6,9 @@ four completion ports, the update stream and the register port of
 ``txc_top`` and checks what it sees against the record model
 (``model/txc_model.sv``). The model predicts the outcome of every accepted
 record, the counters and the head that each update must carry. The bench
-looks only at the top's ports. ``make bench`` runs it through ``signoff`` at
+looks only at the ports: those of the top, and those of one more
+``txc_slice`` that it drives directly to measure a slice's own rate. That
+slice is idle, with its clock stopped, in every other run. ``make bench`` runs it through ``signoff`` at
 both levels with mutants and coverage; at the slice level the same runs
 judge the slice where it stands in the top.
 
@@ -40,7 +42,8 @@ period when a run slows the core clock.
      - the same with the core clock slowed to 32 ns, so that the core-busy
        part of the register-reset hold-off acts on its own
    * - ``+test=errors``
-     - records that must be dropped and counted
+     - records that must be dropped and counted, and a completion of a slot
+       that the head has passed
    * - ``+test=backpressure +seed=5``
      - update-stream backpressure and merge fairness
    * - ``+test=registers``
@@ -48,8 +51,9 @@ period when a run slows the core clock.
    * - ``+test=bist`` and two runs with ``+mbist_fault``
      - March C- without and with a planted memory fault
    * - ``+test=review``
-     - the directed cases of the design review, every slice at two
-       completions a cycle, all four ports sending to one slice
+     - the directed cases of the design review, a slice fed two records a
+       cycle and every slice of the top at the credit bound, all four ports
+       sending to one slice
 
 Two checks run in every test. ``reg_ack`` and ``reg_rdata`` may change only
 at a rising edge of ``reg_clk``, which the bench checks by sampling
@@ -110,22 +114,78 @@ and the ``ID`` read that follows then returns the counter's value. At the
 specified clocks three core cycles are less than one ``reg_clk`` cycle, so
 this cannot happen.
 
-Register-reset sweep (release 1.1)
-----------------------------------
+Register-reset sweep
+--------------------
 
-The hold-off above is not enough: the 32 ns run cuts the counter read only
-from 13 cycles after ``reg_req`` rises, and a cut within three core cycles of
-the request still lets the next request complete with the cut access's data
-(Alpamayo-TXC release 1.1). Release 1.1's ``eco/bench.patch`` adds the reset
-sweep, which cuts reads and writes at every ``reg_clk`` edge of the handshake
-with both resets, at core periods of 1.176, 8, 32 and 80 ns
-(runs/eco_resets_01.rst). Under ``signoff/txc_top_eco.toml`` it runs after
-``+test=resets +seed=4 +period_ns=32``, since the bench already has twelve
-runs, sign-off's most. It fails on release 1.0's RTL with 10 errors at 32
-and 80 ns and passes on release 1.1's. The fault
-``eco/faults/link_on_register_reset.patch`` puts the handshake back on the
-register reset, and the ECO configuration's ``faults`` check expects the
-bench to fail on it; that check has not been run yet.
+The hold-off above is not enough on its own: a register reset that cuts an
+access within three core cycles of its request could let the next request
+complete with the cut access's data. The run ``+test=resets +seed=4
++period_ns=32 +reset_sweep`` adds the reset sweep, which cuts reads and
+writes at every ``reg_clk`` edge of the handshake with both resets, at core
+periods of 1.176, 8, 32 and 80 ns (runs/eco_resets_01.rst). It found 10
+errors at 32 and 80 ns on the register port of release 1.0 and finds none on
+the present one. The top configuration's fault
+``tests/faults/link_on_register_reset.patch`` puts the handshake back on the
+register reset, and sign-off's ``faults`` check expects the bench to fail on
+it.
+
+Slice rate
+----------
+
+A slice must retire two completions a cycle when they hit different banks.
+The top's eight credits carry at most 1.6 records a cycle into one slice, so
+the rate is measured at a slice that the bench feeds directly, two records a
+cycle with every credit returned at once, in ``+test=review``. Each run
+counts the cycles from the edge that takes the first pair to the edge at
+which the slice's accepted-completions counter reaches the total, and fails
+when the rate falls below the ideal count of cycles plus 8, an allowance for
+the fill and drain of the run (the pipeline from the input queue to the
+counter takes 4 of them).
+
+.. list-table:: ``+test=review`` on the RTL
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - run
+     - completions
+     - a cycle
+     - bound
+   * - 100 queues, every pair on two banks and both map macros
+     - 800
+     - 1.9656
+     - 1.9608
+   * - one queue behind an open head slot
+     - 254
+     - 1.9389
+     - 1.8815
+   * - two queues behind an open head slot
+     - 508
+     - 1.9690
+     - 1.9389
+   * - through the top, every slice in turn
+     - 512
+     - 1.5987
+     - 1.5610
+
+In the first run two banks take records every cycle for 50 cycles at a time,
+so a scan's gather runs short of those banks and records are held for one
+cycle after 64 cycles; these holds cost the run its 3 cycles over the fill
+and drain.
+
+Stale map entries
+-----------------
+
+``+test=errors`` issues two buffers on slot 0 of queue 559, completes the
+first, and after the head has passed slot 0 completes the second, then
+issues and completes slots 1 to 255. The second completion must be a
+duplicate and the head must stop at 256. The run ``+test=stale_issued`` also
+issues slot 256 on another buffer before the stale completion, which must
+still be a duplicate. The slice cannot meet that case: both map entries then
+hold the same queue and ``slot[7:0]``, and the bitmap, head and tail are
+those of a legal second buffer on slot 256, so the slice takes the stale
+completion as slot 256's and the real one as a duplicate. The run is a
+listed miss, outside sign-off's list, run by ``make bench-stale-issued``,
+which fails.
 
 Mutant survivors
 ----------------

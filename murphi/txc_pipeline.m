@@ -1,4 +1,4 @@
--- WINDOW, MODULUS, SCAN_WIDTH and PATIENCE stand for 256, 65536, 128 and 16
+-- WINDOW, MODULUS, SCAN_WIDTH and PATIENCE stand for 256, 65536, 128 and 64
 const
   QUEUES: 1;
   BUFFERS: 2;
@@ -18,6 +18,8 @@ const
   ISSUE_ALONE: true;
   ISSUE_BLOCK: true;
   MERGE_AT_READ_EDGE: true;
+  DROP_COPY_ON_ISSUE: true;
+  REQUEST_STAYS_AT_START: true;
   HEAD_AT_TAIL: true;
   SCAN_AFTER_WRITEBACK: true;
   SCAN_AGAIN_AT_WIDTH: true;
@@ -68,7 +70,16 @@ type
   windows_t: array[queue_t] of window_t;
   banks_t: array[bank_t] of boolean;
 
-  -- copy of one queue's bank rows and queue-state row, with the rows held so far
+  row_t: record
+    bits: window_t;
+    head: slot_t;
+    tail: slot_t;
+  end;
+
+  -- The view of one queue's bank rows and queue-state row, with the rows held
+  -- so far, is the memory as it stood before the last edge. landed and
+  -- landed_issue are the writes of that edge to the queue's rows, and former
+  -- is a ghost copy of the rows before it, kept once every row is held.
   gather_t: record
     resident: boolean;
     queue: queue_t;
@@ -77,6 +88,9 @@ type
     bits: window_t;
     head: slot_t;
     tail: slot_t;
+    landed: window_t;
+    landed_issue: boolean;
+    former: row_t;
     waited: 0..PATIENCE;
   end;
 
@@ -432,6 +446,14 @@ var
   go: array[0..1] of boolean;
   clash: boolean;
   rest: stage_t;
+  gathering: boolean;
+  row: queue_t;
+  shared: banks_t;
+  shared_state: boolean;
+  read_now: banks_t;
+  old_held: banks_t;
+  old_held_state: boolean;
+  held_any: boolean;
 begin
   -- decisions on the registers at the start of the cycle
   complete := gathered();
@@ -463,6 +485,12 @@ begin
   old_head := head;
   old_tail := tail;
   old_e5 := e5;
+  undefine old_held;
+  undefine old_held_state;
+  if gather.resident then
+    old_held := gather.held;
+    old_held_state := gather.held_state;
+  endif;
   for p: queue_t do
     tail_now[p] := false;
     arriving[p] := false;
@@ -588,19 +616,20 @@ begin
   endfor;
   clear_stage(e5);
 
-  -- e8 to e9, and launch into e8, whose copy must equal the tables
+  -- e8 to e9, and launch into e8, whose view must equal the rows as they
+  -- stood before the last edge
   e9 := e8;
   undefine e8;
   e8.valid := false;
   if launch then
     q := gather.queue;
     for i: index_t do
-      if gather.bits[i] != old_bitmap[q][i] then
-        error "scan copy differs from the bank rows at launch";
+      if gather.bits[i] != gather.former.bits[i] then
+        error "scan view differs from the bank rows at launch";
       endif;
     endfor;
-    if gather.head != old_head[q] | gather.tail != old_tail[q] then
-      error "scan copy differs from the queue-state row at launch";
+    if gather.head != gather.former.head | gather.tail != gather.former.tail then
+      error "scan view differs from the queue-state row at launch";
     endif;
     room := distance(gather.head, gather.tail);
     count := 0;
@@ -638,6 +667,17 @@ begin
       endif;
     endif;
   endfor;
+  gathering := start | (gather.resident & !launch);
+  if start then
+    row := candidate.queue;
+  elsif gathering then
+    row := gather.queue;
+  endif;
+  for k: bank_t do
+    shared[k] := false;
+  endfor;
+  shared_state := false;
+
   clash := (needs_bank[0] & needs_bank[1] & bank[0] = bank[1]) | (needs_state[0] & needs_state[1])
          | (ISSUE_ALONE & ((needs_state[0] & needs_bank[1]) | (needs_bank[0] & needs_state[1])));
   go[0] := valid[0] & !record_block & !waits[0] & !(needs_state[0] & issue_block);
@@ -665,6 +705,9 @@ begin
             error "bank read port used twice";
           endif;
           bank_read[bank[k]] := true;
+          if gathering then
+            shared[bank[k]] := q = row;
+          endif;
           r.index := entry.index;
           -- the set or open landing at the read edge forwarded
           r.duplicate := (old_bitmap[q][r.index] & !open_now[q][r.index]) | set_now[q][r.index];
@@ -678,6 +721,9 @@ begin
           error "queue-state read port used twice";
         endif;
         state_read := true;
+        if gathering then
+          shared_state := q = row;
+        endif;
         -- head forwarded from the scan event at E10, which head already holds
         r.head := head[q];
         r.tail := old_tail[q];
@@ -690,9 +736,10 @@ begin
   endfor;
   e4 := rest;
 
-  -- gather: the rows held take this edge's writes, and the missing rows are
-  -- read on the ports that records leave free, with the writes landing at the
-  -- read edge merged
+  -- gather: a held row takes the sets of the last edge, and an issue that
+  -- landed there drops every row. A row missing at the start of the cycle is
+  -- read on this edge when no record reads its macro, or when a record reads
+  -- that same row.
   if start then
     q := candidate.queue;
     undefine gather;
@@ -708,52 +755,79 @@ begin
     gather.resident := false;
   elsif gather.resident then
     q := gather.queue;
-    for i: index_t do
-      if gather.held[bank_of(i)] then
-        gather.bits[i] := (gather.bits[i] | set_now[q][i]) & !open_now[q][i];
-      endif;
-    endfor;
-    if gather.held_state & tail_now[q] then
-      gather.tail := tail[q];
+    if DROP_COPY_ON_ISSUE & gather.landed_issue then
+      for k: bank_t do
+        gather.held[k] := false;
+      endfor;
+      gather.held_state := false;
+      undefine gather.bits;
+      undefine gather.head;
+      undefine gather.tail;
+    else
+      for i: index_t do
+        if gather.held[bank_of(i)] then
+          gather.bits[i] := gather.bits[i] | gather.landed[i];
+        endif;
+      endfor;
     endif;
     if !complete & gather.waited < PATIENCE then
       gather.waited := gather.waited + 1;
     endif;
   endif;
-  if gather.resident then
+  if gathering then
     q := gather.queue;
     for k: bank_t do
-      if !gather.held[k] & !bank_read[k] then
-        bank_read[k] := true;
+      read_now[k] := false;
+      if !gather.held[k] & (start | !old_held[k]) then
+        if !bank_read[k] then
+          bank_read[k] := true;
+          read_now[k] := true;
+        else
+          read_now[k] := shared[k];
+        endif;
+      endif;
+      if read_now[k] then
         gather.held[k] := true;
         for i: index_t do
           if bank_of(i) = k then
             gather.bits[i] := old_bitmap[q][i];
-            if MERGE_AT_READ_EDGE then
-              gather.bits[i] := (gather.bits[i] | set_now[q][i]) & !open_now[q][i];
-            endif;
           endif;
         endfor;
       endif;
     endfor;
-    if !gather.held_state & !state_read then
-      state_read := true;
-      gather.held_state := true;
-      gather.head := old_head[q];
-      gather.tail := old_tail[q];
-      if MERGE_AT_READ_EDGE & tail_now[q] then
-        gather.tail := tail[q];
+    if !gather.held_state & (start | !old_held_state) then
+      if !state_read | shared_state then
+        state_read := true;
+        gather.held_state := true;
+        gather.head := old_head[q];
+        gather.tail := old_tail[q];
       endif;
+    endif;
+    held_any := gather.held_state;
+    for i: index_t do
+      gather.landed[i] := set_now[q][i] & gather.held[bank_of(i)] & (MERGE_AT_READ_EDGE | !read_now[bank_of(i)]);
+      held_any := held_any | gather.held[bank_of(i)];
+    endfor;
+    gather.landed_issue := tail_now[q] & held_any;
+    undefine gather.former;
+    if gathered() then
+      gather.former.bits := old_bitmap[q];
+      gather.former.head := old_head[q];
+      gather.former.tail := old_tail[q];
     endif;
   endif;
 
-  -- scheduler
+  -- scheduler. A request that arrives in the start cycle stays, because its
+  -- set lands on the start's read edge.
+  if start & REQUEST_STAYS_AT_START then
+    pending[candidate.queue] := false;
+  endif;
   for p: queue_t do
     if arriving[p] then
       pending[p] := true;
     endif;
   endfor;
-  if start then
+  if start & !REQUEST_STAYS_AT_START then
     pending[candidate.queue] := false;
   endif;
   candidate := next_candidate;
