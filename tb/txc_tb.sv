@@ -121,6 +121,10 @@ module txc_tb;
   logic [2:0]  single_cfg_addr = 0;
   logic [31:0] single_cfg_rdata;
   logic        single_init_done;
+  logic        single_bist_en = 0;
+  logic        single_bist_we = 0;
+  logic [6:0]  single_bist_addr = 0;
+  logic        single_bist_wdata = 0;
   logic [6:0]  single_bist_fail;
   logic [7:0]  single_scan_out;
 
@@ -153,11 +157,11 @@ module txc_tb;
     .cfg_addr      (single_cfg_addr),
     .cfg_rdata     (single_cfg_rdata),
     .cfg_init_done (single_init_done),
-    .bist_en       (1'b0),
-    .bist_we       (1'b0),
+    .bist_en       (single_bist_en),
+    .bist_we       (single_bist_we),
     .bist_re       (1'b0),
-    .bist_addr     (7'b0),
-    .bist_wdata    (1'b0),
+    .bist_addr     (single_bist_addr),
+    .bist_wdata    (single_bist_wdata),
     .bist_cmp      (1'b0),
     .bist_exp      (1'b0),
     .bist_clear    (1'b0),
@@ -1143,6 +1147,7 @@ module txc_tb;
     end
     settle(1000);
     high_head_double_scan();
+    run_lengths();
   endtask
 
   function automatic void random_queues(int count, ref int queues [$]);
@@ -1916,6 +1921,7 @@ module txc_tb;
     expect_head(a, head + 1, "after the reserved records and the real completion");
     check_counters(8'b0010_0100);
 
+    errors_every_slice();
     stale_completion(0);
 
     // the reserved-record counter stops at 65535, and a write clears it
@@ -1935,6 +1941,11 @@ module txc_tb;
     reg_write_register(counter_address(2, 0), 32'hFFFF_FFFF);
     model.clear_counter(2, 0);
     check_counters();
+
+    single_start();
+    single_scheduler_wrap();
+    single_stop();
+    single_wrapped_window();
   endtask
 
   function automatic int last_head_of(int queue, longint since);
@@ -3161,6 +3172,12 @@ module txc_tb;
   longint     single_event_total = 0;
   longint     single_reclaimed = 0;
 
+  // the map entries of the issues sent and the slots whose completions were sent, for the event check
+  bit         single_entry_valid [1024];
+  bit [6:0]   single_entry_queue [1024];
+  bit [7:0]   single_entry_slot [1024];
+  bit         single_complete [128][256];
+
   function automatic bit [34:0] lane_record(bit completion, int local_queue, int buffer, bit [15:0] slot);
     return {1'b0, completion, 7'(local_queue), 10'(buffer), completion ? 16'(random_below(65536)) : slot};
   endfunction
@@ -3170,6 +3187,19 @@ module txc_tb;
       single_serve();
     end
   end
+
+  function automatic void single_track(bit [34:0] record);
+    bit [9:0] buffer = record[25:16];
+    bit [6:0] local_queue = record[32:26];
+    if (!record[33]) begin
+      single_entry_valid[buffer] = 1;
+      single_entry_queue[buffer] = local_queue;
+      single_entry_slot[buffer] = record[7:0];
+    end else if (single_entry_valid[buffer] && single_entry_queue[buffer] == local_queue) begin
+      single_entry_valid[buffer] = 0;
+      single_complete[local_queue][single_entry_slot[buffer]] = 1;
+    end
+  endfunction
 
   function automatic void single_serve();
     lane_pair_t pair;
@@ -3191,6 +3221,14 @@ module txc_tb;
         fail($sformatf("single slice: event of local queue %0d counts %0d slots and moves the head from %0d to %0d", local_queue,
                        count, single_head[local_queue], head));
       end
+      for (bit [15:0] slot = single_head[local_queue]; slot != head; slot++) begin
+        if (!single_complete[local_queue][slot[7:0]]) begin
+          fail($sformatf("single slice: event of local queue %0d moves the head from %0d to %0d, past slot %0d, whose completion was not sent",
+                         local_queue, single_head[local_queue], head, slot));
+          break;
+        end
+        single_complete[local_queue][slot[7:0]] = 0;
+      end
       single_head[local_queue] = head;
       single_event_total++;
       single_reclaimed += count;
@@ -3208,6 +3246,8 @@ module txc_tb;
       single_in1_valid = 1;
       single_in1_data = pair.lane1;
       single_credits -= 2;
+      single_track(pair.lane0);
+      single_track(pair.lane1);
       if (single_pairs_sent == 0) begin
         single_first_edge = cycle + 1;
       end
@@ -3241,6 +3281,12 @@ module txc_tb;
     single_event_total = 0;
     for (int q = 0; q < 128; q++) begin
       single_head[q] = 0;
+      for (int slot = 0; slot < 256; slot++) begin
+        single_complete[q][slot] = 0;
+      end
+    end
+    for (int buffer = 0; buffer < 1024; buffer++) begin
+      single_entry_valid[buffer] = 0;
     end
     single_serving = 1;
   endtask
@@ -3436,6 +3482,269 @@ module txc_tb;
       end
     end
     single_stop();
+  endtask
+
+  // Single slice: requests that only the scheduler's wrap-around search can reach. A pair of completions of local
+  // queues q - 1 and q arrives in one cycle, q - 1 becomes the candidate at once and q waits in the pending set. The
+  // pairs come for q from 126 down to 1, so the round-robin pointer, moved to q + 1 by the pair before, lies above q
+  // with nothing pending at or above it, and the search must start from the bottom while q - 1 is being scanned.
+  // Queue q takes slot 0 on buffer 4q as the candidate and slot 1 on buffer 4q + 1 as the waiting queue.
+  task automatic single_scheduler_wrap();
+    lane_pair_t pairs [$];
+    longint     reclaimed = single_reclaimed;
+    longint     events = single_event_total;
+    int         waited;
+
+    for (int q = 0; q < 128; q++) begin
+      pairs.push_back('{lane0: lane_record(0, q, 4 * q, 0), lane1: lane_record(0, q, 4 * q + 1, 1)});
+    end
+    single_send(pairs, 2000);
+    wait_cycles(20);
+
+    // queues 127 and 126 first, which leaves the pointer at 0
+    pairs.delete();
+    pairs.push_back('{lane0: lane_record(1, 126, 4 * 126, 0), lane1: lane_record(1, 127, 4 * 127, 0)});
+    single_send(pairs, 100);
+    wait_cycles(20);
+
+    for (int q = 126; q >= 1; q--) begin
+      pairs.delete();
+      pairs.push_back('{lane0: lane_record(1, q - 1, 4 * (q - 1), 0), lane1: lane_record(1, q, 4 * q + 1, 0)});
+      single_send(pairs, 100);
+      waited = 0;
+      while ((single_head[q] != 16'd2 || single_head[q - 1] != 16'd1) && waited < 60) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (single_head[q] != 16'd2 || single_head[q - 1] != 16'd1) begin
+        fail($sformatf("single slice: local queues %0d and %0d completed in one pair, with the round-robin pointer above both, are at heads %0d and %0d after 60 cycles, expected 1 and 2",
+                       q - 1, q, single_head[q - 1], single_head[q]));
+      end
+      wait_cycles(8);
+    end
+
+    pairs.delete();
+    pairs.push_back('{lane0: lane_record(1, 0, 1, 0), lane1: lane_record(1, 127, 4 * 127 + 1, 0)});
+    single_send(pairs, 100);
+    single_wait_reclaimed(256, events, reclaimed, 400, "queues behind the round-robin pointer");
+  endtask
+
+  // BIST writes ones into every row of the single slice's seven macros. The queue-state row then holds head and tail
+  // 65535, every map entry is valid for local queue 127 at slot 255, and every bitmap bit is set, as for slots not yet
+  // issued. A completion of local queue 127 on a buffer invalidates its entry as a duplicate.
+  task automatic single_preload_ones(int buffers);
+    lane_pair_t pairs [$];
+
+    single_bist_en = 1;
+    single_bist_wdata = 1;
+    wait_cycles(1);
+    for (int row = 0; row < 128; row++) begin
+      single_bist_we = 1;
+      single_bist_addr = 7'(row);
+      wait_cycles(1);
+    end
+    single_bist_we = 0;
+    wait_cycles(2);
+    single_bist_en = 0;
+    single_bist_wdata = 0;
+    wait_cycles(2);
+    for (int q = 0; q < 128; q++) begin
+      single_head[q] = 16'hFFFF;
+    end
+    for (int buffer = 0; buffer < buffers; buffer += 2) begin
+      pairs.push_back('{lane0: lane_record(1, 127, buffer, 0), lane1: lane_record(1, 127, buffer + 1, 0)});
+    end
+    single_send(pairs, 400);
+    wait_cycles(20);
+  endtask
+
+  // issues of one queue out of order across slot 65535, the head at 65535, so every window wraps
+  task automatic single_wrapped_window();
+    int         queue = 40;
+    bit [15:0]  order [10] = '{16'd2, 16'd65535, 16'd0, 16'd1, 16'd6, 16'd4, 16'd3, 16'd5, 16'd254, 16'd255};
+    lane_pair_t pairs [$];
+    bit [31:0]  data;
+    int         expected [8] = '{9, 9, 12, 1, 0, 1, 0, 0};
+    longint     reclaimed;
+    longint     events;
+
+    single_start();
+    single_preload_ones(12);
+    reclaimed = single_reclaimed;
+    events = single_event_total;
+    for (int i = 0; i < 10; i += 2) begin
+      pairs.push_back('{lane0: lane_record(0, queue, i, order[i]), lane1: lane_record(0, queue, i + 1, order[i + 1])});
+    end
+    single_send(pairs, 400);
+    wait_cycles(20);
+    if (single_event_total != events) begin
+      fail("single slice, wrapped window: an event before any completion");
+    end
+
+    // slots 65535 and 0 to 6 complete, 7 to 253 opened by the issue of 254 and not issued, 255 outside the window
+    pairs.delete();
+    for (int i = 0; i < 8; i += 2) begin
+      pairs.push_back('{lane0: lane_record(1, queue, i, 0), lane1: lane_record(1, queue, i + 1, 0)});
+    end
+    pairs.push_back('{lane0: lane_record(1, queue, 8, 0), lane1: lane_record(1, 127, 11, 0)});
+    single_send(pairs, 400);
+    single_wait_reclaimed(8, events, reclaimed, 200, "wrapped window");
+    if (single_head[queue] != 16'd7) begin
+      fail($sformatf("single slice, wrapped window: local queue %0d ends at head %0d, expected 7", queue, single_head[queue]));
+    end
+    for (int k = 0; k < 8; k++) begin
+      single_read(k, data);
+      if (data != expected[k]) begin
+        fail($sformatf("single slice, wrapped window: counter %0d reads %0d, expected %0d", k, data, expected[k]));
+      end
+    end
+    single_stop();
+  endtask
+
+  // Runs of completed slots of many lengths, each ended by an incomplete slot, so that the first clear bit of a scan
+  // lies at many offsets from the head. A queue's holes are then filled one at a time, and each fill must take the
+  // head exactly to the next hole. The slices together take every odd length from 1 to 127. Slice 7 takes those of
+  // the form 8k + 7, which set every count bit of the scanner's tree, and slice 0 also takes 128, a full scan width
+  // ended by a hole while further slots are issued.
+  localparam int RUN_PLANS = 48;
+  localparam int RUN_CAPACITY = 255;
+
+  task automatic run_lengths();
+    int          plan_slice [RUN_PLANS];
+    int          plan_sum [RUN_PLANS];
+    int          plan_ordinal [RUN_PLANS];
+    int          plan_count [RUN_PLANS];
+    int          plan_runs [RUN_PLANS][16];
+    int          hole_count [RUN_PLANS];
+    descriptor_t plan_holes [RUN_PLANS][17];
+    int          plans = 0;
+    int          slice;
+    int          found;
+    int          queue;
+    int          port;
+    int          hole_at;
+    int          next_buffer [8];
+    int          rounds;
+    descriptor_t descriptor;
+
+    set_thresholds(1, 16);
+    plan_slice[0] = 0;
+    plan_sum[0] = 128;
+    plan_ordinal[0] = 0;
+    plan_runs[0][0] = 128;
+    plan_count[0] = 1;
+    plans = 1;
+    for (int length = 127; length >= 1; length -= 2) begin
+      slice = length % 8 == 7 ? 7 : (127 - length) / 2 % 7;
+      found = -1;
+      for (int n = 0; n < plans && found < 0; n++) begin
+        if (plan_slice[n] == slice && plan_sum[n] + length <= RUN_CAPACITY) begin
+          found = n;
+        end
+      end
+      if (found < 0) begin
+        found = plans++;
+        plan_slice[found] = slice;
+        plan_sum[found] = 0;
+        plan_count[found] = 0;
+        plan_ordinal[found] = 0;
+        for (int n = 0; n < found; n++) begin
+          plan_ordinal[found] += plan_slice[n] == slice ? 1 : 0;
+        end
+      end
+      plan_runs[found][plan_count[found]] = length;
+      plan_count[found]++;
+      plan_sum[found] += length;
+    end
+
+    // two phases, so that no slice needs more than its 1,024 buffers at once
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int s = 0; s < 8; s++) begin
+        next_buffer[s] = 0;
+      end
+      rounds = 0;
+      for (int n = 0; n < plans; n++) begin
+        if (plan_ordinal[n] % 2 != phase) begin
+          continue;
+        end
+        queue = queue_of(3'(plan_slice[n]), 7'(64 + plan_ordinal[n]));
+        port = (plan_slice[n] + plan_ordinal[n]) % 4;
+        hole_count[n] = 0;
+        hole_at = 0;
+        for (int offset = 0; offset <= plan_sum[n]; offset++) begin
+          descriptor = '{queue: 10'(queue), buffer: 10'(next_buffer[plan_slice[n]]), slot: take_slot(queue)};
+          next_buffer[plan_slice[n]]++;
+          send(port, issue_record(descriptor.queue, descriptor.buffer, descriptor.slot), ISSUE_ACCEPTED);
+          if (offset == hole_at) begin
+            plan_holes[n][hole_count[n]] = descriptor;
+            if (hole_count[n] < plan_count[n]) begin
+              hole_at += plan_runs[n][hole_count[n]];
+            end
+            hole_count[n]++;
+          end else begin
+            send_completion(port, descriptor);
+          end
+        end
+        rounds = hole_count[n] > rounds ? hole_count[n] : rounds;
+      end
+      settle(6000);
+
+      // one hole of every queue at a time
+      for (int round = 0; round < rounds; round++) begin
+        for (int n = 0; n < plans; n++) begin
+          if (plan_ordinal[n] % 2 == phase && round < hole_count[n]) begin
+            send_completion((plan_slice[n] + plan_ordinal[n]) % 4, plan_holes[n][round]);
+          end
+        end
+        settle(600);
+      end
+    end
+  endtask
+
+  // Error cases in every slice: a queue mismatch and a reissue on each map macro, an issue outside the window and
+  // the completion of its buffer. None of them may change a map entry, so the buffers then complete and issue as usual.
+  task automatic errors_every_slice();
+    int        queue;
+    int        other;
+    int        port;
+    int        head;
+    bit [15:0] first [8];
+
+    set_thresholds(1, 16);
+    for (int slice = 0; slice < 8; slice++) begin
+      queue = queue_of(3'(slice), 7'(30));
+      other = queue_of(3'(slice), 7'(31));
+      port = slice % 4;
+      head = model.reported[queue];
+      first[slice] = take_slot(queue);
+      send(port, issue_record(10'(queue), 10'd960, first[slice]), ISSUE_ACCEPTED);
+      send(port, issue_record(10'(queue), 10'd961, take_slot(queue)), ISSUE_ACCEPTED);
+      send(port, completion_record(10'(other), 10'd960), QUEUE_MISMATCH);
+      send(port, completion_record(10'(other), 10'd961), QUEUE_MISMATCH);
+      send(port, issue_record(10'(other), 10'd960, 16'd5), REISSUE);
+      send(port, issue_record(10'(queue), 10'd961, 16'(head + 7)), REISSUE);
+      send(port, issue_record(10'(queue), 10'd962, 16'(head + 256)), WINDOW_OVERFLOW);
+      send(port, issue_record(10'(queue), 10'd963, 16'(head + 300)), WINDOW_OVERFLOW);
+      send(port, completion_record(10'(queue), 10'd962), UNKNOWN_BUFFER);
+      send(port, completion_record(10'(queue), 10'd963), UNKNOWN_BUFFER);
+    end
+    settle(1000);
+    for (int slice = 0; slice < 8; slice++) begin
+      queue = queue_of(3'(slice), 7'(30));
+      expect_head(queue, first[slice], "error cases in every slice");
+      port = slice % 4;
+      send(port, completion_record(10'(queue), 10'd960), COMPLETION_ACCEPTED);
+      send(port, completion_record(10'(queue), 10'd961), COMPLETION_ACCEPTED);
+      send(port, issue_record(10'(queue), 10'd962, take_slot(queue)), ISSUE_ACCEPTED);
+      send(port, issue_record(10'(queue), 10'd963, take_slot(queue)), ISSUE_ACCEPTED);
+      send(port, completion_record(10'(queue), 10'd963), COMPLETION_ACCEPTED);
+      send(port, completion_record(10'(queue), 10'd962), COMPLETION_ACCEPTED);
+    end
+    settle(1000);
+    for (int slice = 0; slice < 8; slice++) begin
+      queue = queue_of(3'(slice), 7'(30));
+      expect_head(queue, next_slot[queue], "after the error cases in every slice");
+    end
   endtask
 
   task automatic test_review();
