@@ -63,7 +63,7 @@
       "+test=backpressure +seed=5",
       "+test=registers",
       "+test=bist",
-      "+test=bist +mbist_fault=u_slice_3.u_bank2.u_macro",
+      "+test=bist +mbist_fault=u_slice_3.u_map0.u_macro",
       "+test=bist +mbist_fault=u_slice_6.u_qstate.u_macro",
       "+test=review"
     ]
