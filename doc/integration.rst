@@ -652,14 +652,14 @@ sign-off to the thousandth of a picosecond.
 Release 1.1
 -----------
 
-Release 1.1 changes the top's register port only (Alpamayo-TXC release 1.1)
-and is made as an ECO of release 1.0's routed top. Outline, pins and pin
-order are those of 1.0, and the ECO's sign-off configuration checks that
-they stay so. The NIC top owner must take the top's new GDS, LEF, Liberty
-models, netlist and SPEF, and time the NIC again with them. The slice's
-views are unchanged. ``make handoff HANDOFF_TOP_FLOW=build/eco/txc_top
-HANDOFF_TOP_SIGNOFF=build/signoff/txc_top_eco HANDOFF_TOP_OWN=build/eco/own``
-writes the hand-off with the ECO'd top, as ``make release`` does.
+Release 1.1 changes the register port and the slice (Alpamayo-TXC release
+1.1) and is laid out anew by run route_top_13. The outlines of both levels
+are those of release 1.0, and the slice's pins are placed by the same script
+from the same ports. The figures in these notes are release 1.0's (runs
+route_top_12 and handoff_02) unless they name route_top_13. The NIC top owner
+must take every view of both levels again, and time the NIC again with them.
+A slice now sends reclaim events on up to four edges after the edge that
+lowers ``rcl_ready``, within the six that the top's event queue takes.
 
 Weaknesses
 ----------

@@ -66,23 +66,19 @@ committed.
 Rebuilding
 ----------
 
-From a clean checkout of e8c96da or of any later commit, with the locked
-limits beside it for sign-off's ``lock`` check and the tools of the README
-installed::
+From a clean checkout of e8c96da, with the locked limits beside it for
+sign-off's ``lock`` check and the tools of the README installed::
 
    make signoff SIGNOFF_RECORD=--record
    make release-slice release-top
    make handoff HANDOFF_RUN=route_top_12
 
-rebuild release 1.0 and its hand-off, since release 1.1 leaves 1.0's RTL,
-scripts and targets as they are and adds its own in ``eco/``,
-``flow/eco/`` and ``mk/eco.mk``. In e8c96da ``make release`` ran these three
-steps. It was not run as one command for release 1.0: route_top_12 ran the
-steps one after the other in the same clone. Route_top_12's ``make signoff``
-took 2 hours 29 minutes with ``-j4`` on 15 cores. The flow pins its thread
-counts; route_top_12 repeated route_top_11's figures at every stage up to
-the swap ECO, whose inputs were the same. From release 1.1 on, ``make
-release`` builds release 1.1 (Alpamayo-TXC release 1.1).
+rebuild release 1.0 and its hand-off. It was not run as one command for
+release 1.0: route_top_12 ran the steps one after the other in the same
+clone. Route_top_12's ``make signoff`` took 2 hours 29 minutes with ``-j4``
+on 15 cores. The flow pins its thread counts; route_top_12 repeated
+route_top_11's figures at every stage up to the swap ECO, whose inputs were
+the same. Later commits build release 1.1 (Alpamayo-TXC release 1.1).
 
 Open items
 ----------
@@ -114,8 +110,10 @@ the README and the run records:
   register reset (Resets and start-up) when the core clock is slow: a reset
   that cuts an access within three core cycles of its request can let the
   hold-off end first, and the core's acknowledge of the cut access then
-  completes the next request with the wrong data. Release 1.1 mends it
-  (Alpamayo-TXC release 1.1).
+  completes the next request with the wrong data. A completion whose map
+  entry outlives its slot can set the bit of the slot one window on, and a
+  slice retires 1.214 completions a cycle of different banks against two.
+  Release 1.1 mends the three (Alpamayo-TXC release 1.1).
 - Timing, power and IR through the memories rest on a typical-only model
   and are estimates.
 - No scan patterns and no SDF are delivered.

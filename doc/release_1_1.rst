@@ -1,12 +1,15 @@
 Alpamayo-TXC release 1.1
 ========================
 
-Release 1.1 mends one functional fault of release 1.0, the register-reset
-erratum, by an ECO of 1.0's routed top. The slices are not touched. The
-release is not signed off yet: its state is given under Status.
+Release 1.1 mends three functional faults of release 1.0: the register-reset
+erratum of the register port, completions of stale map entries, and a slice
+rate below the required two completions a cycle. The three changes are laid
+out together by one new run of both levels from a clean checkout
+(route_top_13), not by an ECO of release 1.0's layout. Its state is given
+under Status.
 
-The erratum
------------
+The register-reset erratum
+--------------------------
 
 After a register reset, release 1.0's front end takes a new request once four
 ``reg_clk`` cycles have passed and a synchronized copy of the core's busy
@@ -15,35 +18,8 @@ request level rises. A register reset that cuts an access within that time
 can leave the request in the core's synchronizer, and with a slow core clock
 the hold-off ends first. The next request is then taken, and the core's
 acknowledge of the cut access completes it with the wrong data, so that an
-``ID`` read returns a counter value. This breaks the interface document's own
-rule (Alpamayo-TXC interface, Resets and start-up). The register clock is
-asynchronous to the core clock, so the crossing must hold at every ratio of
-the two.
-
-The bench's reset sweep finds it on release 1.0's RTL at core periods of 32
-and 80 ns against ``reg_clk`` at 8 ns, and not at 1.176 or 8 ns
-(runs/eco_resets_01.rst):
-
-.. list-table::
-   :header-rows: 1
-
-   * - RTL
-     - reset sweep
-     - sign-off's bench
-   * - release 1.0 with the bench patch
-     - 758 cases, 10 errors, all register-reset cuts at 32 and 80 ns
-     - 15 of 16 items; the run with the sweep fails
-   * - release 1.1 (both patches)
-     - 713 cases, 0 errors
-     - 16 of 16 items, every run passes
-
-The register model of ``make model`` finds the same fault on 1.0's scheme (a
-request taken before the core has finished an earlier access) and nothing on
-1.1's, in 6,433,142 states. ``make model-faults`` runs it with 1.0's scheme
-and eight other broken variants, each of which ends in a counterexample.
-
-The change
-----------
+``ID`` read returns a counter value. The register clock is asynchronous to
+the core clock, so the crossing must hold at every ratio of the two.
 
 The front end is split in two halves. The handshake half raises the request
 level for the core and waits for the core's acknowledge to rise and fall. It
@@ -53,93 +29,76 @@ reset of minimum width is seen at any clock ratio. A register reset leaves it
 to run to its end, and the data of a cut access are discarded. The host half
 keeps ``reg_ack``, ``reg_rdata``, the wait for ``reg_req`` to fall and the
 four-cycle hold-off on the register reset. A new request is taken only with
-the register reset low, the hold-off at zero, the handshake half idle and
-the core's busy level low. The core side is unchanged. The interface
-document's Resets and start-up table states what each reset does now, and the
-design review's rows E1 to E5 list the cases of the plan's review with their
-tests.
+the register reset low, the hold-off at zero, the handshake half idle and the
+core's busy level low.
 
-The change is ``eco/register_reset.patch``, which make applies to a copy of
-the sources in ``build/eco/src``. It changes ``rtl/top_register_port.sv`` and
-one port connection in ``rtl/txc_top.sv``. ``eco/bench.patch`` adds the reset
-sweep to the bench. Release 1.0's sources and scripts are unchanged, so
-``make signoff`` still builds release 1.0.
+The bench's reset sweep found the erratum on release 1.0's RTL at core
+periods of 32 and 80 ns (10 errors, runs/eco_resets_01.rst) and finds none
+on release 1.1's. The register model of ``make model`` finds it on 1.0's
+scheme and nothing on 1.1's, in 6,433,142 states. The design review's rows E1
+to E5 list the cases of the change's review.
 
-The ECO
--------
+Stale map entries
+-----------------
 
-``make eco`` runs after ``make signoff``:
+A map entry keeps the low eight bits of its slot. In release 1.0 a
+completion whose own slot the head had already passed, which a second buffer
+issued on one slot leaves behind, set the bit of the slot 256 on, and the
+head could then pass a slot that was never issued. In release 1.1 the bits of
+slots from the posted tail on stay set until an issue that moves the tail
+clears them, scans never clear bits, and the head stops at the posted tail.
+Such a completion finds its bit set and is counted as a duplicate. Once the
+slot 256 on has been issued, the two map entries, the bitmap, the head and the
+tail are those of a legal second buffer on that slot, so no slice with the
+specification's 16-bit entries can tell them apart: the completion is then
+taken as that slot's. ``+test=errors`` checks the first case and
+``+test=stale_issued``, a listed miss outside sign-off's list, the second
+(design review S1).
 
-#. 1.0's synthesis script synthesizes the patched top.
-#. ``flow/eco/cones.py`` compares the two netlists. Synthesis restructured
-   the whole top, so the structure of a cone says little: each endpoint's
-   function is compared by simulating 8,192 random words through both
-   netlists' gates from the same registers and ports. 75 endpoints differ,
-   all in the register port, whose cones hold 224 gates. Five registers are
-   new and two are gone.
-#. ``flow/eco/eco_edit.tcl`` copies the cones into 1.0's final top database,
-   makes the new registers scan flip-flops on the register clock's leaf,
-   splices them into the nearest top chain with each synchronizer's first
-   stage before its second, takes the two removed ones out of their chain,
-   sweeps the 176 gates that drive nothing, and places the new cells with
-   every other cell locked. It then routes the top.
-#. ``flow/eco/eco_hold.tcl`` mends hold and slew on what sign-off's timing
-   of each mode at each corner finds short, with 1.0's margins, and 1.0's
-   final stage writes the views.
+Slice rate
+----------
 
-The ECO's own sign-off configuration, ``signoff/txc_top_eco.toml``, includes
-the same locked limits, compares the final netlist with the patched RTL's
-synthesis, declares the new ``memory_ready`` crossing, and has a [frozen]
-table whose start is 1.0's final top database, keeping placement, pins, pin
-order, outline and clock tree. The five new registers and the 178 removed
-cells stand under its ``except``, as ``flow/eco/frozen_except.py`` writes
-them from the ECO's plan.
-
-The ECO's goals follow from the change. ``cells_moved`` is 0, since every
-start cell is locked. ``cells_added`` is at most 250, the 229 new cells and
-21 hold buffers, as many as the seven changed chain links and the
-register-domain paths of the port may need. ``cells_removed`` is at most 180,
-the 178 swept cells and registers with two to spare. ``nets_rerouted`` is at
-most 450, the 397 nets whose pins the edit changed and a seventh more for
-neighbours that the router moves.
+In release 1.0 every accepted completion requested a scan, and a scan took
+the records' read slot in its start cycle and again two cycles later, so a
+slice fed two completions a cycle of different banks retired 1.214 a cycle.
+In release 1.1 a scan reads each of its queue's bank rows and its queue-state
+row on an edge at which no record reads that macro, a record's read of the
+same row serving it too, keeps a copy that takes each set a cycle after it
+lands, and writes only the head. Issues clear the bits that they open and go
+alone. After 64 cycles short of a port the records are held for one cycle.
+The slice fed two records a cycle retires 1.9656 completions a cycle of 100
+queues, 1.9389 on one queue and 1.9690 on two (Alpamayo-TXC verification,
+Slice rate; design review S2 to S4). The gather's copy costs area, so the
+slices are built at ``SCAN_WIDTH`` 128, within the specification's range,
+which keeps the slice in the outline fixed at RTL freeze.
 
 Status
 ------
 
-Release 1.1 is not signed off. The RTL change, its tests and the ECO's
-netlist edit stand; the ECO's route does not (run eco_top_01,
-runs/eco_top_01.rst):
+STATUS_TEXT
 
-- The ECO netlist is equivalent to the patched RTL's synthesis, keeps 1.0's
-  placement, pins, pin order, outline and clock tree but for the cells under
-  ``except``, and passes sign-off's structure and crossings checks. Its
-  shift simulation passes through every chain, and the reset phase sweep
-  passes at all eight ``reg_clk`` phases.
-- Three routes were tried. An incremental route of the 397 changed nets
-  stopped on a pin without access point (DRT-1231) with thousands of
-  violations left, and a route of the whole top from the incremental global
-  route's guides still had 2,969 violations after seven passes. A global and
-  detailed route of the whole top converged to one spacing marker, but it
-  rerouted 20,989 nets against the goal of 450 and broke timing: setup
-  -1,671 ps at SS, hold -141 ps at FF, 756 pins over their slew limit and
-  the slices' clock pins spread by 217 ps.
-- The hold round, the ECO's full sign-off and ``make release`` as one
-  command were not run.
+The ECO of release 1.0's top
+----------------------------
 
-``signoff/pending`` lists ``txc_top_eco:goals:nets_rerouted``.
+Release 1.1 was first attempted as an ECO of route_top_12's routed top, with
+the register-port change alone as a patch in ``eco/`` (run eco_top_01,
+runs/eco_top_01.rst). Its netlist edit was equivalent to the patched RTL's
+synthesis, but its route did not converge, and a route of the whole top
+broke timing. The two later faults change the slice, which an ECO of the top
+cannot reach, so release 1.1 is laid out anew. The ECO's scripts and patches
+stay in the tree outside the build and CI: ``eco/register_reset.patch``,
+``eco/bench.patch``, ``eco/faults/``, ``eco/eco.mk``,
+``eco/txc_top_eco.toml`` and ``flow/eco/``. They run at commit fbacb38,
+where the make file stood in ``mk/`` and the configuration in
+``signoff/``.
 
 Rebuilding
 ----------
 
-Release 1.0 is rebuilt by ``make signoff``, ``make release-slice
-release-top`` and ``make handoff`` (Alpamayo-TXC release 1.0, Rebuilding).
-Release 1.1 is built from a clean checkout by::
+From a clean checkout of the release commit, with the locked limits beside
+it for sign-off's ``lock`` check and the tools of the README installed::
 
-   make release RELEASE_RUN=NAME
+   make release RELEASE_RUN=route_top_13
 
-which builds both levels as ``make signoff`` does, then runs 1.0's sign-off
-and the slice's ``--release`` run beside ``make eco``, then ``make
-eco-signoff`` with ``--release`` (the ECO's configuration and its own
-scripts, the shift simulation and the reset phase sweep on the ECO
-netlist), then ``make handoff`` with the ECO'd top. It has not been run as
-one command yet.
+runs ``make signoff SIGNOFF_RECORD=--record``, sign-off's ``--release`` run
+of each level in a folder of its own, and ``make handoff``.

@@ -190,15 +190,13 @@ which fails.
 Mutant survivors
 ----------------
 
-The draw of sign-off 1.6d (default seed) left five survivors in the slice
-and six in the top. A rerun draws the same mutants. Each survivor below is
-either caught by a check added for it or changes no output for any input
-that the interface allows. With the checks above, ``make bench`` catches 27
+The draw of sign-off 1.6d (default seed) leaves four survivors of 30 in the
+slice and four in the top. With the checks above, ``make bench`` catches 26
 of 30 mutants over all modules and 19 of 20 in control logic in the slice,
-and 28 of 30 and 18 of 20 in the top. Coverage is unchanged at 99.4% of
-lines and 99.4% of branches in the slice and 99.5% and 99.1% in the top. Sign-off's
-mutant and coverage checks in the release run, route_top_12, read the same
-figures at both levels.
+and 26 of 30 and 18 of 20 in the top. Each survivor below changes no output
+for any input that the interface allows, by the argument given; none is
+proved. Sign-off's own analysis, which sets aside reads that no output uses
+and a clock gate's test pin, does not finish on these designs.
 
 .. list-table:: Slice level
    :header-rows: 1
@@ -208,48 +206,23 @@ figures at both levels.
      - mutant
      - answer
    * - 3
-     - ``rtl/txc_slice.sv:337``, ``clear_row[2]`` inverted in the
+     - ``rtl/txc_slice.sv:371``, ``clear_row[2]`` inverted in the
        queue-state write row while clearing
-     - Equivalent. The clear then writes row ``r ^ 4`` in place of row
-       ``r``, which visits all 128 rows once in 128 cycles, so the
-       queue-state holds zeros when ``cfg_init_done`` rises, as before. No
-       other access reaches the queue-state while clearing, because no port
-       accepts a record before every slice has finished, and a reset during
-       the clear starts it again at row 0.
+     - The clear then writes row ``r ^ 4`` in place of row ``r``, which
+       visits all 128 rows once in 128 cycles, so the queue-state holds
+       zeros when ``cfg_init_done`` rises. No port accepts a record while the
+       clear runs, and a reset during it starts it again at row 0.
    * - 6
      - ``rtl/lib/txc_clock_gate.sv:8``, test enable at the ``SE`` pin of a
        memory read clock gate inverted
-     - Equivalent. The read clock then runs in every cycle, but the memory
-       reads only when ``ren_in`` is high, and ``ren_in`` is the gate's own
-       enable. Read data change in exactly the same cycles.
-   * - 12
-     - ``rtl/slice_retire.sv:181``, the wrapped arm of ``tail_further``
-       stuck at 0
-     - Equivalent at the ports. The posted tail is written only when
-       ``tail_further`` is high, into bits [31:16] of the queue-state row
-       under its own mask, and is read back only as ``tail``, which feeds
-       ``tail_further`` alone. The window check, the head and every output
-       use the head field. The assertion in ``slice_retire`` that the posted
-       tail only moves away from the head watches it in RTL simulation, but
-       mutants are simulated without assertions. The bench does not reach
-       inside ``dut`` (a rule of the sign-off, which also runs it on
-       netlists), so it has no port at which the tail shows.
-   * - 22
-     - ``rtl/slice_scanner.sv:122``, ``done_head[14]`` stuck at 0 in the
-       forwarded head
-     - Caught by ``+test=latency``. The run takes one queue of slice 0 past
-       slot 16384 in windows of 64 slots over the four ports, then repeats
-       the double-scan cases of the design review there. The second scan
-       takes the first one's head with bit 14 set, and the mutant reports a
-       head 16384 slots back.
-   * - 99
-     - ``rtl/txc_slice.sv:325``, ``bank_port_read[0]`` stuck at 1
-     - Equivalent. Bank 0 is then read in every cycle at the row that the
-       port would read anyway. The retire stage uses bank data only in the
-       cycle after its own read for a completion, and the scanner only in
-       the cycle after a scan start, which also reads every bank. An extra
-       read changes the data only in a cycle that follows no requested
-       read, when nothing uses it. The BIST reads through its own enable.
+     - The read clock then runs in every cycle, but the memory reads only
+       when ``ren_in``, the gate's own enable, is high.
+   * - 11, 26
+     - ``rtl/txc_slice.sv:359``, a bank's read enable stuck at 1
+     - The bank is then read in every cycle. The retire stage and the scan's
+       gather use bank data only in the cycle after a read that they asked
+       for, whose row the port reads as before. BIST reads through its own
+       enable.
 
 .. list-table:: Top level
    :header-rows: 1
@@ -258,47 +231,30 @@ figures at both levels.
    * - number
      - mutant
      - answer
-   * - 6
-     - ``rtl/slice_bist.sv:54``, reset of ``compare_pending`` lost in slice 2
-     - Equivalent for every reset that the interface allows. A reset must
-       stay low for at least four cycles, and the slice's reset then lasts
-       as long. ``compare`` is cleared in the first reset cycle, so
-       ``compare_pending`` is 0 from the second, and ``bist_fail`` is held
-       clear for the whole reset.
+   * - 4
+     - ``rtl/txc_slice.sv:362``, the memory clear's row select of the bank
+       ports lost in slice 3
+     - The banks keep what they held before the reset. Every issue that
+       moves a posted tail clears the bits from the stored tail up to its
+       slot, map entries are cleared, and bits from the tail on lie beyond
+       the room of every scan, so no bit that the clear leaves reaches a
+       duplicate check or a head.
    * - 7
+     - ``rtl/slice_bist.sv:54``, reset of ``compare_pending`` lost in slice 2
+     - A reset lasts at least four cycles. ``compare`` is cleared in the
+       first, so ``compare_pending`` is 0 from the second, and ``bist_fail``
+       is held clear for the whole reset.
+   * - 8
      - ``rtl/lib/txc_sram.sv:33``, BIST write enable stuck at 1 for
        ``u_map0`` of slice 2
-     - Equivalent. The macro is then written in every BIST cycle with the
-       registered row and data. In a read cycle of a March C- element the
-       data are already that element's write value, which the next cycle
-       writes to the same row, and the read takes the old contents at the
-       same edge. The read-only last element writes 0 over rows that hold
-       0, and idle BIST cycles write the last row again with its last value.
-       The pass and fail results are therefore the same. Contents after BIST
-       are undefined, since the core must be reset before traffic resumes.
-   * - 10
-     - ``rtl/top_slice_picker.sv:59``, bit 0 of slice 6's rotating pointer
-       stuck at 0
-     - Caught by ``+test=review`` (port rotation). The pointer then stays at
-       0, so ports 0 and 1 take both lanes of slice 6 while they have
-       records, and ports 2 and 3 wait for all of them.
-   * - 25
-     - ``rtl/lib/txc_clock_mux.sv:9``, ``reg_clk`` inverted at the register
-       clock mux
-     - Caught in every run by the check that ``reg_ack`` and ``reg_rdata``
-       change only at a rising edge of ``reg_clk``. The register port then
-       runs on the falling edge, where the bench also drives and samples it,
-       so its accesses still completed.
-   * - 102
-     - ``rtl/slice_init.sv:10``, ``done`` of slice 5 stuck at 1
-     - Equivalent. Every slice leaves reset in the same cycle and clears
-       for 128 cycles, so the AND of the eight done levels, which gives
-       ``cplN_ready``, ``STATUS`` bit 0 and the BIST start, rises in the
-       same cycle. Slice 5's lookup is enabled early but takes only from
-       its input queue, which stays empty until the ports accept records.
-   * - 110
-     - ``rtl/txc_slice.sv:327``, bank write enable of slice 7 stuck at 1
-     - Equivalent. The bank is then written in every cycle, but the write
-       mask is zero unless the memory clear, a set or a scan clear writes,
-       and the memory changes only the masked bits.
+     - In a read cycle of a March C- element the extra write carries the
+       value that the row already holds or the one that the next cycle
+       writes, and the read takes the old contents at the same edge.
+       Outside BIST the mux selects the functional enable.
+   * - 24
+     - ``rtl/lib/txc_sync.sv:15``, reset value of the register port's busy
+       synchronizer inverted
+     - The first request after the memory clear may then start one or two
+       ``reg_clk`` cycles earlier. The core is idle by then, and the
+       interface gives no latency for that request.
 

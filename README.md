@@ -226,7 +226,7 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make ci` | the landing checks (run by `.ci/run`): bench with mutants and coverage at both levels, scanner unit test, slice synthesis and placement, floorplan check and its failing case, early sign-off of both levels, scan and reset simulations |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` at both levels |
 | `make test` | scanner unit test at `SCAN_WIDTH` 128 and 256 |
-| `make model` | the Murphi models of the protocol, the slice pipeline and the register port's reset handshake (`make model-faults`: each with one rule broken, and the register port with release 1.0's scheme) |
+| `make model` | the Murphi models of the protocol, the slice pipeline with the scan's gather and the register port's reset handshake (`make model-faults`: each with one rule broken, and the register port with release 1.0's scheme) |
 | `make synth` | synthesis of both levels |
 | `make place-slice`, `make place-top` | floorplan, grid, scan swap and placement |
 | `make stitch`, `make scan-sim` | scan chains and the shift simulation |
@@ -235,9 +235,8 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make final-top` | the top's clock tree, routing, fill, input-setup and slew swap ECO (`flow/back/top_eco.tcl`), cell ECO with skew buffers behind the register group roots and before the slices, SLVT swaps, hold and slew buffers and its route (`flow/back/top_eco_cells.tcl`) and GDS, on twelve threads |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, then the own scripts (`make own`); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make handoff` | after `make signoff`, the hand-off views of each level in `build/handoff/`: database, GDS, netlist, SPEF, LEF, Liberty at three corners (the top's written here), the SDC of every mode and corner written out and read back against sign-off's figures, timing and IR reports and a manifest (`doc/integration.rst`, Hand-off files); `HANDOFF_RUN` names the run in the manifest |
-| `make release RELEASE_RUN=NAME` | release 1.1 from a clean checkout: both levels built as `make signoff` builds them, then 1.0's sign-off with `--record` and the slice's `--release` run beside `make eco`, then `make eco-signoff` with `--release`, then `make handoff` with the ECO'd top (`doc/release_1_1.rst`); not yet run as one target. Release 1.0 is rebuilt by `make signoff`, `make release-slice release-top` and `make handoff` |
-| `make eco` | after `make signoff`, release 1.1's ECO of the routed top in `build/eco/`: the patched sources, their synthesis, the plan of changed cones (`flow/eco/cones.py`), the edit and route (`flow/eco/eco_edit.tcl`), hold repair and 1.0's final stage |
-| `make eco-signoff`, `make eco-bench` | the ECO's sign-off under `signoff/txc_top_eco.toml` with its own scripts, shift simulation and reset phase sweep; the ECO configuration's bench alone, as CI runs it |
+| `make release RELEASE_RUN=NAME` | the release from a clean checkout: `make signoff` with `--record`, sign-off's `--release` run of each level in a folder of its own, then `make handoff` (`doc/release_1_1.rst`) |
+| `make bench-stale-issued` | the listed miss `+test=stale_issued` alone; it fails (`doc/verification.rst`, Stale map entries) |
 | `make own`, `make own-bad` | the own sign-off scripts, and each on its failing input; `make own-macro-power` gives the memories' access rates and their power by the specification's rule |
 
 Build outputs go to `build/`. The top reads the routed slice's views;
