@@ -231,8 +231,8 @@ holds.
 Release 1.1 review
 ------------------
 
-The plan for release 1.1, which mends the register-reset erratum by an ECO of
-the released top, was reviewed against the specification and the released
+The plan for release 1.1's register-port change, first made as an ECO of the
+released top, was reviewed against the specification and the released
 RTL of the register front end and core side. Rows E1 to E5 are its findings.
 
 .. list-table::
@@ -256,7 +256,7 @@ RTL of the register front end and core side. Rows E1 to E5 are its findings.
        ``reg_req`` to fall stay on the register reset.
      - Bench reset sweep: a core reset of minimum width at each cycle of an
        access, ``reg_ack`` high among them, at each core period.
-     - Passed on the patched RTL: the reset sweep's core-reset cuts at the
+     - Passed on the RTL: the reset sweep's core-reset cuts at the
        four core periods, ``reg_clk`` at four phases (runs/eco_resets_01.rst),
        and ``make model``, whose register model finds no error with release
        1.1's scheme. A front end that puts the host state on the core reset
@@ -269,7 +269,7 @@ RTL of the register front end and core side. Rows E1 to E5 are its findings.
        counter at zero. The counter stays, on the register reset.
      - Bench reset sweep: ``reg_req`` held high for a write through a
        register reset, which must not be performed.
-     - Passed on the patched RTL: eight writes raised two ``reg_clk`` edges
+     - Passed on the RTL: eight writes raised two ``reg_clk`` edges
        into a register reset at each core period (runs/eco_resets_01.rst). A
        write raised before the front end has seen the reset may be performed
        once, as the interface document states.
@@ -283,8 +283,8 @@ RTL of the register front end and core side. Rows E1 to E5 are its findings.
      - Four-state reset simulation with a four-cycle ``rst_n`` at each
        ``reg_clk`` phase, and the bench reset sweep with the ``reg_clk`` phase
        swept over 8 ns.
-     - Passed: ``make reset-x-sim-phases`` on the patched RTL and on the
-       ECO netlist of run eco_top_01, at all eight phases; its bad input,
+     - Passed: ``make reset-x-sim-phases`` on the RTL (CI) and on the ECO
+       netlist of run eco_top_01, at all eight phases; its bad input,
        without the handshake half's reset, fails at every phase. The bench's
        sweep is two-state and leaves power-on to these runs.
    * - E4
@@ -295,9 +295,10 @@ RTL of the register front end and core side. Rows E1 to E5 are its findings.
      - The new registers and the swept cells are listed under ``except``. The
        bounds on cells added and removed are the ECO's goals.
      - The ECO's sign-off run, frozen check.
-     - Passed on run eco_top_01: ``frozen`` 6 of 6 with the 5 added
-       registers and 178 removed cells under ``except``. That run's ECO is
-       not signed off (its route, Alpamayo-TXC release 1.1).
+     - Passed on run eco_top_01 at commit fbacb38: ``frozen`` 6 of 6 with
+       the 5 added registers and 178 removed cells under ``except``. Release
+       1.1 is laid out by a new run, route_top_13, to which the row does not
+       apply.
    * - E5
      - New flip-flops come from a fresh synthesis as plain flip-flops outside
        every chain. Stitched, a synchronizer's stages must stay in order and
@@ -308,9 +309,11 @@ RTL of the register front end and core side. Rows E1 to E5 are its findings.
        changed nets.
      - Shift simulation and flat timing of the ECO netlist, and the ECO's
        sign-off crossings and timing checks.
-     - Partly: the shift simulation of eco_top_01's ECO netlist passes
-       through every chain, and its crossings pass. Hold repair and flat
-       timing were not run, since that run's route broke timing.
+     - Partly on eco_top_01: its shift simulation passes through every
+       chain, and its crossings pass; hold repair and flat timing were not
+       run. In route_top_13 the new flip-flops are stitched and repaired by
+       the flow like every other, and that run's shift simulation and
+       sign-off cover them.
 
 The test column names the tests of each row, and a row is covered once every
 test named in it passes. The status column gives the runs that passed on the
@@ -318,8 +321,8 @@ current RTL.
 
 ``+test=NAME`` is a run of the top-level testbench under ``make bench``,
 whose twelve runs all pass. ``make model`` runs the Murphi models, and
-``make model-faults`` the eight models with one rule removed, each of which
-must find a counterexample. ``make test`` runs the scanner unit test, and
+``make model-faults`` each model with one rule removed, each of which must
+find a counterexample. ``make test`` runs the scanner unit test, and
 ``scripts/check_floorplan`` is the floorplan check in CI. The placement and
 scan records are kept in ``runs/``.
 

@@ -75,7 +75,18 @@ which keeps the slice in the outline fixed at RTL freeze.
 Status
 ------
 
-STATUS_TEXT
+Release 1.1 is not signed off. Run route_top_13 (runs/route_top_13.rst), one
+``make release`` from a clean checkout of e61ca85, gave the slice SIGNOFF
+PASS with 28 checks, on the final bench of commit c4a3591: setup +24.6 ps at
+SS, hold +18.9 ps at FF, IR drop 0.31%, mutants 26 of 30 and 20 of 20. The
+top was placed, its tree built and routed with no violation, and its swap
+ECO left setup at +23.5 ps at SS and hold at +1.8 ps at FF. The first round
+of its cell ECO placed 332 cells, among them 32 delay buffers, and routed
+with no violation, with a flat core-clock span of 84.3 ps at SS and 88.6 ps
+at FF. The run was stopped in the second round's detailed route, so the
+top's sign-off, both ``--release`` runs, the own scripts and the hand-off of
+release 1.1 were not run. ``signoff/pending`` lists it, and the listed miss
+``+test=stale_issued``.
 
 The ECO of release 1.0's top
 ----------------------------

@@ -4,97 +4,73 @@ Alpamayo-TXC is the transmit completion and buffer reclamation engine of an
 800G SmartNIC, in ASAP7 at 850 MHz. It takes descriptor issues and
 completions for 1,024 transmit queues from four offload pipelines, keeps a
 256-slot reorder window per queue, and returns coalesced ring-head updates to
-the host interface. It is one top level, `txc_top`, a strip of 734.8 x 119.3
+the host interface. It is one top level, `txc_top`, a strip of 734.4 x 119.3
 um, and eight copies of the hardened partition `txc_slice` (80.8 x 97.2 um),
 with 56 `fakeregfile_128x64` macros, staggered-shift full scan and memory
 BIST.
 
 <img src="runs/route_top_12.png" width="720" alt="routed top of run route_top_12, its eight slices as abstracts">
 
-## Release 1.0
+The picture is release 1.0's top (run route_top_12).
 
-Every figure below comes from run route_top_12 (runs/route_top_12.rst):
-one `make -j4 signoff SIGNOFF_RECORD=--record` from a clean checkout of
-commit 01ab31b in an empty build folder, which took 2 hours 29 minutes and
-gave SIGNOFF PASS at both levels (slice 28 checks, top 30) with every own
-script passing. `signoff run --release`, each level in a folder of its own,
-on the same build, in the run's clone (commit 01ab31b with the
-`runs/signoff.csv` that the run renewed), read SIGNOFF PASS at both levels
-with nothing open: slice 29 checks, top 31. Both `--release` runs were made
-again in that clone once it was updated to the release commit, with nothing
-uncommitted, on the same build, with the same verdicts.
-The hand-off views of that run are described in runs/handoff_02.rst and
-`doc/release.rst`. The release commit is e8c96da, which differs from 01ab31b
-only in documents, run records, the renewed `runs/signoff.csv` and the
-`make release` target, none of which a flow stage reads.
+## State
 
-Closed: every target of the specification at both levels, from one clean
-checkout, with the cell ECO included; the top's hold at FF above the ECO's
-own 4 ps margin (+4.05 ps); every own script. `signoff/pending` has no
-row. Open, listed under Weaknesses below: core-clock skew is met only
-through the cell ECO's 16 delay buffers, not by the clock tree; the cell
-ECO script was not reduced; the flow's sessions before the cell ECO keep
-both corners loaded; four mutant survivors a level are argued equivalent,
-not proved; the timing models have no early arcs.
+Release 1.1 is not signed off. It mends three faults of release 1.0 in the
+RTL and lays both levels out anew (`doc/release_1_1.rst`):
 
-## Release 1.1, in progress
+- the register port's handshake with the core runs to its end through a
+  register reset, which ends the register-reset erratum (the bench's reset
+  sweep found 10 errors on 1.0 and finds none now);
+- the bits of slots from the posted tail on stay set until an issue opens
+  them and the head stops at the posted tail, so a completion of a slot
+  that the head has passed is a duplicate (`+test=errors`); once the slot
+  256 on has been issued it cannot be told from that slot's completion,
+  and `+test=stale_issued` stays a listed miss;
+- a scan gathers its rows on the ports that records leave, so a slice fed
+  two records a cycle retires 1.9656 completions a cycle of different banks
+  (1.214 in release 1.0); the slices are built at `SCAN_WIDTH` 128.
 
-Release 1.1 mends the register-reset erratum: with a slow core clock, a
-register reset that cut an access within three core cycles of its request
-let the next request complete with the cut access's data (an `ID` read
-returned a counter value). The change keeps the register port's handshake
-with the core running through a register reset, and resets it only while
-the memories are cleared (`doc/release_1_1.rst`). It is a patch in `eco/`,
-applied to a copy of the sources, so that `make signoff` still builds
-release 1.0 unchanged.
+Run route_top_13 (runs/route_top_13.rst), `make release` from a clean
+checkout of e61ca85, gave the slice SIGNOFF PASS (28 checks) on the final
+bench (commit c4a3591): setup +24.6 ps at SS, hold +18.9 ps at FF, IR 0.31%,
+mutants 26 of 30. The top's layout had reached the detailed route of the second round of its cell ECO when the run was stopped, so the top is not signed off and has no release 1.1 sign-off figures: before the cell ECO its flow read setup +23.5 ps at SS and hold +1.8 ps at FF, and the ECO's first round routed with 0 violations and a flat core-clock span of 84.3 ps at SS and 88.6 ps at FF.
 
-- The bench's new reset sweep fails on release 1.0's RTL (10 errors, at core
-  periods of 32 and 80 ns) and passes on the patch, as does every other bench
-  run (runs/eco_resets_01.rst). The register model of `make model` finds the
-  erratum on 1.0's scheme and nothing on 1.1's. Sign-off's bench, coverage and
-  mutants checks pass on the patched RTL under `signoff/txc_top_eco.toml`
-  (mutants 86.7%, control 90%).
-- `make eco` copies the changed cones into 1.0's routed top (run eco_top_01,
-  runs/eco_top_01.rst): 229 cells added, 178 removed, none moved. The ECO
-  netlist is equivalent to the patched RTL's synthesis, its frozen, structure
-  and crossings checks pass, and its shift simulation and four-state reset
-  sweep pass.
-- Not signed off: the route of the changed nets did not converge in two
-  attempts, and a route of the whole top rerouted 20,989 nets against the
-  goal of 450 and broke timing (setup -1,671 ps at SS, hold -141 ps at FF).
-  The hold round, the ECO's full sign-off and `make release` were not run.
-  `signoff/pending` lists the `nets_rerouted` goal.
-
-The figures below are release 1.0's.
+CI (`.ci/run`) passed 12 of 12 steps in 776 s on commit a16ee7e, which has
+the RTL, bench and flow of this state. `signoff/pending` lists the
+open items.
 
 ## Targets and results
 
-Run route_top_12 unless the row says otherwise.
+Release 1.1: the RTL figures are sign-off's bench and mutant checks on the
+present RTL, the layout figures are route_top_13's. A row marked "1.1 not
+yet" has no release 1.1 figure, because the top's layout had not finished;
+release 1.0's figure (route_top_12) is given for reference only.
 
 | target | specification | measured |
 |---|---|---|
 | sustained throughput (records a cycle, 64 queues) | at least 3.5 | 3.93 (sign-off's bench, RTL) |
+| slice rate, completions of different banks | two a cycle | 1.9656 at a slice fed two records a cycle, 800 completions of 100 queues in 407 cycles; the bench's bound, two less 8 cycles of fill and drain, is 1.9608 (`+test=review`, RTL) |
 | reclaim latency, port to update output | at most 16 cycles | 15 (sign-off's bench, RTL) |
-| slice cells (plan) | 23,000 | 18,907 at synthesis, `SCAN_WIDTH` 256 (the largest accepted); 20,670 placed (runs/rtl_freeze.rst) |
-| top cells (plan) | 14,000 | 17,613 at synthesis, 25,369 at the end (runs/rtl_freeze.rst) |
-| starting utilization | 54% | slice 54.0%, top 53.7% (`make own-utilization`) |
-| strip | 6:1 | 734.8 x 119.3 um, 6.16:1 (runs/place_top_06.rst) |
-| sign-off, each level | SIGNOFF PASS | slice 28 checks, top 30 checks; with `--release` slice 29 and top 31, nothing open |
-| setup, every mode | closed at SS | slice +15.4 ps; top +33.8 ps (func and bist); flat +15.4 ps, a path inside a slice (`make own-flat-timing`) |
-| hold, every mode | closed at FF | slice +15.9 ps; top +4.05 ps in every mode at FF, +20.3 ps at SS; flat +4.1 ps at FF |
-| IR drop (sign-off) | slice share at most 0.6%, top at most 1.8% | slice 0.47%, top 1.15% |
-| DRC, LVS, equivalence, crossings, gate simulation | clean | pass at both levels (sign-off); the top's equivalence rests 4 of 14,642 compare points on 20,000 random cycles |
-| core clock skew, slices and top | within 100 ps | 86.1 ps at SS, 83.5 ps at FF over all core-clock registers, flat on the stitched SPEF (`make own-clock-skew`); 125.6 and 129.6 ps before the cell ECO. Sign-off's `clock_skew_ns`, which counts the top's own registers and has no limit: 99.4 ps |
-| register clock slew | at most 60 ps at TT | slice 17.4 ps, top 26.4 ps (sign-off's clocks check) |
-| SLVT share | at most 28% of cells | slice 0.48%, top 0.72%, overall 0.51% (`make own-slvt`) |
-| hold buffers | under 10% of cell area | slice 5.70%, top 8.96% (`make own-hold-buffers`) |
-| static IR drop, workload and shift | within 3% per rail | 1.28% (VDD) and 1.38% (VSS) at 1.25 times the workload; 0.38% and 0.39% in shift; both levels together |
-| shift-edge spacing between groups | at least 2 ns at SS and FF | 9.852 ns at SS, 9.886 ns at FF |
-| memory power by the rate rule (design review R9) | about 2.3 mW a slice (estimate) | 2.374 mW a slice, 18.995 mW in all (`make own-macro-power`) |
-| memory BIST on each slice's final netlist | passes | 9 of 9 runs pass: the clean run and a planted fault in each slice |
-| scan shift through every chain | one group per scan edge | routed slice 1,702 cycles and routed top 2,979 cycles, every chain intact |
-| mutants caught | 26 of 30 | slice 27 of 30 and 19 of 20 in control logic; top 28 of 30 and 18 of 20; every survivor answered in `doc/verification.rst` |
-| coverage, lines and branches | 90% | slice 99.4% and 99.4%, top 99.5% and 99.1% |
+| slice cells (plan) | 23,000 | 18,721 at synthesis, `SCAN_WIDTH` 128; 21,482 placed (route_top_13) |
+| top cells (plan) | 14,000 | 17,262 at synthesis (route_top_13) |
+| starting utilization | 54% | slice 54.3% in the outline fixed at RTL freeze (route_top_13 floorplan); top 1.1 not yet (1.0: 53.7%) |
+| strip | 6:1 | 734.4 x 119.3 um, 6.15:1 (route_top_13) |
+| sign-off, each level | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks (route_top_13, commit c4a3591's bench); top not run, its layout stopped in the cell ECO (route_top_13) |
+| setup, every mode | closed at SS | slice +24.6 ps (sign-off); top +23.5 ps at SS before the cell ECO (flow, route_top_13), sign-off not run |
+| hold, every mode | closed at FF | slice +18.9 ps at FF, +47.0 ps at SS (sign-off); top +1.8 ps at FF before the cell ECO, which repairs hold to its 4 ps margin (flow, route_top_13), sign-off not run |
+| IR drop (sign-off) | slice share at most 0.6%, top at most 1.8% | slice 0.31%; top not run (1.0: 1.15%) |
+| DRC, LVS, equivalence, crossings, gate simulation | clean | slice: pass (sign-off); top not run; the top's detailed route and the cell ECO's first route ended with 0 violations (route_top_13) |
+| core clock skew, slices and top | within 100 ps | 84.3 ps at SS and 88.6 ps at FF over all core-clock registers, flat, as the cell ECO measured it after its first round's 32 delay buffers (route_top_13; 136.5 and 143.1 ps before them); the own check `make own-clock-skew`: 1.1 not yet |
+| register clock slew | at most 60 ps at TT | slice 17.6 ps (sign-off); top 1.1 not yet (1.0: 26.4 ps) |
+| SLVT share | at most 28% of cells | slice 0.9% (flow, route_top_13); top and `make own-slvt`: 1.1 not yet (1.0: 0.51% overall) |
+| hold buffers | under 10% of cell area | slice 6.1% (flow, route_top_13); top 9.0% before the cell ECO; `make own-hold-buffers`: 1.1 not yet (1.0: top 8.96%) |
+| static IR drop, workload and shift | within 3% per rail | 1.1 not yet (1.0: 1.28% and 1.38% at 1.25 times the workload, 0.38% and 0.39% in shift) |
+| shift-edge spacing between groups | at least 2 ns at SS and FF | 1.1 not yet (1.0: 9.852 ns at SS, 9.886 ns at FF) |
+| memory power by the rate rule (design review R9) | about 2.3 mW a slice (estimate) | 1.1 not yet (1.0: 2.374 mW a slice) |
+| memory BIST on each slice's final netlist | passes | the slice's gate simulation passes in sign-off (route_top_13); the own BIST runs: 1.1 not yet |
+| scan shift through every chain | one group per scan edge | 1.1 not yet on the routed netlists; CI's shift simulation of the placed slice passes |
+| mutants caught | 26 of 30 | slice 26 of 30 and 20 of 20 in control logic (route_top_13 sign-off); top 26 of 30 and 18 of 20 (`make bench` in CI); every survivor answered in `doc/verification.rst` |
+| coverage, lines and branches | 90% | slice 99.5% and 99.0%, top 99.5% and 98.9% |
 
 The earlier full sign-offs (route_top_08 and route_top_09 from clean
 checkouts, route_top_10 on route_top_09's routed top) and the run that
@@ -122,19 +98,38 @@ Five attempts at a clock tree that meets the skew target before the cell
 ECO (runs/cts_top_01.rst) did not reach 85 ps out of global route, since
 the router's layer choice moves the trunk's segments by tens of
 picoseconds. The tree stays as in route_top_09 and the ECO keeps its delay
-buffers. The RTL is frozen (runs/rtl_freeze.rst).
+buffers. The RTL was frozen at runs/rtl_freeze.rst; release 1.1 changes it
+within the outlines fixed there. This section describes release 1.0's run,
+route_top_12; route_top_13 runs the same stages.
 
 ## Weaknesses
 
-- Release 1.1 is not signed off: the ECO's route (runs/eco_top_01.rst and
-  the section above). The hold round, the ECO's full sign-off with
-  `--release`, its own scripts other than the shift simulation and the reset
-  sweep, and its hand-off were not run.
-- Two mutants of the patched register port survive the bench: bit 21 of the
-  read data held at 0 (no register read in the bench returns that bit set),
-  and the busy synchronizer's reset value inverted (a request may then be
-  taken two `reg_clk` cycles earlier after the memory clear). Neither has a
-  better test yet.
+- Release 1.1's top is not signed off: route_top_13 was stopped in the
+  second round of the cell ECO. Its hold buffers took 9.0% of the top's cell
+  area before the cell ECO, whose first round added 185 more, so the limit
+  of 10% is at risk; its global route needed extra iterations and read
+  -420.9 ps of setup before repair. These were not analysed.
+- `+test=stale_issued` fails, a listed miss: a completion of a slot that
+  the head has passed, once the slot 256 on has been issued, is taken as
+  that slot's completion. Its map entry, the bitmap, the head and the tail
+  are then those of a legal second buffer on that slot, and the
+  specification's 16-bit map entry keeps only `slot[7:0]`
+  (`doc/verification.rst`, Stale map entries; `make bench-stale-issued`).
+- A slice fed two completions a cycle loses up to one cycle in 65 when
+  records use the same two banks for long stretches, since a scan's gather
+  then holds the records for a cycle after 64 cycles short of a port: 1.9656
+  completions a cycle over 800 of 100 queues, 3 cycles over the fill and
+  drain. The bench's bound allows 8 cycles over the ideal run.
+- The slices are built at `SCAN_WIDTH` 128, so one scan reclaims at most half
+  a window; at 256 the gather's copy took the slice to 57.9% in the outline
+  fixed at RTL freeze.
+- The random review of the changed pipeline (design review S3) ran on the
+  gather's first form; the reads shared with records, the copy dropped on an
+  issue and the 64-cycle hold are covered by the bench, the scanner unit test
+  and the pipeline model only.
+- The ECO scripts of the first attempt at release 1.1 (`eco/`, `flow/eco/`)
+  stay in the tree outside the build and CI; they run at commit fbacb38,
+  where their route did not converge (runs/eco_top_01.rst).
 - A write raised before the front end has seen a register reset, two
   `reg_clk` edges after `reg_rst_n` falls, may still be performed once; the
   interface document states it, and release 1.0 behaves the same.
@@ -162,18 +157,12 @@ buffers. The RTL is frozen (runs/rtl_freeze.rst).
   mean. Only the cell ECO and the final stage time one corner a session.
 - The four mutant survivors at each level are answered as equivalent by an
   argument from the RTL in `doc/verification.rst`, not by a proof. The
-  bench may not reach inside the design, so state that reaches no port,
-  such as the posted tail, is not checked.
+  bench may not reach inside the design, so state that reaches no port is
+  not checked.
 - Sign-off's equivalence check of the top compares with `scan_en` and
   `test_mode` at 0 and rests 4 of its 14,642 compare points
   (`tail_record[34]` of the four ports) on 20,000 random cycles rather than
   a proof. Its DRC deck ran on 178 of the top's 888 windows.
-- At a core clock slower than the specification's, a register access cut by
-  a register reset within about three core cycles of its start reaches the
-  core after the four-cycle hold-off ends, and an identification read
-  right after it returns stale data. At the specified clocks three core
-  cycles are shorter than one `reg_clk` cycle. The slow-clock resets run
-  cuts only after that point (`doc/verification.rst`).
 - The slice's Liberty views give each output one clock-to-output arc, that
   of the nominal late path; at FF the late and early paths of an output
   differ by at most 18.6 ps (10 ps on average). Hold there is judged flat,
