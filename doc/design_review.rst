@@ -351,15 +351,19 @@ them was reviewed again. Rows S1 to S4 hold the cases.
      - The bits of slots from the posted tail on stay set until an issue
        that moves the tail clears them, scans never clear bits, and the head
        stops at the posted tail. The second completion finds its bit set and
-       is a duplicate. Once slot 256 has been issued, the two map entries are
-       equal in every stored bit, as are the bitmap, head and tail, so no
-       design with the specification's 16-bit entries can tell the stale
-       completion from slot 256's.
+       is a duplicate. Once slot 256 has been issued, or opened by the issue
+       of slot 257, the stale entry holds the same queue and ``slot[7:0]``
+       as an entry of slot 256, whose bit is clear, and the slice keeps no
+       other state that tells them apart. Lap bits per buffer and head
+       copies per queue in flops do, but took the slice to 81.1% of the
+       outline fixed at RTL freeze (run stale_mend_01).
      - ``+test=errors`` (the case above, head and counters checked).
-       ``+test=stale_issued`` (slot 256 issued before the stale completion),
-       outside the sign-off list: ``make bench-stale-issued``.
-     - Passed: ``+test=errors``. Failed, a listed miss:
-       ``+test=stale_issued`` counts the stale completion as slot 256's.
+       ``+test=stale_issued`` (slot 256 issued before the stale completion)
+       and ``+test=stale_opened`` (slot 256 opened as a gap), outside the
+       sign-off list: ``make bench-stale``.
+     - Passed: ``+test=errors``. Failed, listed misses:
+       ``+test=stale_issued`` and ``+test=stale_opened`` count the stale
+       completion as slot 256's.
    * - S2
      - Every accepted completion requested a scan, and a scan held the record
        read slot in its start cycle and two cycles later. A slice fed two

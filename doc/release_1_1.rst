@@ -2,8 +2,8 @@ Alpamayo-TXC release 1.1
 ========================
 
 Release 1.1 mends three functional faults of release 1.0: the register-reset
-erratum of the register port, completions of stale map entries, and a slice
-rate below the required two completions a cycle. The three changes are laid
+erratum of the register port, completions of stale map entries in part, and
+a slice rate below the required two completions a cycle. The three changes are laid
 out together by one new run of both levels from a clean checkout
 (route_top_13), not by an ECO of release 1.0's layout. Its state is given
 under Status.
@@ -48,12 +48,14 @@ head could then pass a slot that was never issued. In release 1.1 the bits of
 slots from the posted tail on stay set until an issue that moves the tail
 clears them, scans never clear bits, and the head stops at the posted tail.
 Such a completion finds its bit set and is counted as a duplicate. Once the
-slot 256 on has been issued, the two map entries, the bitmap, the head and the
-tail are those of a legal second buffer on that slot, so no slice with the
-specification's 16-bit entries can tell them apart: the completion is then
-taken as that slot's. ``+test=errors`` checks the first case and
-``+test=stale_issued``, a listed miss outside sign-off's list, the second
-(design review S1).
+posted tail has passed the slot 256 on, because that slot has been issued or
+opened by the issue of a later slot, the stale entry holds the same queue and
+``slot[7:0]`` as an entry of that slot, and the completion is taken as that
+slot's. ``+test=errors`` checks the first case, and ``+test=stale_issued``
+and ``+test=stale_opened``, listed misses outside sign-off's list, the others
+(design review S1). This part of the fault is open in release 1.1: run
+stale_mend_01 kept each buffer's lap and each queue's head in flops, which
+took the slice to 81.1% of its outline fixed at RTL freeze.
 
 Slice rate
 ----------
@@ -85,8 +87,8 @@ of its cell ECO placed 332 cells, among them 32 delay buffers, and routed
 with no violation, with a flat core-clock span of 84.3 ps at SS and 88.6 ps
 at FF. The run was stopped in the second round's detailed route, so the
 top's sign-off, both ``--release`` runs, the own scripts and the hand-off of
-release 1.1 were not run. ``signoff/pending`` lists it, and the listed miss
-``+test=stale_issued``.
+release 1.1 were not run. ``signoff/pending`` lists it, and the listed misses
+``+test=stale_issued`` and ``+test=stale_opened``.
 
 The ECO of release 1.0's top
 ----------------------------

@@ -251,9 +251,12 @@ only the head.
 
 The bits of slots not yet issued read as set. A completion whose entry names a
 slot that the head has passed, which only a second buffer issued on one slot
-leaves behind, therefore finds its bit set and is a duplicate. Once the slot
-one window on has been issued, that entry and the new slot's entry are alike in
-every stored bit, so the slice takes such a completion as the new slot's.
+leaves behind, therefore finds its bit set and is a duplicate. Once the
+posted tail has passed the slot one window on, because that slot has been
+issued or opened by the issue of a later slot, its bit is clear and the
+stale entry holds the same queue and ``slot[7:0]`` as an entry of that slot,
+so the slice takes such a completion as the new slot's. This is an open
+fault (Alpamayo-TXC verification, Stale map entries).
 
 Two records leave the input queue together only when they name different map
 macros, so each stage holds at most one record of each map macro. Every map

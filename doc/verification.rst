@@ -178,14 +178,24 @@ Stale map entries
 ``+test=errors`` issues two buffers on slot 0 of queue 559, completes the
 first, and after the head has passed slot 0 completes the second, then
 issues and completes slots 1 to 255. The second completion must be a
-duplicate and the head must stop at 256. The run ``+test=stale_issued`` also
-issues slot 256 on another buffer before the stale completion, which must
-still be a duplicate. The slice cannot meet that case: both map entries then
-hold the same queue and ``slot[7:0]``, and the bitmap, head and tail are
-those of a legal second buffer on slot 256, so the slice takes the stale
-completion as slot 256's and the real one as a duplicate. The run is a
-listed miss, outside sign-off's list, run by ``make bench-stale-issued``,
-which fails.
+duplicate and the head must stop at 256, and it is.
+
+Two runs outside sign-off's list check the same stale completion once the
+posted tail has passed the slot 256 on. ``+test=stale_issued`` issues that
+slot on another buffer before the stale completion, and ``+test=stale_opened``
+issues the slot 257 on instead, which opens slot 256 as a gap. In both the
+stale completion must be a duplicate and the head must stop at 256. The slice
+meets neither: the stale entry holds the same queue and ``slot[7:0]`` as an
+entry of slot 256, whose bit is clear, so the slice takes the stale
+completion as slot 256's, and the head passes slot 256 before its completion
+or without its issue. Both runs are listed misses, run by
+``make bench-stale``, which fails.
+
+A slice that tells the two apart needs the lap of each buffer's slot and the
+head of each queue at its completions, which read neither the map beyond
+``slot[7:0]`` nor the queue-state. Run stale_mend_01 (runs/stale_mend_01.rst)
+kept them in flops: 1,784 um\ :sup:`2` of cells, which took the slice to 81.1%
+of the outline fixed at RTL freeze, where placement failed.
 
 Mutant survivors
 ----------------

@@ -1922,7 +1922,7 @@ module txc_tb;
     check_counters(8'b0010_0100);
 
     errors_every_slice();
-    stale_completion(0);
+    stale_completion();
 
     // the reserved-record counter stops at 65535, and a write clears it
     for (int i = 0; i < 65540; i++) begin
@@ -1959,24 +1959,17 @@ module txc_tb;
   endfunction
 
   // Two buffers issued on slot 0 of queue 559 (slice 2, local queue 69) and completed on port 0, the second after
-  // the head has passed slot 0. That completion is a duplicate and sets no bit, since the bit of slot 0 stands for
-  // slot 256 once the head has passed it. With issued_early, slot 256 is issued on buffer 757 before the stale
-  // completion arrives, a case that the slice's map entry and bitmap cannot tell from a second buffer of slot 256,
-  // and the next window then checks that no bit was left for slot 512.
-  task automatic stale_completion(bit issued_early);
+  // the head has passed slot 0. That completion is a duplicate and sets no bit, and slot 256 on a buffer of its own
+  // then takes the head to 257.
+  task automatic stale_completion();
     int        queue = queue_of(3'd2, 7'd69);
     string     label = "stale completion";
-    string     waiting = "never issued";
     longint    since;
     int        head;
     bit [31:0] accepted;
     bit [31:0] duplicates;
     bit [31:0] overflows;
 
-    if (issued_early) begin
-      label = "slot 256 issued before the stale completion";
-      waiting = "issued on buffer 757 and not completed";
-    end
     set_thresholds(1, 16);
     expect_head(queue, 0, {label, ", before the first issue"});
     send(0, issue_record(10'(queue), 10'd500, 16'h0000), ISSUE_ACCEPTED);
@@ -1985,9 +1978,6 @@ module txc_tb;
     send(0, completion_record(10'(queue), 10'd500), COMPLETION_ACCEPTED);
     wait_update(queue, since, 200);
     expect_head(queue, 1, {label, ", slot 0 completed on buffer 500"});
-    if (issued_early) begin
-      send(0, issue_record(10'(queue), 10'd757, 16'h0100), ISSUE_ACCEPTED);
-    end
     send(0, completion_record(10'(queue), 10'd501), DUPLICATE);
     wait_ports_idle(100);
     wait_cycles(40);
@@ -2007,56 +1997,140 @@ module txc_tb;
     wait_cycles(100);
     head = last_head_of(queue, since);
     if (head != 256) begin
-      fail($sformatf("%s: slots 0 to 255 of queue %0d complete and slot 256 %s, so its last update must carry head 256 (0x0100), but it carries %0d (0x%04h)",
-                     label, queue, waiting, head, 16'(head)));
+      fail($sformatf("%s: slots 0 to 255 of queue %0d complete and slot 256 never issued, so its last update must carry head 256 (0x0100), but it carries %0d (0x%04h)",
+                     label, queue, head, 16'(head)));
     end
 
-    // slot 256 on a free buffer, or its waiting buffer 757, takes the head to 257
+    // slot 256 on a free buffer takes the head to 257
     since = cycle;
-    if (!issued_early) begin
-      send(0, issue_record(10'(queue), 10'd757, 16'h0100), ISSUE_ACCEPTED);
-      wait_ports_idle(100);
-      wait_cycles(40);
-      reg_read(counter_address(2, COUNT_WINDOW), overflows);
-      if (overflows != model.counters[2][COUNT_WINDOW]) begin
-        fail($sformatf("%s: the issue of slot 256 of queue %0d at head 256 leaves slice 2 at %0d window overflows, expected %0d",
-                       label, queue, overflows, model.counters[2][COUNT_WINDOW]));
-      end
+    send(0, issue_record(10'(queue), 10'd757, 16'h0100), ISSUE_ACCEPTED);
+    wait_ports_idle(100);
+    wait_cycles(40);
+    reg_read(counter_address(2, COUNT_WINDOW), overflows);
+    if (overflows != model.counters[2][COUNT_WINDOW]) begin
+      fail($sformatf("%s: the issue of slot 256 of queue %0d at head 256 leaves slice 2 at %0d window overflows, expected %0d",
+                     label, queue, overflows, model.counters[2][COUNT_WINDOW]));
     end
     send(0, completion_record(10'(queue), 10'd757), COMPLETION_ACCEPTED);
     wait_update(queue, since, 200);
     wait_cycles(40);
     head = last_head_of(queue, since);
-    if (head < 0) begin
-      fail($sformatf("%s: the completion of slot 256 of queue %0d on buffer 757 must move the head to 257 (0x0101), but no update followed",
-                     label, queue));
-    end else if (head != 257) begin
+    if (head != 257) begin
       fail($sformatf("%s: the completion of slot 256 of queue %0d on buffer 757 must move the head to 257 (0x0101), but the last update carries %0d",
                      label, queue, head));
     end
-    if (!issued_early) begin
-      return;
-    end
+  endtask
 
-    // slot 512 shares its bit with slots 0 and 256 and is never issued, so the head stops there
+  // Stale entry cases, one queue each, every record on one port and every event flushed as an update. Buffers first and
+  // second are issued on slot 0 a few cycles apart, first completes, and the update of head 1 follows.
+  task automatic two_on_slot_zero(int p, int queue, int first, int second, string label);
+    longint since;
+
+    expect_head(queue, 0, {label, ", before the first issue"});
+    send(p, issue_record(10'(queue), 10'(first), 16'h0000), ISSUE_ACCEPTED);
+    send_gap(p, 4);
+    send(p, issue_record(10'(queue), 10'(second), 16'h0000), ISSUE_ACCEPTED);
+    send_gap(p, 4);
     since = cycle;
-    for (int slot = 257; slot < 512; slot++) begin
-      send(0, issue_record(10'(queue), 10'(245 + slot), 16'(slot)), ISSUE_ACCEPTED);
-      send(0, completion_record(10'(queue), 10'(245 + slot)), COMPLETION_ACCEPTED);
-    end
-    wait_ports_idle(2000);
-    wait_cycles(100);
-    head = last_head_of(queue, since);
-    if (head != 512) begin
-      fail($sformatf("%s: slots 257 to 511 of queue %0d complete and slot 512 never issued, so its last update must carry head 512 (0x0200), but it carries %0d (0x%04h)",
-                     label, queue, head, 16'(head)));
+    send(p, completion_record(10'(queue), 10'(first)), COMPLETION_ACCEPTED);
+    wait_update(queue, since, 200);
+    if (last_head_of(queue, since) != 1) begin
+      fail($sformatf("%s: slot 0 of queue %0d completed on buffer %0d, so an update must carry head 1, but the last carries %0d",
+                     label, queue, first, last_head_of(queue, since)));
     end
   endtask
 
+  // slots first to last, each issued on buffer first_buffer onward and completed at once
+  task automatic complete_slots(int p, int queue, int first, int last, int first_buffer);
+    for (int slot = first; slot <= last; slot++) begin
+      send(p, issue_record(10'(queue), 10'(first_buffer + slot - first), 16'(slot)), ISSUE_ACCEPTED);
+      send(p, completion_record(10'(queue), 10'(first_buffer + slot - first)), COMPLETION_ACCEPTED);
+    end
+    wait_ports_idle(4000);
+    wait_cycles(100);
+  endtask
+
+  // one completion and the change it makes to the slice's counters 0 (accepted) and 2 (duplicates)
+  task automatic lap_completion(int p, int queue, int buffer, outcome_e intended, string label);
+    int        slice = slice_of(10'(queue));
+    bit [31:0] accepted [2];
+    bit [31:0] duplicates [2];
+    bit        duplicate = intended == DUPLICATE;
+
+    reg_read(counter_address(slice, COUNT_COMPLETIONS), accepted[0]);
+    reg_read(counter_address(slice, COUNT_DUPLICATES), duplicates[0]);
+    send(p, completion_record(10'(queue), 10'(buffer)), intended);
+    wait_ports_idle(100);
+    wait_cycles(40);
+    reg_read(counter_address(slice, COUNT_COMPLETIONS), accepted[1]);
+    reg_read(counter_address(slice, COUNT_DUPLICATES), duplicates[1]);
+    if (accepted[1] - accepted[0] != 32'(!duplicate) || duplicates[1] - duplicates[0] != 32'(duplicate)) begin
+      fail($sformatf("%s: the completion of buffer %0d of queue %0d adds %0d to slice %0d's completions accepted and %0d to its duplicates, expected %0d and %0d (%s)",
+                     label, buffer, queue, accepted[1] - accepted[0], slice, duplicates[1] - duplicates[0], !duplicate, duplicate,
+                     model.outcome_name(intended)));
+    end
+  endtask
+
+  // the last update of a queue since a cycle, or none when head is -1
+  task automatic expect_last_head(int queue, longint since, int head, string label);
+    int last = last_head_of(queue, since);
+    if (last != head && head < 0) begin
+      fail($sformatf("%s: no update of queue %0d may follow, but one carries %0d (0x%04h)", label, queue, last, 16'(last)));
+    end else if (last != head) begin
+      fail($sformatf("%s: the last update of queue %0d must carry head %0d (0x%04h), but %s", label, queue, head, 16'(head),
+                     last < 0 ? "none came" : $sformatf("it carries %0d (0x%04h)", last, 16'(last))));
+    end
+  endtask
+
+  // Queue 709 (slice 6, local queue 88): buffer 501 of slot 0 completes after slot 256 was issued on buffer 502. The
+  // completion is a duplicate, so the head stops at 256 until buffer 502 completes.
   task automatic test_stale_issued();
+    int     queue = queue_of(3'd6, 7'd88);
+    string  label = "slot 256 issued before the stale completion";
+    longint since;
+
     start_up();
-    stale_completion(1);
-    check_counters(8'b0000_0100);
+    set_thresholds(1, 50);
+    since = cycle;
+    two_on_slot_zero(1, queue, 500, 501, label);
+    send(1, issue_record(10'(queue), 10'd502, 16'h0100), ISSUE_ACCEPTED);
+    wait_ports_idle(100);
+    wait_cycles(400);
+    lap_completion(1, queue, 501, DUPLICATE, label);
+    complete_slots(1, queue, 1, 255, 503);
+    expect_last_head(queue, since, 256, {label, ", slots 0 to 255 complete"});
+    since = cycle;
+    lap_completion(1, queue, 502, COMPLETION_ACCEPTED, label);
+    wait_update(queue, since, 200);
+    wait_cycles(40);
+    expect_last_head(queue, since, 257, {label, ", buffer 502 of slot 256 complete"});
+    settle(500);
+    check_counters(8'b0100_0000);
+  endtask
+
+  // Queue 112 (slice 7, local queue 14): slot 256 is opened by the issue of slot 257 on buffer 502 and never issued,
+  // and buffer 501 of slot 0 then completes. The completion is a duplicate, so the head stops at 256.
+  task automatic test_stale_opened();
+    int     queue = queue_of(3'd7, 7'd14);
+    string  label = "slot 256 opened before the stale completion";
+    longint since;
+
+    start_up();
+    set_thresholds(1, 50);
+    since = cycle;
+    two_on_slot_zero(1, queue, 500, 501, label);
+    complete_slots(1, queue, 1, 1, 503);
+    expect_last_head(queue, since, 2, {label, ", slots 0 and 1 complete"});
+    send(1, issue_record(10'(queue), 10'd502, 16'h0101), ISSUE_ACCEPTED);
+    wait_ports_idle(100);
+    wait_cycles(400);
+    lap_completion(1, queue, 501, DUPLICATE, label);
+    complete_slots(1, queue, 2, 255, 504);
+    lap_completion(1, queue, 502, COMPLETION_ACCEPTED, label);
+    wait_cycles(200);
+    expect_last_head(queue, since, 256, {label, ", slots 0 to 255 and 257 complete"});
+    settle(500);
+    check_counters(8'b1000_0000);
   endtask
 
   // seven slices keep the merge busy with events; the eighth slice's one event still passes within a few turns
@@ -3860,6 +3934,7 @@ module txc_tb;
       "bist": test_bist();
       "review": test_review();
       "stale_issued": test_stale_issued();
+      "stale_opened": test_stale_opened();
       default: fail({"no test named ", test_name});
     endcase
     if ($test$plusargs("reset_sweep")) begin

@@ -24,8 +24,11 @@ RTL and lays both levels out anew (`doc/release_1_1.rst`):
 - the bits of slots from the posted tail on stay set until an issue opens
   them and the head stops at the posted tail, so a completion of a slot
   that the head has passed is a duplicate (`+test=errors`); once the slot
-  256 on has been issued it cannot be told from that slot's completion,
-  and `+test=stale_issued` stays a listed miss;
+  256 on has been issued or opened as a gap, the slice takes it as that
+  slot's completion, an open fault (`+test=stale_issued` and
+  `+test=stale_opened` fail); a mend that keeps each buffer's lap and each
+  queue's head in flops took the slice to 81.1% of its frozen outline, where
+  placement failed (runs/stale_mend_01.rst);
 - a scan gathers its rows on the ports that records leave, so a slice fed
   two records a cycle retires 1.9656 completions a cycle of different banks
   (1.214 in release 1.0); the slices are built at `SCAN_WIDTH` 128.
@@ -109,12 +112,17 @@ route_top_12; route_top_13 runs the same stages.
   area before the cell ECO, whose first round added 185 more, so the limit
   of 10% is at risk; its global route needed extra iterations and read
   -420.9 ps of setup before repair. These were not analysed.
-- `+test=stale_issued` fails, a listed miss: a completion of a slot that
-  the head has passed, once the slot 256 on has been issued, is taken as
-  that slot's completion. Its map entry, the bitmap, the head and the tail
-  are then those of a legal second buffer on that slot, and the
-  specification's 16-bit map entry keeps only `slot[7:0]`
-  (`doc/verification.rst`, Stale map entries; `make bench-stale-issued`).
+- `+test=stale_issued` and `+test=stale_opened` fail, listed misses: a
+  completion of a slot that the head has passed, once the slot 256 on has
+  been issued or opened as a gap by a later issue, is taken as that slot's
+  completion, so the head can pass that slot before its completion or
+  without its issue, against the requirements' invariant. The map entry
+  keeps `slot[7:0]`, and the slice's other state does not tell the laps
+  apart. Keeping each buffer's `slot[8]` and each queue's head bits in flops
+  does (runs/stale_mend_01.rst, patch `runs/stale_mend_01.patch`), but adds
+  1,784 um2 of cells, 81.1% of the outline fixed at RTL freeze, and global
+  placement fails (`doc/verification.rst`, Stale map entries;
+  `make bench-stale`).
 - A slice fed two completions a cycle loses up to one cycle in 65 when
   records use the same two banks for long stretches, since a scan's gather
   then holds the records for a cycle after 64 cycles short of a port: 1.9656
@@ -225,7 +233,7 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, then the own scripts (`make own`); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make handoff` | after `make signoff`, the hand-off views of each level in `build/handoff/`: database, GDS, netlist, SPEF, LEF, Liberty at three corners (the top's written here), the SDC of every mode and corner written out and read back against sign-off's figures, timing and IR reports and a manifest (`doc/integration.rst`, Hand-off files); `HANDOFF_RUN` names the run in the manifest |
 | `make release RELEASE_RUN=NAME` | the release from a clean checkout: `make signoff` with `--record`, sign-off's `--release` run of each level in a folder of its own, then `make handoff` (`doc/release_1_1.rst`) |
-| `make bench-stale-issued` | the listed miss `+test=stale_issued` alone; it fails (`doc/verification.rst`, Stale map entries) |
+| `make bench-stale` | the listed misses `+test=stale_issued` and `+test=stale_opened`; it fails (`doc/verification.rst`, Stale map entries) |
 | `make own`, `make own-bad` | the own sign-off scripts, and each on its failing input; `make own-macro-power` gives the memories' access rates and their power by the specification's rule |
 
 Build outputs go to `build/`. The top reads the routed slice's views;
