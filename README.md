@@ -38,7 +38,7 @@ checkout of e61ca85, gave the slice SIGNOFF PASS (28 checks) on the final
 bench (commit c4a3591): setup +24.6 ps at SS, hold +18.9 ps at FF, IR 0.31%,
 mutants 26 of 30. The top's layout had reached the detailed route of the second round of its cell ECO when the run was stopped, so the top is not signed off and has no release 1.1 sign-off figures: before the cell ECO its flow read setup +23.5 ps at SS and hold +1.8 ps at FF, and the ECO's first round routed with 0 violations and a flat core-clock span of 84.3 ps at SS and 88.6 ps at FF.
 
-CI (`.ci/run`) passed 12 of 12 steps in 783 s on commit c2db5a7, which has
+CI (`.ci/run`) passed 12 of 12 steps in 728 s on commit a930430, which has
 the RTL, bench and flow of this state. `signoff/pending` lists the
 open items.
 
