@@ -104,7 +104,18 @@ iterations to remove overflow and read setup -420.9 ps before its repair,
 against route_top_12's +39.3 ps after it; the repair brought it to +2.5 ps.
 Hold buffers took 9.0% of the top's cell area before the cell ECO, against
 8.96% at the end of route_top_12, so the ECO's hold buffers bring the top
-close to its limit of 10%. These paths were not read in this run.
+close to its limit of 10%.
+
+The global route's log, read after the run: its final congestion report
+shows no overflow and 16.0% of the derated tracks in use (M2 30.4%, M4
+28.6%). The -420.9 ps is the timing on the global route's wires before
+the repair stage; that stage first buffered 280 long nets for slew,
+capacitance and fanout (458 buffers), after which setup read -101.9 ps at
+245 endpoints, the worst at a slice picker's record register, and sizing
+brought it to +45.3 ps. Hold then read -30.3 ps at 405 endpoints, the worst
+at an input port's tail-record register, and the repair inserted 431 hold buffers.
+Hold buffers were 8.4% of the top's cell area before that repair. Why the
+input ports' paths need so many was not analysed.
 
 The cell ECO's first round placed 32 delay buffers behind the register group
 roots and before the slices, 185 hold buffers and 89 faster cells, and routed

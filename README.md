@@ -111,7 +111,10 @@ route_top_12; route_top_13 runs the same stages.
   second round of the cell ECO. Its hold buffers took 9.0% of the top's cell
   area before the cell ECO, whose first round added 185 more, so the limit
   of 10% is at risk; its global route needed extra iterations and read
-  -420.9 ps of setup before repair. These were not analysed.
+  -420.9 ps of setup before the repair buffered 280 long nets, then hold
+  -30.3 ps at 405 endpoints, the worst at an input port's tail-record register,
+  which took 431 hold buffers (runs/route_top_13.rst). Why the input ports'
+  paths need so many was not analysed.
 - `+test=stale_issued` and `+test=stale_opened` fail, listed misses: a
   completion of a slot that the head has passed, once the slot 256 on has
   been issued or opened as a gap by a later issue, is taken as that slot's
