@@ -121,6 +121,7 @@ entries, the bitmaps one bit for each of 256 slots of 128 queues, and the
 queue-state's one read port serves issues and scans, so completions, two a
 cycle, cannot read the head there. The state that tells the laps apart then
 lands in flops, about 1,800 um\ :sup:`2`, which the outline fixed at 54% at
-RTL freeze has no room for. A mend within the outline needs the lap state in
+RTL freeze has no room for: the project's starting-utilization check allows
+3 points over 54.3%, about 207 um\ :sup:`2` of cells with scan. A mend within the outline needs the lap state in
 a memory, which the specification's list of 56 macros does not include, or
 an outline of its own.
