@@ -104,14 +104,22 @@ not by BIST writes, failed on the patched slice: with each slot issued once
 on its own buffer and completed right after its issue, the head stopped at
 256 and never moved again, and every later issue was counted as a window
 overflow. Issuing 64 slots before completing them reached head 2,048. The
-cause was not found; the scanner's retry after a missed queue-state write is
-the first suspect. The patch also holds a queue at a lap's first slot for as
+likely cause, not confirmed by a run: the scanner crosses a lap's first slot
+only when no queue-state write of its queue falls in the cycle before its
+launch, the launch cycle or E8, and a queue issued on every cycle never
+leaves such a gap, so its scans repeat without crossing.
+
+The scanner unit test, extended for the counts and the lap rule, is kept as
+``runs/stale_mend_01_scanner_tb.patch`` (it applies to commit 84218be with
+the RTL patch). On the patched scanner it passed 9 of 9 tests at
+``SCAN_WIDTH`` 128 and 256, and each of eleven mutations of the lap rule
+failed at least one of its two new tests. The patch also holds a queue at a lap's first slot for as
 long as a second buffer of the last lap stays valid, for good if that
 buffer's completion never comes.
 
-Not run: the scanner unit test and the protocol and pipeline models, which
-do not know the lap bits, counts or drained duplicates; mutants; any stage
-after global placement.
+Not run: the protocol and pipeline models, which do not know the lap bits,
+counts or drained duplicates; sign-off's mutants; any stage after global
+placement.
 
 What limits it
 --------------
