@@ -797,8 +797,11 @@ for {set round 1} {1} {incr round} {
       break
     }
   }
+  # The round's parasitics come from its own routed database, where the skew buffers' nets
+  # already carry their wire: the moves of an earlier round would corrupt them.
   set added {}
   set touched {}
+  set moved {}
   remove_fillers
   global_route -start_incremental
 
