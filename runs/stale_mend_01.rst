@@ -133,3 +133,17 @@ RTL freeze has no room for: the project's starting-utilization check allows
 3 points over 54.3%, about 207 um\ :sup:`2` of cells with scan. A mend within the outline needs the lap state in
 a memory, which the specification's list of 56 macros does not include, or
 an outline of its own.
+
+Smaller forms of the same state were worked through on paper and not run.
+The lap bit cannot move into the map entry: a 16-bit entry has 65,536 codes,
+and an entry must tell a free buffer from each of 128 queues with a slot of
+two laps, 65,537 cases, so a queue bit would have to go and the check that
+a completion names its buffer's queue with it. A lap bit in each buffer
+without the head copies, with a bitmap that keeps the lap parity of each
+slot's last completion, still takes a stale completion as a completion once
+the slot 256 on has completed but not been passed, as the paragraph above
+explains: one bit a slot cannot tell whether the slot in the window has
+completed and also which lap it holds, so the completion needs the head. The
+queue-state's free 32 bits a row would hold the 1,024 lap bits, but its one
+read port serves issues and scans, and two completions a cycle would each
+need a read.
