@@ -297,8 +297,8 @@ RTL of the register front end and core side. Rows E1 to E5 are its findings.
      - The ECO's sign-off run, frozen check.
      - Passed on run eco_top_01 at commit fbacb38: ``frozen`` 6 of 6 with
        the 5 added registers and 178 removed cells under ``except``. Release
-       1.1 is laid out by a new run, route_top_13, to which the row does not
-       apply.
+       1.1 is laid out by new runs, route_top_13 and route_top_14, to which
+       the row does not apply.
    * - E5
      - New flip-flops come from a fresh synthesis as plain flip-flops outside
        every chain. Stitched, a synchronizer's stages must stay in order and
@@ -311,9 +311,9 @@ RTL of the register front end and core side. Rows E1 to E5 are its findings.
        sign-off crossings and timing checks.
      - Partly on eco_top_01: its shift simulation passes through every
        chain, and its crossings pass; hold repair and flat timing were not
-       run. In route_top_13 the new flip-flops are stitched and repaired by
-       the flow like every other, and that run's shift simulation and
-       sign-off cover them.
+       run. In route_top_13 and route_top_14 the new flip-flops are stitched
+       and repaired by the flow like every other, and route_top_14's shift
+       simulations on the routed netlists and its sign-off pass.
 
 The test column names the tests of each row, and a row is covered once every
 test named in it passes. The status column gives the runs that passed on the

@@ -9,10 +9,10 @@ across a channel from its north edge. Its function, ports and registers are
 given in Alpamayo-TXC interface.
 
 The hand-off is built by ``make handoff`` from the final files of a build
-that ``make signoff`` has signed off. The figures in this manual come from
-release 1.0: run route_top_12, one ``make signoff`` from a clean checkout of
-commit 01ab31b in which both levels read SIGNOFF PASS, and its hand-off
-(run handoff_02). Every figure names its run.
+that ``make signoff`` has signed off. The figures of the power, clock and
+port tables and of the weaknesses come from release 1.1, run route_top_14,
+in which both levels read SIGNOFF PASS, and its hand-off. Figures that name
+route_top_12 or handoff_02 are release 1.0's. Every figure names its run.
 
 Outline and placement
 ---------------------
@@ -201,11 +201,11 @@ was not analysed.
 Static IR drop is held to 3% per rail at 1.25 times the sustained workload's
 power and in shift with half the scan flip-flops toggling, the drops of the
 two levels added. The memories count 1.0 mW when read and written every
-cycle, scaled by their rates in the workload (about 2.37 mW a slice, run
-macro_power_01). The figures rest on the memory's typical-only model and are
+cycle, scaled by their rates in the workload (2.467 mW a slice with
+leakage in run route_top_14, method in run macro_power_01). The figures rest on the memory's typical-only model and are
 estimates.
 
-.. list-table:: Static IR drop, run route_top_12 (hand-off reports/ir)
+.. list-table:: Static IR drop, run route_top_14 (own IR checks)
    :header-rows: 1
 
    * - case
@@ -214,20 +214,20 @@ estimates.
      - top, bumps to slice pins
    * - 1.25 times the workload
      - VDD
-     - 0.46%
-     - 0.83%
+     - 0.30%
+     - 0.84%
    * - 1.25 times the workload
      - VSS
-     - 0.58%
-     - 0.79%
+     - 0.38%
+     - 0.85%
    * - shift
      - VDD
-     - 0.04%
+     - 0.03%
      - 0.33%
    * - shift
      - VSS
-     - 0.06%
-     - 0.34%
+     - 0.04%
+     - 0.33%
 
 The drops of the two levels add, to at most 1.4% on either rail.
 Sign-off's own IR check, at the workload's power with the memories' Liberty
@@ -262,7 +262,7 @@ and a 5% early and late derate on cells and nets. The NIC's tree must deliver
 ``clk`` to the pipelines' and the host interface's registers balanced
 against the engine's port registers, whose mean arrival is given below.
 
-.. list-table:: Clock arrival after the clock pin, runs route_top_12 and handoff_02 (ps)
+.. list-table:: Clock arrival after the clock pin, run route_top_14 and its hand-off (ps)
    :header-rows: 1
 
    * - port
@@ -271,33 +271,33 @@ against the engine's port registers, whose mean arrival is given below.
      - range
    * - ``clk``
      - SS
-     - 529.2
-     - 515.6 to 601.7 (late, flat, slices included)
+     - 532.5
+     - 528.4 to 612.7 (late, flat, slices included)
    * - ``clk``
      - FF
-     - 330.1
-     - 329.6 to 413.1 (late, flat, slices included)
+     - 332.2
+     - 340.2 to 428.1 (late, flat, slices included)
    * - ``reg_clk``
      - SS
-     - 101.2
-     - 86.5 to 98.4 (model)
+     - 100.6
+     - 83.4 to 95.2 (model)
    * - ``reg_clk``
      - FF
-     - 57.8
-     - 50.3 to 57.6 (model)
+     - 56.0
+     - 47.8 to 54.9 (model)
    * - slice ``clk``
      - SS
-     - 198.1
-     - 160.7 to 231.4 (model)
+     - 204.0
+     - 163.8 to 234.7 (model)
    * - slice ``clk``
      - FF
-     - 121.8
-     - 98.7 to 156.3 (model)
+     - 123.5
+     - 100.5 to 160.8 (model)
 
 Every figure is for the rising edge. Sign-off's mean is the midpoint of the
 early and late arrival at the top's own registers, with the input driver of
 the constraints on the clock port, and the port budgets count from it. The
-flat range is the own skew check's late arrival at all 15,321 core-clock
+flat range is the own skew check's late arrival at all 16,729 core-clock
 registers, slices included. The model ranges are the Liberty models' clock
 tree paths, which leave out that driver and the derates.
 
@@ -419,7 +419,7 @@ loaded by 10 fF.
 In shift and capture every input except the clocks and resets has 4 ns
 outside against ``scan_clk``, and every output 4 ns. ``test_mode``,
 ``scan_en`` and ``mbist_en`` are static in each mode. Sign-off's port skew
-figure for the top is 67.9 ps (run route_top_12).
+figure for the top is 35.1 ps (run route_top_14).
 
 Resets
 ------
@@ -653,10 +653,10 @@ Release 1.1
 -----------
 
 Release 1.1 changes the register port and the slice (Alpamayo-TXC release
-1.1) and is laid out anew by run route_top_13. The outlines of both levels
+1.1) and is laid out anew by run route_top_14. The outlines of both levels
 are those of release 1.0, and the slice's pins are placed by the same script
-from the same ports. The figures in these notes are release 1.0's (runs
-route_top_12 and handoff_02) unless they name route_top_13. The NIC top owner
+from the same ports. Figures that name route_top_12 or handoff_02 are
+release 1.0's. The NIC top owner
 must take every view of both levels again, and time the NIC again with them.
 A slice now sends reclaim events on up to four edges after the edge that
 lowers ``rcl_ready``, within the six that the top's event queue takes.
@@ -664,14 +664,14 @@ lowers ``rcl_ready``, within the six that the top's event queue takes.
 Weaknesses
 ----------
 
-* Hold at FF is +4.05 ps in every mode at the top's sign-off (run
-  route_top_12), just above the cell ECO's 4 ps margin. The NIC side's own
+* Hold at FF is +4.18 ps in every mode at the top's sign-off (run
+  route_top_14), just above the cell ECO's 4 ps margin. The NIC side's own
   hold margin at the outputs comes on top of the models' missing early arcs
   (Corners and models).
-* Core-clock skew within 100 ps is met only through the cell ECO's 16 delay
-  buffers (125.6 ps at SS and 129.6 ps at FF before them, 86.1 and 83.5 ps
-  after, run route_top_12). Sign-off's top-only ``clock_skew_ns`` reads
-  99.4 ps.
+* Core-clock skew within 100 ps is met only through the cell ECO's 32 delay
+  buffers (136.5 ps at SS and 143.1 ps at FF before them, 84.3 and 87.9 ps
+  after, run route_top_14). Sign-off's top-only ``clock_skew_ns`` reads
+  68.0 ps.
 * The models have no early clock-to-output arcs (Corners and models).
 * The 1.0 top models' clock tree paths on ``clk`` are short by the slices'
   internal latency (Clocks). The hand-off target corrects them, and its

@@ -4,8 +4,9 @@ Alpamayo-TXC release 1.1
 Release 1.1 mends three functional faults of release 1.0: the register-reset
 erratum of the register port, completions of stale map entries in part, and
 a slice rate below the required two completions a cycle. The three changes are laid
-out together by one new run of both levels from a clean checkout
-(route_top_13), not by an ECO of release 1.0's layout. Its state is given
+out together by one new layout of both levels from a clean checkout
+(route_top_13, finished by route_top_14), not by an ECO of release 1.0's
+layout. Its state is given
 under Status.
 
 The register-reset erratum
@@ -77,18 +78,17 @@ which keeps the slice in the outline fixed at RTL freeze.
 Status
 ------
 
-Release 1.1 is not signed off. Run route_top_13 (runs/route_top_13.rst), one
-``make release`` from a clean checkout of e61ca85, gave the slice SIGNOFF
-PASS with 28 checks, on the final bench of commit c4a3591: setup +24.6 ps at
-SS, hold +18.9 ps at FF, IR drop 0.31%, mutants 26 of 30 and 20 of 20. The
-top was placed, its tree built and routed with no violation, and its swap
-ECO left setup at +23.5 ps at SS and hold at +1.8 ps at FF. The first round
-of its cell ECO placed 332 cells, among them 32 delay buffers, and routed
-with no violation, with a flat core-clock span of 84.3 ps at SS and 88.6 ps
-at FF. The run was stopped in the second round's detailed route, so the
-top's sign-off, both ``--release`` runs, the own scripts and the hand-off of
-release 1.1 were not run. ``signoff/pending`` lists it, and the listed misses
-``+test=stale_issued`` and ``+test=stale_opened``.
+Release 1.1 is signed off at both levels. Run route_top_14
+(runs/route_top_14.rst), ``make release`` from a clean checkout on a copy
+of route_top_13's build up to the top's swap ECO, gave SIGNOFF PASS at both
+levels, in ``make signoff`` and with ``--release``, and every own script of
+``make signoff`` passed. The slice reads setup +24.6 ps at SS, hold +18.9 ps
+at FF and IR drop 0.31%, the top setup +20.3 ps at SS, hold +4.18 ps at FF
+and IR drop 1.24%. Core-clock skew is 84.3 ps at SS and 87.9 ps at FF, and
+hold buffers take 9.46% of the top's cell area. The stale map entries of
+Alpamayo-TXC verification (``+test=stale_issued`` and
+``+test=stale_opened``) are an open fault of this release, listed in
+``signoff/pending``.
 
 The ECO of release 1.0's top
 ----------------------------
@@ -111,7 +111,7 @@ Rebuilding
 From a clean checkout of the release commit, with the locked limits beside
 it for sign-off's ``lock`` check and the tools of the README installed::
 
-   make release RELEASE_RUN=route_top_13
+   make release RELEASE_RUN=route_top_14
 
 runs ``make signoff SIGNOFF_RECORD=--record``, sign-off's ``--release`` run
 of each level in a folder of its own, and ``make handoff``.

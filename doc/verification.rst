@@ -233,6 +233,13 @@ and a clock gate's test pin, does not finish on these designs.
        gather use bank data only in the cycle after a read that they asked
        for, whose row the port reads as before. BIST reads through its own
        enable.
+   * - 102 (control)
+     - ``rtl/slice_counters.sv:25``, reset value of ``access`` inverted
+     - The counters then see an access in the first cycle after a reset. A
+       write clears a counter that the reset has just cleared, and a read
+       loads ``cfg_rdata`` with a count of zero, its reset value. No outcome
+       can arrive in that cycle, since no port accepts a record while the
+       memory clear that follows the reset runs.
 
 .. list-table:: Top level
    :header-rows: 1

@@ -308,13 +308,29 @@ marks a figure that the run did not reach.
      - 0
      - -
    * - :doc:`route_top_13`
-     - release 1.1 laid out from a clean checkout of e61ca85 (register port, slice gather and stale entries, SCAN_WIDTH 128); slice SIGNOFF PASS; top stopped in the cell ECO's second round; figures of the slice's sign-off
+     - release 1.1 laid out from a clean checkout of e61ca85 (register port, slice gather and stale entries, SCAN_WIDTH 128); slice SIGNOFF PASS; the top's cell ECO failed in its second round and was stopped in the restart's first route; figures of the slice's sign-off
      - +24.6
      - 0
      - +18.9
      - 0
      - 0
      - 4,458
+   * - :doc:`route_top_14`
+     - release 1.1 finished on a copy of route_top_13's build up to the swap ECO, with the cell ECO's round fault mended (ac434b8); both levels SIGNOFF PASS, also with --release; own skew 84.3 ps at SS, 87.9 at FF; hold buffers 9.46% at the top; the release run
+     - +20.3
+     - 0
+     - +4.18
+     - 0
+     - 0
+     - 66,622
+   * - :doc:`hold_margin_01`
+     - the top's tree repair with a 5 ps hold margin on scan inputs, from route_top_13's tree: hold buffers 3.4% of cell area against 8.4%; not routed
+     - +4.7
+     - 0
+     - -
+     - -
+     - -
+     - -
    * - :doc:`stale_mend_01`
      - slice with lap bits and head copies for stale map entries, patch only; stopped at global placement, 114.4% utilization in the outline fixed at RTL freeze
      - -
@@ -341,5 +357,5 @@ that its cell ECO changed, and :doc:`route_top_06`, :doc:`route_top_07` and :doc
 scripts on their databases. From route_top_05 on, the top's hold is sign-off's figure over all modes
 at FF. :doc:`macro_power_01` gives the memories' access rates
 and their power by the specification's rate rule. :doc:`handoff_01` gives the hand-off views of route_top_09 and :doc:`handoff_02` those of route_top_12, their
-constraints read back against sign-off and the models' clock-to-output arcs. :doc:`route_top_13` lays out release 1.1. :doc:`stale_mend_01` tries a mend of stale map entries that does not fit the slice's outline. :doc:`eco_resets_01` is the bench's register-reset sweep on release 1.0's RTL and on release 1.1's patch. From route_top_01 on, a top's area counts its cells and the
+constraints read back against sign-off and the models' clock-to-output arcs. :doc:`route_top_13` lays out release 1.1 and :doc:`route_top_14` finishes it. :doc:`hold_margin_01` counts where the top's hold buffers go. :doc:`stale_mend_01` tries a mend of stale map entries that does not fit the slice's outline. :doc:`eco_resets_01` is the bench's register-reset sweep on release 1.0's RTL and on release 1.1's patch. From route_top_01 on, a top's area counts its cells and the
 eight slice dies.

@@ -120,8 +120,17 @@ input ports' paths need so many was not analysed.
 The cell ECO's first round placed 32 delay buffers behind the register group
 roots and before the slices, 185 hold buffers and 89 faster cells, and routed
 the whole top from its guides with no violation, in 58 minutes. The run was
-stopped in the second round's detailed route, at the end of the session, so
-that its state could be committed. Not run: the rest of the cell ECO, the
+stopped at the end of the session, so that its state could be committed.
+
+Read again in route_top_14, which met the same error: the second round did
+not reach its route. Its flat timing of the setup swaps stopped at 07:58
+(``flat hold in func at slow did not run``), since the round's parasitics
+got round 1's moves of the skew buffers' wires again. The stage failed, and
+``make signoff``'s next phase began it again from ``5_4_eco.odb`` (its
+``round1.v`` was written anew a minute later), so the state at the stop was the
+first round's detailed route of that second start.
+
+Not run: the rest of the cell ECO, the
 top's final stage and GDS, the top's sign-off, both ``--release`` runs, the
 own scripts of ``make signoff`` and the hand-off. ``runs/signoff.csv`` holds
 the slice's figures of this run's second sign-off and the top's of

@@ -9,14 +9,15 @@ um, and eight copies of the hardened partition `txc_slice` (80.8 x 97.2 um),
 with 56 `fakeregfile_128x64` macros, staggered-shift full scan and memory
 BIST.
 
-<img src="runs/route_top_12.png" width="720" alt="routed top of run route_top_12, its eight slices as abstracts">
+<img src="runs/route_top_14.png" width="720" alt="routed top of run route_top_14, its eight slices as abstracts">
 
-The picture is release 1.0's top (run route_top_12).
+The picture is release 1.1's top (run route_top_14).
 
 ## State
 
-Release 1.1 is not signed off. It mends three faults of release 1.0 in the
-RTL and lays both levels out anew (`doc/release_1_1.rst`):
+Release 1.1 is signed off at both levels (run route_top_14). It mends
+three faults of release 1.0 in the RTL and lays both levels out anew
+(`doc/release_1_1.rst`):
 
 - the register port's handshake with the core runs to its end through a
   register reset, which ends the register-reset erratum (the bench's reset
@@ -33,10 +34,15 @@ RTL and lays both levels out anew (`doc/release_1_1.rst`):
   two records a cycle retires 1.9656 completions a cycle of different banks
   (1.214 in release 1.0); the slices are built at `SCAN_WIDTH` 128.
 
-Run route_top_13 (runs/route_top_13.rst), `make release` from a clean
-checkout of e61ca85, gave the slice SIGNOFF PASS (28 checks) on the final
-bench (commit c4a3591): setup +24.6 ps at SS, hold +18.9 ps at FF, IR 0.31%,
-mutants 26 of 30. The top's layout had reached the detailed route of the second round of its cell ECO when the run was stopped, so the top is not signed off and has no release 1.1 sign-off figures: before the cell ECO its flow read setup +23.5 ps at SS and hold +1.8 ps at FF, and the ECO's first round routed with 0 violations and a flat core-clock span of 84.3 ps at SS and 88.6 ps at FF.
+Run route_top_14 (runs/route_top_14.rst) is `make release` from a clean
+checkout of 3b1970c, updated to 11fc695 for a fault of the cell ECO's
+second round, on a copy of route_top_13's build up to the top's swap ECO,
+whose stages have the same inputs. Both levels read SIGNOFF PASS, in
+`make signoff` and with `--release`, and every own script passed. The slice
+reads setup +24.6 ps at SS, hold +18.9 ps at FF and IR 0.31%, the top setup
++20.3 ps, hold +4.18 ps at FF and IR 1.24%. The open fault of stale map
+entries above is not mended and stays listed in `signoff/pending` (row
+`stale_issued`), so the design's function is not complete.
 
 CI (`.ci/run`) passed 12 of 12 steps in 728 s on commit a930430, which has
 the RTL, bench and flow of this state. `signoff/pending` lists the
@@ -45,34 +51,33 @@ open items.
 ## Targets and results
 
 Release 1.1: the RTL figures are sign-off's bench and mutant checks on the
-present RTL, the layout figures are route_top_13's. A row marked "1.1 not
-yet" has no release 1.1 figure, because the top's layout had not finished;
-release 1.0's figure (route_top_12) is given for reference only.
+present RTL, the layout figures are route_top_14's (sign-off, the flow's
+logs and the own scripts of `make signoff`).
 
 | target | specification | measured |
 |---|---|---|
 | sustained throughput (records a cycle, 64 queues) | at least 3.5 | 3.93 (sign-off's bench, RTL) |
 | slice rate, completions of different banks | two a cycle | 1.9656 at a slice fed two records a cycle, 800 completions of 100 queues in 407 cycles; the bench's bound, two less 8 cycles of fill and drain, is 1.9608 (`+test=review`, RTL) |
 | reclaim latency, port to update output | at most 16 cycles | 15 (sign-off's bench, RTL) |
-| slice cells (plan) | 23,000 | 18,721 at synthesis, `SCAN_WIDTH` 128; 21,482 placed (route_top_13) |
-| top cells (plan) | 14,000 | 17,262 at synthesis (route_top_13) |
-| starting utilization | 54% | slice 54.3% in the outline fixed at RTL freeze (route_top_13 floorplan); top 1.1 not yet (1.0: 53.7%) |
-| strip | 6:1 | 734.4 x 119.3 um, 6.15:1 (route_top_13) |
-| sign-off, each level | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks (route_top_13, commit c4a3591's bench); top not run, its layout stopped in the cell ECO (route_top_13) |
-| setup, every mode | closed at SS | slice +24.6 ps (sign-off); top +23.5 ps at SS before the cell ECO (flow, route_top_13), sign-off not run |
-| hold, every mode | closed at FF | slice +18.9 ps at FF, +47.0 ps at SS (sign-off); top +1.8 ps at FF before the cell ECO, which repairs hold to its 4 ps margin (flow, route_top_13), sign-off not run |
-| IR drop (sign-off) | slice share at most 0.6%, top at most 1.8% | slice 0.31%; top not run (1.0: 1.15%) |
-| DRC, LVS, equivalence, crossings, gate simulation | clean | slice: pass (sign-off); top not run; the top's detailed route and the cell ECO's first route ended with 0 violations (route_top_13) |
-| core clock skew, slices and top | within 100 ps | 84.3 ps at SS and 88.6 ps at FF over all core-clock registers, flat, as the cell ECO measured it after its first round's 32 delay buffers (route_top_13; 136.5 and 143.1 ps before them); the own check `make own-clock-skew`: 1.1 not yet |
-| register clock slew | at most 60 ps at TT | slice 17.6 ps (sign-off); top 1.1 not yet (1.0: 26.4 ps) |
-| SLVT share | at most 28% of cells | slice 0.9% (flow, route_top_13); top and `make own-slvt`: 1.1 not yet (1.0: 0.51% overall) |
-| hold buffers | under 10% of cell area | slice 6.1% (flow, route_top_13); top 9.0% before the cell ECO; `make own-hold-buffers`: 1.1 not yet (1.0: top 8.96%) |
-| static IR drop, workload and shift | within 3% per rail | 1.1 not yet (1.0: 1.28% and 1.38% at 1.25 times the workload, 0.38% and 0.39% in shift) |
-| shift-edge spacing between groups | at least 2 ns at SS and FF | 1.1 not yet (1.0: 9.852 ns at SS, 9.886 ns at FF) |
-| memory power by the rate rule (design review R9) | about 2.3 mW a slice (estimate) | 1.1 not yet (1.0: 2.374 mW a slice) |
-| memory BIST on each slice's final netlist | passes | the slice's gate simulation passes in sign-off (route_top_13); the own BIST runs: 1.1 not yet |
-| scan shift through every chain | one group per scan edge | 1.1 not yet on the routed netlists; CI's shift simulation of the placed slice passes |
-| mutants caught | 26 of 30 | slice 26 of 30 and 20 of 20 in control logic (route_top_13 sign-off); top 26 of 30 and 18 of 20 (`make bench` in CI); every survivor answered in `doc/verification.rst` |
+| slice cells (plan) | 23,000 | 18,721 at synthesis, `SCAN_WIDTH` 128; 21,482 placed |
+| top cells (plan) | 14,000 | 17,262 at synthesis; 25,402 placed |
+| starting utilization | 54% | slice 54.3% in the outline fixed at RTL freeze, top 53.5% (`make own-utilization`) |
+| strip | 6:1 | 734.4 x 119.3 um, 6.15:1 |
+| sign-off, each level | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks, and 29 with `--release`; top SIGNOFF PASS, 30 checks, and with `--release` |
+| setup, every mode | closed at SS | slice +24.6 ps, top +20.3 ps (sign-off) |
+| hold, every mode | closed at FF | slice +18.9 ps at FF, +47.0 ps at SS; top +4.18 ps at FF, +19.9 ps at SS (sign-off) |
+| IR drop (sign-off) | slice share at most 0.6%, top at most 1.8% | slice 0.31%, top 1.24% |
+| DRC, LVS, equivalence, crossings, gate simulation | clean | both levels pass (sign-off) |
+| core clock skew, slices and top | within 100 ps | 84.3 ps at SS and 87.9 ps at FF over all core-clock registers, flat (`make own-clock-skew`) |
+| register clock slew | at most 60 ps at TT | slice 17.6 ps, top 43.1 ps (sign-off) |
+| SLVT share | at most 28% of cells | slice 0.89%, top 1.02%, 0.91% overall (`make own-slvt`) |
+| hold buffers | under 10% of cell area | slice 6.06%, top 9.46% (`make own-hold-buffers`) |
+| static IR drop, workload and shift | within 3% per rail | 1.14% (VDD) and 1.23% (VSS) at 1.25 times the workload, 0.36% and 0.37% in shift, slice and top together |
+| shift-edge spacing between groups | at least 2 ns at SS and FF | 9.856 ns at SS, 9.881 ns at FF |
+| memory power by the rate rule (design review R9) | about 2.3 mW a slice (estimate) | 2.467 mW a slice with leakage (`make own-macro-power`) |
+| memory BIST on each slice's final netlist | passes | the clean run and 8 planted faults, one in each slice, pass; sign-off's gate simulation passes |
+| scan shift through every chain | one group per scan edge | slice and top shift simulations on the routed netlists pass, every chain intact |
+| mutants caught | 26 of 30 | slice 26 of 30 and 19 of 20 in control logic, top 26 of 30 and 18 of 20 (sign-off); every survivor answered in `doc/verification.rst` |
 | coverage, lines and branches | 90% | slice 99.5% and 99.0%, top 99.5% and 98.9% |
 
 The earlier full sign-offs (route_top_08 and route_top_09 from clean
@@ -95,26 +100,36 @@ finds an access point for every pin. In route_top_12 it took three rounds:
 16 delay buffers and 291 hold buffers, then 15 and 5 hold buffers, each
 route ending with no violation. In route_top_11 an incremental route of the
 changed nets alone had stopped on a pin without access point and ended with
-818 violations.
+818 violations. In route_top_14 it took three rounds too: 32 delay buffers,
+89 faster cells and 300 hold buffers, then 12 faster cells and 2 hold
+buffers, and a third round that found nothing to mend; its first start
+stopped in the second round on a fault of the stage's own parasitics, which
+commit ac434b8 mends.
 
 Five attempts at a clock tree that meets the skew target before the cell
 ECO (runs/cts_top_01.rst) did not reach 85 ps out of global route, since
 the router's layer choice moves the trunk's segments by tens of
 picoseconds. The tree stays as in route_top_09 and the ECO keeps its delay
 buffers. The RTL was frozen at runs/rtl_freeze.rst; release 1.1 changes it
-within the outlines fixed there. This section describes release 1.0's run,
-route_top_12; route_top_13 runs the same stages.
+within the outlines fixed there.
 
 ## Weaknesses
 
-- Release 1.1's top is not signed off: route_top_13 was stopped in the
-  second round of the cell ECO. Its hold buffers took 9.0% of the top's cell
-  area before the cell ECO, whose first round added 185 more, so the limit
-  of 10% is at risk; its global route needed extra iterations and read
-  -420.9 ps of setup before the repair buffered 280 long nets, then hold
-  -30.3 ps at 405 endpoints, the worst at an input port's tail-record register,
-  which took 431 hold buffers (runs/route_top_13.rst). Why the input ports'
-  paths need so many was not analysed.
+- The top's hold buffers take 9.46% of its cell area, against the limit of
+  10%. Of the 4,204 that the tree's repair inserts, about 3,300 end at scan
+  inputs whose slack lies under the repair's 15 ps margin but mostly above
+  zero. A 5 ps margin there left 3.4% at placement (runs/hold_margin_01.rst),
+  which was not routed and is not in the flow.
+- The top's global route reads -420.9 ps of setup before its repair
+  buffers 280 long nets, then hold -30.3 ps at 405 endpoints
+  (runs/route_top_13.rst), and the top's setup at sign-off is +20.3 ps at
+  SS, against +33.8 ps in release 1.0.
+- Release 1.1's layout was made on a copy of route_top_13's build up to the
+  top's swap ECO, and the slice's sign-off with `--record`, both
+  `--release` runs and the hand-off were run by hand after `make signoff`
+  lost the slice's sign-off to a lack of memory (runs/route_top_14.rst). No
+  run of `make release` has gone from an empty build folder to its end on
+  this commit.
 - `+test=stale_issued` and `+test=stale_opened` fail, listed misses: a
   completion of a slot that the head has passed, once the slot 256 on has
   been issued or opened as a gap by a later issue, is taken as that slot's
@@ -157,23 +172,20 @@ route_top_12; route_top_13 runs the same stages.
 - `flow/back/top_eco_cells.tcl` was not reduced to hold and slew repair: it
   keeps 891 lines and 26 procedures, and its three routes take 89 minutes
   of the run.
-- The top's hold at FF, +4.05 ps in every mode, lies 0.05 ps above the cell
-  ECO's own margin, and its hold buffers take 8.96% of its cell area,
-  against a limit of 10%.
+- The top's hold at FF, +4.18 ps in every mode, lies 0.18 ps above the cell
+  ECO's own margin.
 - Every stage after the tree reads the constraints again after its
   parasitics, but the tree, repair, global route and swap ECO sessions keep
   both corners loaded, since the hold repair must see setup at SS. They
   choose one port reference register for both corners, 3.1 to 5.1 ps from
   each corner's mean, where sign-off chooses the register nearest each
   mean. Only the cell ECO and the final stage time one corner a session.
-- The four mutant survivors at each level are answered as equivalent by an
+- The mutant survivors of both levels are answered as equivalent by an
   argument from the RTL in `doc/verification.rst`, not by a proof. The
   bench may not reach inside the design, so state that reaches no port is
   not checked.
 - Sign-off's equivalence check of the top compares with `scan_en` and
-  `test_mode` at 0 and rests 4 of its 14,642 compare points
-  (`tail_record[34]` of the four ports) on 20,000 random cycles rather than
-  a proof. Its DRC deck ran on 178 of the top's 888 windows.
+  `test_mode` at 0. Its DRC deck ran on 178 of the top's 888 windows.
 - The slice's Liberty views give each output one clock-to-output arc, that
   of the nominal late path; at FF the late and early paths of an output
   differ by at most 18.6 ps (10 ps on average). Hold there is judged flat,
@@ -187,9 +199,10 @@ route_top_12; route_top_13 runs the same stages.
   constant enable in the functional and BIST modes, since OpenSTA passes no
   edge through a gate whose enable is held at 1.
 - Design review R9: sign-off's power and IR checks count the memories'
-  Liberty power (7.69 mW a slice), which its `macro_mw` setting can add to
-  but not replace. The specification's rate rule gives 2.374 mW a slice
-  (runs/macro_power_01.rst); the own workload IR check counts by the rule.
+  Liberty power, which its `macro_mw` setting can add to but not replace.
+  The specification's rate rule gives 2.467 mW a slice in route_top_14
+  (`make own-macro-power`; the view gives 8.104 mW; method in
+  runs/macro_power_01.rst); the own workload IR check counts by the rule.
 - Timing, power and IR through the memories rest on a typical-only model
   and are estimates.
 - The flat passes of runs/own_02.rst and runs/own_03.rst came from a method
