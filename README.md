@@ -44,7 +44,7 @@ reads setup +24.6 ps at SS, hold +18.9 ps at FF and IR 0.31%, the top setup
 entries above is not mended and stays listed in `signoff/pending` (row
 `stale_issued`), so the design's function is not complete.
 
-CI (`.ci/run`) passed 12 of 12 steps in 728 s on commit a930430, which has
+CI (`.ci/run`) passed 12 of 12 steps in 700 s on commit e7d64eb, which has
 the RTL, bench and flow of this state. `signoff/pending` lists the
 open items.
 
@@ -63,7 +63,7 @@ logs and the own scripts of `make signoff`).
 | top cells (plan) | 14,000 | 17,262 at synthesis; 25,402 placed |
 | starting utilization | 54% | slice 54.3% in the outline fixed at RTL freeze, top 53.5% (`make own-utilization`) |
 | strip | 6:1 | 734.4 x 119.3 um, 6.15:1 |
-| sign-off, each level | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks, and 29 with `--release`; top SIGNOFF PASS, 30 checks, and with `--release` |
+| sign-off, each level | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks, and 29 with `--release`; top SIGNOFF PASS, 30 checks, and 31 with `--release` |
 | setup, every mode | closed at SS | slice +24.6 ps, top +20.3 ps (sign-off) |
 | hold, every mode | closed at FF | slice +18.9 ps at FF, +47.0 ps at SS; top +4.18 ps at FF, +19.9 ps at SS (sign-off) |
 | IR drop (sign-off) | slice share at most 0.6%, top at most 1.8% | slice 0.31%, top 1.24% |
