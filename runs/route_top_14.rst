@@ -66,7 +66,7 @@ Timeline
    20:24  SIGNOFF PASS txc_top: 30 passed (make signoff, --record)
    20:31  own scripts done; make signoff exits 1 for the killed slice sign-off alone
    20:34  make handoff HANDOFF_RUN=route_top_14; manifests of 46 files a level, commit 11fc695
-   21:05  SIGNOFF PASS txc_top: 31 passed; not applicable: frozen, antenna, rebuilt (--release)
+   21:03  SIGNOFF PASS txc_top: 31 passed; not applicable: frozen, antenna, rebuilt (--release)
 
 The slice
 ---------
