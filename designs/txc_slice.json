@@ -10,6 +10,8 @@
     "rtl/slice_retire.sv",
     "rtl/slice_scan_scheduler.sv",
     "rtl/slice_scanner.sv",
+    "rtl/slice_lap_queue.sv",
+    "rtl/slice_sweep.sv",
     "rtl/slice_counters.sv",
     "rtl/slice_bist.sv",
     "rtl/txc_slice.sv"
@@ -55,17 +57,17 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=bist,stale_lap_latency",
       "+test=random +seed=7",
       "+test=resets +seed=3",
       "+test=resets +seed=4 +period_ns=32 +reset_sweep",
-      "+test=errors",
+      "+test=errors +then=registers,stale_lane_reissue",
       "+test=backpressure +seed=5",
-      "+test=registers",
-      "+test=bist",
       "+test=bist +mbist_fault=u_slice_3.u_map0.u_macro",
       "+test=bist +mbist_fault=u_slice_6.u_qstate.u_macro",
-      "+test=review"
+      "+test=review",
+      "+test=stale_issued",
+      "+test=stale_opened"
     ]
   },
   "spec": "doc/interface.rst",

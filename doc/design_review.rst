@@ -350,20 +350,13 @@ them was reviewed again. Rows S1 to S4 hold the cases.
      - high
      - The bits of slots from the posted tail on stay set until an issue
        that moves the tail clears them, scans never clear bits, and the head
-       stops at the posted tail. The second completion finds its bit set and
-       is a duplicate. Once slot 256 has been issued, or opened by the issue
-       of slot 257, the stale entry holds the same queue and ``slot[7:0]``
-       as an entry of slot 256, whose bit is clear, and the slice keeps no
-       other state that tells them apart. Lap bits per buffer and head
-       copies per queue in flops do, but took the slice to 81.1% of the
-       outline fixed at RTL freeze (run stale_mend_01).
+       stops at the posted tail. Once slot 256 has been issued or opened,
+       the lap bits, passed list and sweep of the stale entry review below
+       tell the stale entry apart.
      - ``+test=errors`` (the case above, head and counters checked).
        ``+test=stale_issued`` (slot 256 issued before the stale completion)
-       and ``+test=stale_opened`` (slot 256 opened as a gap), outside the
-       sign-off list: ``make bench-stale``.
-     - Passed: ``+test=errors``. Failed, listed misses:
-       ``+test=stale_issued`` and ``+test=stale_opened`` count the stale
-       completion as slot 256's.
+       and ``+test=stale_opened`` (slot 256 opened as a gap).
+     - Passed: all three.
    * - S2
      - Every accepted completion requested a scan, and a scan held the record
        read slot in its start cycle and two cycles later. A slice fed two
@@ -399,3 +392,106 @@ them was reviewed again. Rows S1 to S4 hold the cases.
        of the gathered row serves the gather.
      - ``+test=review``: the slice rate runs and the one-bank run.
      - Passed: both.
+
+Stale entry review
+------------------
+
+The slice that tells a stale map entry from an entry of the next window
+(Alpamayo-TXC specification, Stale map entries) changes the slice's
+architecture, and its rules were reviewed in the same way before the sweep
+was final. Rows T1 to T8 hold the cases. The first form that the review read
+kept a reordered flag for every issue behind the posted tail, held only
+reordered queues at the 256-slot limit, and let the sweep read the queue-state
+only after the scan's gather.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 25 22 16
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+     - status
+   * - T1
+     - A queue listed while reordered empties, so its flag clears, and runs
+       on in order past slot 512 before its entry is freed. An issue of slot
+       513 on a buffer whose lap bit is 0 is then taken for a stale entry of
+       slot 1, and the head stops at 513.
+     - high
+     - Every scan of a queue that has an entry, flagged or not, is listed
+       and held at the 256-slot limit.
+     - ``+test=doubles``, the pipeline model (``pipeline_laps``).
+     - Fixed. The model finds no error to 50 steps; ``+test=doubles`` is a
+       listed miss on its wait bounds (T5).
+   * - T2
+     - Held scans asked for their queue again at once. With five queues
+       held, a gather started every cycle, the sweep's queue-state read never
+       had the port, and no round ended: records stayed held for good.
+     - high
+     - A held queue is parked until the round ends, and asks again at once
+       only when held in the round's last cycle. The sweep reads the
+       queue-state before the gather, and its patience holds the records.
+       The pipeline model found the same loss for a scan held in a round's
+       last cycle (its counterexample 15).
+     - ``+test=doubles``, the scanner unit test (``listed_hold``), the
+       pipeline model.
+     - Fixed. ``listed_hold`` passes, the model finds no error to 50 steps.
+   * - T3
+     - With the list full, a ninth reordered queue waited as long as the
+       other queues kept moving, since an entry is freed only after a round in
+       which its queue did not move.
+     - high
+     - While a queue waits for a free entry, no entry grows, so each is
+       freed at the end of the round after, and queues that waited in a
+       round take the entries freed at its end before later ones.
+     - ``+test=doubles`` (13 reordered queues in one slice, four entries).
+     - Fixed, not bounded: ``+test=doubles`` waits up to 10,096 cycles for
+       a completed head slot (T5).
+   * - T4
+     - At ``SCAN_WIDTH`` 256 one scan could take the head from low + 256 to
+       low + 512, which the 9-bit compare read as 0, so the range became
+       empty and a stale entry went unlisted.
+     - medium
+     - The limit adds the head's distance from low and the count in 10
+       bits.
+     - Reasoned; the bench runs at ``SCAN_WIDTH`` 128.
+     - Fixed, not run at 256.
+   * - T5
+     - A listed queue's scan held at the 256-slot limit, or for want of a
+       list entry, waits for a round's end, which breaks the 16-cycle
+       latency for that queue. With 13 reordered queues in one slice and
+       four entries, a completed head slot waited up to 10,096 cycles.
+     - medium
+     - None: only a listed queue is held. The flag is set by a second buffer
+       on one slot or a fill more than 24 slots behind the tail, never in
+       the workload or the bench's other runs.
+     - ``+test=latency``, ``+test=stale_lap_latency``, ``+test=doubles``.
+     - Open for listed queues: ``+test=doubles`` is a listed miss.
+   * - T6
+     - Every reordered queue, including one whose issues only arrive out of
+       order, made the sweep run and its completions read the queue-state,
+       which cost throughput under out-of-order issue.
+     - medium
+     - The gap window tells a fill of an opened slot from a second buffer,
+       so only a second buffer or a far fill flags a queue.
+     - ``+test=workload`` (no flag set), ``+test=review``.
+     - Passed: 3.926 records a cycle.
+   * - T7
+     - The added state takes the slice well past 57% of its outline.
+     - medium
+     - None within the outline: the lap bits moved into the queue-state's
+       unused bits, and the slice places 65.1%.
+     - Run stale_mend_02.
+     - Open; listed in the README.
+   * - T8
+     - A reissue of a stale buffer on another port can overtake its
+       completion, be dropped as a reissue, and leave its slot open.
+     - low
+     - None in the slice: Alpamayo-TXC interface, Completion ports, already
+       requires a buffer to be issued again only on the port of its
+       completion, or after an update has passed its slot.
+     - None.
+     - Rule of the source.
+

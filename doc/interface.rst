@@ -154,17 +154,12 @@ as an unknown buffer. One whose entry names another queue is counted as a
 queue mismatch, and the entry is left as it was. One whose slot bit is
 already set is counted as a duplicate, and its entry is invalidated.
 
-A map entry keeps the low eight bits of its slot, and a completion is taken to
-be of the one slot in its queue's window with those bits. A completion whose
-own slot the head has already passed, which only a second buffer issued on one
-slot can leave behind, is therefore counted as a duplicate while that window
-slot lies at or beyond the posted tail. Once the posted tail has passed that
-slot, because it has been issued or because the issue of a later slot has
-opened it, the completion is taken as that slot's: it sets the slot's bit,
-and the head can then pass the slot before its own completion, or without
-its issue. This breaks the rule below that the head never passes a slot whose
-completion has not been accepted, and is an open fault (Alpamayo-TXC
-verification, Stale map entries).
+Two buffers may be issued on one slot, and both are accepted. The first
+completion of either is the slot's; a completion of the other is a duplicate
+whenever it arrives, also after the head has passed the slot and the slot one
+or more windows on has been issued or opened by a later issue. The other
+buffer stays valid until its completion frees it, so an issue of it before
+then is a reissue.
 
 A completion that follows its own issue on the same port always sees that
 issue's outcome, however close behind it arrives. If the issue was dropped,

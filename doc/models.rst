@@ -87,42 +87,74 @@ write per macro and cycle.
    * - size
      - ``pipeline``
      - ``pipeline_queues``
+     - ``pipeline_laps``
    * - queues
      - 1
      - 2
+     - 1
    * - buffers, each in a map macro of its own
+     - 2
      - 2
      - 2
    * - window (stands for 256)
      - 4 slots
      - 2 slots
+     - 2 slots
    * - slot modulus (stands for 65,536)
      - 8
      - 4
+     - 8
    * - bitmap banks (stand for 4)
+     - 2
      - 2
      - 2
    * - ``SCAN_WIDTH`` (stands for 128)
      - 2
      - 1
+     - 2
    * - ``PATIENCE`` (stands for 64)
+     - 1 cycle
+     - 1 cycle
+     - 1 cycle
+   * - gap window (stands for 24 bits)
+     - 4 bits
+     - 4 bits
+     - 2 bits
+   * - passed list (stands for 8 entries)
+     - 1 entry
+     - 1 entry
+     - 1 entry
+   * - map rows of a sweep round (stand for 128)
+     - 1
+     - 1
+     - 3
+   * - sweep patience (stands for 16)
+     - 1 cycle
      - 1 cycle
      - 1 cycle
    * - input queue (stands for 8 entries)
      - 2 entries
      - 2 entries
+     - 2 entries
    * - records sent per cycle
+     - 1
      - 1
      - 1
    * - issues outside the window
      - yes
      - no
+     - no
+   * - slots issued on a second buffer
+     - no
+     - no
+     - yes
    * - ``rcl_ready`` low for any number of cycles
      - yes
      - no, a gathered scan launches at once
+     - no
 
-Both configurations come from one file. The second is made by ``make model``
-with ``sed`` on the constants. With two banks, each bank row of the first
+All three configurations come from one file. The second and third are made
+by ``make model`` with ``sed`` on the constants. With two banks, each bank row of the first
 configuration holds two positions of the window, so an open and a set can
 meet on one bank. The second configuration adds what one queue cannot show:
 two completions of different queues on one bank at E5, a scan of one queue
@@ -173,6 +205,69 @@ set bits from the head up to the first clear one, at most ``SCAN_WIDTH`` and
 never past the posted tail. A count of 0 writes nothing, and a count equal to
 ``SCAN_WIDTH`` requests the queue again.
 
+Stale map entries
+-----------------
+
+A slot gets a second buffer only through an issue behind the posted tail
+that is not a gap fill, and the third configuration lets the source make
+one. While a buffer holds a slot, the source may allocate a second buffer to
+it, at most two to a slot. The second's issue may reach E5 before or after
+the first, and the completion of whichever buffer is left once its twin has
+completed may arrive at any later time or never. The model holds the pieces
+of the mend as the RTL does.
+
+* Map entries are live, stale or free. A completion frees its entry, a
+  completion of a stale entry of its queue is a duplicate that frees it, and
+  an issue that finds a stale entry is a reissue.
+* Each buffer has the lap bit of its last accepted issue, written at E6 and
+  read by its completion at E5 and by the sweep.
+* Each queue-state row has a gap window of ``GAPS`` bits, read and
+  forwarded with the tail. An accepted issue that moves the tail shifts it
+  and sets the bits of the slots it opens, and an issue behind the tail
+  whose bit is set clears it. Any other issue behind the tail sets the
+  queue's reordered flag, and an issue that finds the head at the posted
+  tail clears it.
+* At E9 a scan of a flagged or listed queue extends its list entry or
+  creates one. It is held and its queue parked when the head would pass
+  more than a window beyond low, when the queue has no entry and none is
+  free, or while the list is crowded. A held scan writes no head and sends
+  no event, and parked queues are requested again when a round ends.
+* A completion whose live entry lies in its queue's range ``[low, high)``
+  takes the passed lap at E4, and at E5 it is a duplicate when its buffer's
+  lap bit equals it.
+* A sweep round sets every mark to high and visits ``SWEEP_ROWS`` rows.
+  Every buffer lies in the last row, and the rows before it hold free
+  entries, so that a round takes as many cycles as its reads need. Each
+  macro is read on a cycle when no record takes it at E3, the lap bits when
+  no record of their buffer is at E5, and each mark is written on a cycle
+  when no record writes its macro. An entry written by a record at or after
+  the sweep's read is not marked. After ``SWEEP_PATIENCE`` cycles of waiting
+  the sweep holds records from E3 and E4. Two cycles after the last row,
+  every low takes its mark and an entry whose low equals its high is freed.
+* A mark that lands while a record holds the entry at E3 or E4 reaches that
+  record's copy.
+
+Positions in the list are slots modulo twice the window, as the RTL's nine
+bits are slots modulo 512. The lap bit of a slot is ``slot / WINDOW`` modulo
+2, so the slot modulus of the third configuration is four windows. The
+ghost fields ``second`` and ``passed`` mark the descriptors and records of a
+slot with two buffers and of a slot that the head has passed. The source
+drops an issue it has not sent once its slot is passed, so that no issue
+waits until the slot numbers wrap.
+
+The third configuration does not finish within five minutes, so ``make
+model`` runs it to a depth of ``LAPS_BOUND`` (50) cycles and source steps.
+The fault runs of the mend find their counterexamples at 21 to 36 steps.
+
+A scan held in the cycle in which a sweep round ends was a fault of the
+first RTL of the mend (counterexample 15). The round's release took the
+parked queues as they stood before that cycle, the held queue was parked
+after it, and the round freed the queue's list entry. With the list empty no
+round started, so the queue was never requested again and its completed
+slots were never reclaimed. The slice now asks for a queue held in a round's
+last cycle again at once. ``RELEASE_HELD_SCAN`` models that, and its fault
+run finds counterexample 15.
+
 In addition to the properties below, the pipeline model checks the scan's
 view and the bits beyond the tail. At launch the view must equal the rows as
 they stood before the last edge, which the model keeps as a ghost copy once
@@ -215,7 +310,11 @@ Properties
    * - ownership
      - An issue never finds its buffer's entry valid or pending, and a
        completion finds the entry of its own descriptor (same queue and
-       slot).
+       slot). A completion is accepted only for its own slot: never for a
+       slot that the head has passed, one whose issue was not accepted, or
+       one already completed. A completion that the slice owes, of a slot
+       issued, neither passed nor completed, is never taken as a duplicate
+       and never finds its entry marked stale.
    * - data
      - The bitmap holds exactly the completed slots of the window. The posted
        tail is at most a window from the head and beyond every accepted
@@ -254,17 +353,23 @@ stores one state for each permutation of them.
    * - ``protocol``
      - 3,072,884
      - 12,627,556
-     - 69 s
+     - 59 s
    * - ``pipeline``
      - 5,452,800
      - 18,201,024
-     - 201 s
+     - 255 s
    * - ``pipeline_queues``
-     - 4,022,140
-     - 11,778,868
-     - 142 s
+     - 4,173,596
+     - 12,311,524
+     - 184 s
+   * - ``pipeline_laps``, to 50 steps
+     - 5,378,490
+     - 14,484,601
+     - 200 s
 
-No error, counterexample or deadlock was found in the three runs.
+No error, counterexample or deadlock was found. The run of
+``pipeline_laps`` stops at the bound. Run to 60 steps it takes 353 s and
+finds none either.
 
 Decisions
 ---------
@@ -319,7 +424,19 @@ Left out
   state, and a loop of states that never drains would pass it. In the
   protocol model every step after the source stops consumes an outstanding
   completion, a message, a request or a coalescer entry, so no such loop
-  exists there. The pipeline model has no such argument.
+  exists there. The pipeline model has no such argument. A sweep round that
+  never frees its list entries would be such a loop, since the drained state
+  requires an empty list.
+* The sweep's order among macros. The RTL writes the marks of macro 0
+  before those of macro 1, and the model lets each macro write its marks on
+  any cycle in which no record writes it, since buffers are a symmetric
+  type. Rows other than the buffers' one hold only free entries, so no
+  entry is read early in a round and another late.
+* More than one queue, more than one list entry, the crowded hold and a
+  gap window that overflows, together with second issues. The first two
+  configurations run the mend with no slot on two buffers, where the flag
+  is never set.
+* The third configuration beyond ``LAPS_BOUND`` cycles.
 * Resets, memory BIST and the register port.
 
 Counterexamples
@@ -394,6 +511,34 @@ restated at full size for the testbench.
      - ``pipeline_without_REQUEST_STAYS_AT_START``
      - invariant "a drained slice has returned every slot" failed
      - 27,514
+   * - 15
+     - ``pipeline_without_RELEASE_HELD_SCAN``
+     - invariant "a drained slice has returned every slot" failed
+     - 1,027,968
+   * - 16
+     - ``pipeline_without_FLAG_BEHIND_TAIL``
+     - completion of a passed slot is taken as the slot one window on
+     - 19,759
+   * - 17
+     - ``pipeline_without_LIST_AT_COMPLETION``
+     - completion of a passed slot is taken as the slot one window on
+     - 64,930
+   * - 18
+     - ``pipeline_without_SKIP_WRITTEN``
+     - issue of a buffer whose entry another descriptor holds
+     - 259,521
+   * - 19
+     - ``pipeline_without_LOW_AT_ROUND_END``
+     - completion of a passed slot is taken as the slot one window on
+     - 64,977
+   * - 20
+     - ``pipeline_without_HOLD_AT_SPAN``
+     - completion of its own slot is taken as a duplicate
+     - 1,689,978
+   * - 21
+     - ``pipeline_without_MARK_HELD_COPIES``
+     - completion of a passed slot is taken as the slot one window on
+     - 248,039
 
 **1. Completion behind its own issue, message level.** Port 0 carries the
 issue of buffer B for slot 0 of queue Q and then its completion. The map
@@ -565,6 +710,66 @@ again, and slot 1 would stay completed and unreturned once traffic stops.
 Test: this sequence with ``rcl_ready`` high. Q's head must reach 2, and the
 events of Q must add up to 2.
 
+In 15 to 21, B1 and B0 are the two buffers of queue Q, and the window is
+two slots, so slot ``s + 2`` has the position of slot ``s`` and the other
+lap bit, and slot ``s + 4`` the same lap bit.
+
+**15. Scan held as a round ends.** B1 issues slot 0 of Q, and B0 issues
+slot 0 again behind tail 1, so Q is flagged. B1's completion is accepted,
+and the scan that passes slot 0 lists {0, 0, 1}. A round starts and sets
+mark 1, and B0's completion is a duplicate by its lap bit. Slots 1 and 2 are
+issued and completed, and the scan that would move the head from 1 to 3
+reaches E9 in the cycle in which the round ends. Low 0 plus a span of 3
+exceeds the window, so the scan is held and Q parked, while the round
+releases the queues parked before that cycle and frees Q's entry, whose
+mark equals its high. No entry is left, no round starts, and Q is never
+requested again, so slots 1 and 2 stay completed with the head at 1. At
+full size the same happens when a scan that would pass more than 256 slots
+beyond low, or one that finds the list full, reaches E9 in the last cycle of
+a round. Test: flag a queue, let a round start, and complete slots so that
+a scan 257 beyond low meets the round's end. The head must reach the posted
+tail once traffic stops.
+
+**16. Reordered flag never set.** B1 issues slot 0 of Q, and B0 issues slot
+0 behind tail 1, which is no gap fill. B1's completion is accepted, and the
+scan moves the head to 1 without listing slot 0. B1 issues and completes
+slot 1 and issues slot 2, which writes tail 3 and opens position 0. B0's
+completion then finds its live entry at position 0 with the bit clear and
+is taken as slot 2's. Test: this sequence at full size with slot 256 in
+place of slot 2. Slot 256 must stay unreclaimed until its own completion,
+and B0's completion must count as a duplicate.
+
+**17. List not consulted at completion.** As 16 with the flag set: the scan
+lists {0, 0, 1}, the round starts, and B0's completion reaches E4 before
+the round reads B0's row, after slot 2 has been opened. Without the lap
+check it is taken as slot 2's. Test: as 16.
+
+**18. Entry written after the sweep's read.** As 17 up to the round, which
+reads B0's live entry. B0's completion then frees the entry as a duplicate
+by its lap bit, and the round marks it all the same, so the free entry
+becomes stale and B0's next issue is dropped as a reissue. Test: B0's
+completion on the cycle after the sweep reads B0's row, then a new issue on
+B0, which must be accepted.
+
+**19. Low taking its mark at the round's start.** As 17, with low moved to
+1 when the round starts, so B0's completion at E4 finds no range that
+holds position 0 and is taken as slot 2's. Test: as 17.
+
+**20. No hold at 256.** B1 holds slot 1, B0 issues it again and Q is
+flagged. The scans pass slots 0, 1 and 2 within one round, so high reaches
+3 while low stays 0. B1 issues slot 4, which shares position 0 and the lap
+bit of slot 0, and its completion reaches E4 before the round's end moves
+low. It is taken as a duplicate of passed slot 0, and slot 4 never
+completes. Test: with a queue flagged, pass 257 slots beyond low within
+one round and complete slot ``low + 512``; the scan must wait for the
+round's end and the slot must complete.
+
+**21. Mark missing from a held copy.** As 17, with B0's completion at E3 on
+the edge at which the round marks B0's entry. Without the mark on its copy
+it reaches E4 with a live entry after the round has ended and low has moved
+past position 0, and is taken as slot 2's. Test: B0's completion reading
+the map on the edge of the mark write, with E4 held for a cycle.
+
 Running the models
 ------------------
 
@@ -576,13 +781,15 @@ Running the models
      - action
    * - ``make model``
      - installs rumur with apt-get if it is missing, then generates,
-       compiles and runs ``protocol``, ``pipeline`` and ``pipeline_queues``
-       in ``build/murphi/``. It fails on an error, a deadlock, or a run
+       compiles and runs ``protocol``, ``pipeline``, ``pipeline_queues``,
+       ``pipeline_laps`` and ``register`` in ``build/murphi/``. It fails on an error, a deadlock, or a run
        longer than 300 s.
    * - ``make model-faults``
-     - runs the fourteen models of the table above, one thread each, and fails
+     - runs the twenty fault models of the table above, one thread each, and fails
        if any of them ends without a counterexample. The trace of each is in
        ``build/murphi/NAME.log``.
 
 Each rule under test is a boolean constant at the top of its model, and a
-fault run is the model with that constant set false.
+fault run is the model with that constant set false. The rules of the mend
+run in the third configuration, and ``MARK_HELD_COPIES`` with a one-slot
+scan and a one-row sweep, where its counterexample comes first.

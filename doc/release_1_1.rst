@@ -48,15 +48,12 @@ issued on one slot leaves behind, set the bit of the slot 256 on, and the
 head could then pass a slot that was never issued. In release 1.1 the bits of
 slots from the posted tail on stay set until an issue that moves the tail
 clears them, scans never clear bits, and the head stops at the posted tail.
-Such a completion finds its bit set and is counted as a duplicate. Once the
-posted tail has passed the slot 256 on, because that slot has been issued or
-opened by the issue of a later slot, the stale entry holds the same queue and
-``slot[7:0]`` as an entry of that slot, and the completion is taken as that
-slot's. ``+test=errors`` checks the first case, and ``+test=stale_issued``
-and ``+test=stale_opened``, listed misses outside sign-off's list, the others
-(design review S1). This part of the fault is open in release 1.1: run
-stale_mend_01 kept each buffer's lap and each queue's head in flops, which
-took the slice to 81.1% of its outline fixed at RTL freeze.
+Such a completion finds its bit set and is counted as a duplicate
+(``+test=errors``). Release 1.1's slice keeps no state that tells the stale
+entry from an entry of the slot 256 on once the posted tail has passed that
+slot. The RTL after release 1.1 does (Alpamayo-TXC specification, Stale map
+entries; design review S1 and T1 to T8), and it has not been laid out as a
+release.
 
 Slice rate
 ----------
@@ -85,10 +82,9 @@ levels, in ``make signoff`` and with ``--release``, and every own script of
 ``make signoff`` passed. The slice reads setup +24.6 ps at SS, hold +18.9 ps
 at FF and IR drop 0.31%, the top setup +20.3 ps at SS, hold +4.18 ps at FF
 and IR drop 1.24%. Core-clock skew is 84.3 ps at SS and 87.9 ps at FF, and
-hold buffers take 9.46% of the top's cell area. The stale map entries of
-Alpamayo-TXC verification (``+test=stale_issued`` and
-``+test=stale_opened``) are an open fault of this release, listed in
-``signoff/pending``.
+hold buffers take 9.46% of the top's cell area. The release's slice fails
+``+test=stale_issued`` and ``+test=stale_opened``, which the later RTL
+passes.
 
 The ECO of release 1.0's top
 ----------------------------

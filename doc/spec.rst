@@ -160,7 +160,8 @@ Slice units
        records leave.
    * - buffer map
      - Binds each of the slice's 1,024 buffer IDs to a local queue and the
-       low eight bits of a slot.
+       low eight bits of a slot (a live entry), or marks a buffer whose slot
+       the head has passed as stale.
    * - reorder bitmaps
      - One bit for each slot of each queue's 256-slot window, interleaved by
        slot over four banks and updated by read-modify-write. A bit is set
@@ -168,7 +169,13 @@ Slice units
        or beyond the posted tail. An issue that moves the tail clears the
        bits of the slots that it adds to the window's issued part.
    * - queue-state
-     - The head and the posted tail of each queue.
+     - The head, the posted tail and the gap window of each queue, and the
+       lap bits of eight buffers a row.
+   * - lap write queue
+     - Eight rows of lap bits on their way to the queue-state.
+   * - sweep
+     - The reordered flag of each queue, the passed list, and the rounds
+       that mark stale entries (Stale map entries below).
    * - scan requests
      - One bit per local queue, set by an accepted completion and cleared
        when the queue's scan starts. Requests that arrive while a queue waits
@@ -207,18 +214,21 @@ the read edge.
      - buffer map read
      -
    * - E4
-     - entry checked (valid, same local queue)
-     - entry checked (must be invalid)
+     - entry checked (live or stale, same local queue), passed list looked
+       up
+     - entry checked (must be free)
      -
    * - E5
-     - bitmap bank ``slot[1:0]`` read, row = local queue
-     - queue-state read (head and tail)
+     - bitmap bank ``slot[1:0]`` read, row = local queue; for a listed
+       queue also queue-state row ``buffer[9:3]`` (lap bits)
+     - queue-state read (head, tail and gap window)
      -
    * - E6
-     - duplicate check on bit ``slot[7:2]``, bit set and map entry
-       invalidated under the bit mask, scan request set
-     - window check, then map entry and posted tail written under the bit
-       mask, with the bits from the stored tail up to the slot cleared
+     - duplicate check on bit ``slot[7:2]`` and on the lap bit, bit set and
+       map entry freed under the bit mask, scan request set
+     - window check, then map entry, posted tail and gap window written
+       under the bit mask, with the bits from the stored tail up to the slot
+       cleared; lap bit queued, reordered flag set or cleared
      -
    * - E7
      -
@@ -233,30 +243,31 @@ the read edge.
    * - E9
      -
      -
-     - first clear bit found, count formed and limited to the room
+     - first clear bit found, count formed and limited to the room, passed
+       slots listed or the scan held
    * - E10
      -
      -
      - head written, event registered
 
-A completion takes its slot from its map entry and does not read the
-queue-state. A completion whose entry is valid for its queue invalidates the
-entry at E6, whether its bit was clear or already set. An issue is accepted
-only if its map entry is invalid and ``(slot - head) mod 65536 < 256``. It
-then writes the entry ``{valid, local queue, slot[7:0]}`` and possibly the
-tail. Neither a dropped issue nor a completion of an unknown buffer or with a
-queue mismatch writes anything. The pending count is the posted tail less the
-head and is not stored, so issues write only the tail and the scanner writes
-only the head.
+A map entry is live when bit 15 is set, ``{1, local queue, slot[7:0]}``,
+stale when bit 15 is clear and bit 0 set, with the local queue in bits 14:8,
+and free when both are clear. A completion takes its slot from its map entry.
+A completion whose entry is live for its queue frees the entry at E6, by
+clearing bits 15 and 0, whether its bit was clear or already set. A completion
+whose entry is stale for its queue is a duplicate and frees the entry. An issue
+is accepted only if its map entry is free and ``(slot - head) mod 65536 <
+256``. It then writes the entry ``{1, local queue, slot[7:0]}`` and possibly
+the tail. Neither a dropped issue nor a completion of an unknown buffer or
+with a queue mismatch writes the map. The pending count is the posted tail
+less the head and is not stored, so issues write only the tail and the gap
+window, and the scanner writes only the head.
 
 The bits of slots not yet issued read as set. A completion whose entry names a
-slot that the head has passed, which only a second buffer issued on one slot
-leaves behind, therefore finds its bit set and is a duplicate. Once the
-posted tail has passed the slot one window on, because that slot has been
-issued or opened by the issue of a later slot, its bit is clear and the
-stale entry holds the same queue and ``slot[7:0]`` as an entry of that slot,
-so the slice takes such a completion as the new slot's. This is an open
-fault (Alpamayo-TXC verification, Stale map entries).
+slot that the head has passed therefore finds its bit set and is a duplicate,
+until the posted tail passes the slot one window on. Only a second buffer
+issued on one slot leaves such an entry, and Stale map entries below gives how
+the slice tells it from an entry of the next window.
 
 Two records leave the input queue together only when they name different map
 macros, so each stage holds at most one record of each map macro. Every map
@@ -269,6 +280,71 @@ through the macro's bit mask and changes only its own bits. Every read takes
 the newest value of its bits from any write still in flight, so the design
 never depends on the macro's behaviour when a row is read and written on the
 same edge.
+
+Stale map entries
+~~~~~~~~~~~~~~~~~
+
+A slot gets a second buffer only from an issue behind the posted tail that
+fills no gap. Each queue-state row keeps a 24-bit gap window in bits 63:40,
+whose bit ``i`` is set while slot ``tail - 1 - i`` has been opened by a later
+issue and not issued itself. An accepted issue that moves the tail shifts the
+window by the move and sets the bits of the slots that it opens. An accepted
+issue behind the tail clears its bit if that bit is set, and otherwise sets
+its queue's reordered flag, which also covers a fill more than 24 slots behind
+the tail. An accepted issue that finds its queue empty (head equal to the
+posted tail) clears the flag. The workload and the bench's other runs never
+set it.
+
+Each buffer's lap bit is bit 8 of the slot of its last accepted issue. It is
+kept in bits 39:32 of queue-state row ``buffer[9:3]``, bit ``buffer[2:0]``. The
+accepted issue's lap bit is registered and then joins the lap write queue,
+eight rows deep, which merges the bits of one row and writes a row under the
+bit mask on a cycle when no scan at E9 can write the head and no issue is at
+E5. A completion or a sweep read of a row whose bits are still queued waits
+until they are written, so no read needs the queue's bits. Issues wait at E4
+while six rows are pending.
+
+The passed list holds four entries ``{queue, low, mark, high}`` of 9-bit slot
+positions, at most one for each queue. A scan of a reordered queue, or of one
+already listed, that moves the head from ``H`` to ``H'`` sets its entry's high
+to ``H'``, or takes a free entry ``{H, H, H'}``. The slots in ``[low, high)``
+have been passed. The scan is held, with no head write and no event, if
+``H'`` would lie more than 256 slots past low, or if no entry is free. A held
+queue is scanned again when the sweep round ends, or at once if it was held
+in the round's last cycle. While a queue waits for a free entry, no entry
+grows, so each is freed within two rounds, and the queues that waited in a
+round take the entries freed at its end before queues that come later.
+
+A completion whose live entry belongs to a listed queue reads its lap bit from
+the queue-state at E5, so it shares that cycle with no issue and no other such
+completion. If its ``slot[7:0]`` lies in the entry's ``[low, high)``, the
+passed slot of that index has lap ``low[8] ^ (slot[7:0] < low[7:0])``, and the
+completion is a duplicate when its lap bit equals that lap.
+
+The sweep runs rounds while the list holds entries. A round sets each entry's
+mark to its high and visits the 256 rows of the two map macros. It reads a row
+on a cycle when no record at the input queue's head names that macro, and, if
+an entry of the row is live, listed and inside its queue's ``[low, high)``,
+reads the row's lap bits when no record reads the queue-state. It then marks
+stale each such entry whose lap bit equals the passed lap, writing when no
+record is at E5 on that macro. An entry that a record writes at or after the
+sweep's read is left alone, and a mark that lands while a record holds the
+entry at E3 or E4 is laid over that record's copy. After 16 cycles waiting for
+a port the sweep holds the records until it has the port. Two cycles after
+the round's last row, each entry's low takes its mark, and an entry whose low
+reaches its high is freed.
+
+The rules hold for these reasons. The flag is set before a slot with two
+buffers can be passed, and while it is set every slot that the head passes is
+listed. A live entry of a passed slot is stale. While its index is listed, its
+completion is a duplicate by its lap bit, an entry of the next window has the
+other lap bit, and one two windows on cannot be issued, because the head stays
+within 256 slots of low. An index leaves the list only at the end of a round
+that began after it was listed, and that round marked every such entry. The
+flag is cleared only when the queue is empty, when all its stale entries are
+marked or listed. The rounds end in bounded time, so no queue is held for
+good; a held queue waits at most two rounds, each at least 512 cycles (two
+a map row) and longer when records take the ports.
 
 Hazards
 ~~~~~~~

@@ -17,7 +17,10 @@ Runs
 
 Each run is one plusargs entry of ``design.json`` (and of
 ``designs/txc_slice.json``). A run passes when its last line is
-``BENCH PASS``. The watchdog is 40 us of simulated time (80 us for
+``BENCH PASS``. ``+then=`` names further tests, separated by commas, that
+the run performs after its first, each after a core reset and from the
+run's first random state, so that sign-off's twelve runs hold every test.
+The watchdog is 40 us of simulated time for each test of a run (80 us for
 ``review`` and ``latency``, 60 us for ``errors``), scaled with the core
 period when a run slows the core clock.
 
@@ -29,9 +32,11 @@ period when a run slows the core clock.
      - covers
    * - ``+test=workload``
      - sustained workload on queues 16k, the throughput figure
-   * - ``+test=latency``
+   * - ``+test=latency +then=bist,stale_lap_latency``
      - reclaim latency bound, and the double-scan cases on a queue taken past
-       slot 16384
+       slot 16384; March C- without a planted fault; the reclaim latency of
+       a queue issued and completed on every cycle from head 0, the first
+       slot of a lap
    * - ``+test=random +seed=7``
      - random traffic on 64 random queues
    * - ``+test=resets +seed=3``
@@ -41,19 +46,21 @@ period when a run slows the core clock.
    * - ``+test=resets +seed=4 +period_ns=32``
      - the same with the core clock slowed to 32 ns, so that the core-busy
        part of the register-reset hold-off acts on its own
-   * - ``+test=errors``
+   * - ``+test=errors +then=registers,stale_lane_reissue``
      - records that must be dropped and counted, and a completion of a slot
-       that the head has passed
+       that the head has passed; every register, slow hosts; a reissue and
+       an accepted issue in one pair at the single slice's lanes
    * - ``+test=backpressure +seed=5``
      - update-stream backpressure and merge fairness
-   * - ``+test=registers``
-     - every register, slow hosts
-   * - ``+test=bist`` and two runs with ``+mbist_fault``
-     - March C- without and with a planted memory fault
+   * - ``+test=bist`` with ``+mbist_fault``, two runs
+     - March C- with a planted memory fault
    * - ``+test=review``
      - the directed cases of the design review, a slice fed two records a
        cycle and every slice of the top at the credit bound, all four ports
        sending to one slice
+   * - ``+test=stale_issued``, ``+test=stale_opened``
+     - a completion of a slot that the head has passed, once the slot 256 on
+       has been issued or opened as a gap (Stale map entries)
 
 Two checks run in every test. ``reg_ack`` and ``reg_rdata`` may change only
 at a rising edge of ``reg_clk``, which the bench checks by sampling
@@ -180,22 +187,60 @@ first, and after the head has passed slot 0 completes the second, then
 issues and completes slots 1 to 255. The second completion must be a
 duplicate and the head must stop at 256, and it is.
 
-Two runs outside sign-off's list check the same stale completion once the
-posted tail has passed the slot 256 on. ``+test=stale_issued`` issues that
-slot on another buffer before the stale completion, and ``+test=stale_opened``
-issues the slot 257 on instead, which opens slot 256 as a gap. In both the
-stale completion must be a duplicate and the head must stop at 256. The slice
-meets neither: the stale entry holds the same queue and ``slot[7:0]`` as an
-entry of slot 256, whose bit is clear, so the slice takes the stale
-completion as slot 256's, and the head passes slot 256 before its completion
-or without its issue. Both runs are listed misses, run by
-``make bench-stale``, which fails.
+Two runs check the same stale completion once the posted tail has passed
+the slot 256 on. ``+test=stale_issued`` issues that slot on another buffer
+before the stale completion, and ``+test=stale_opened`` issues the slot 257
+on instead, which opens slot 256 as a gap. In both the stale completion must
+be a duplicate and the head must stop at 256 until that slot completes, and
+it does (Alpamayo-TXC specification, Stale map entries).
 
-A slice that tells the two apart needs the lap of each buffer's slot and the
-head of each queue at its completions, which read neither the map beyond
-``slot[7:0]`` nor the queue-state. Run stale_mend_01 (runs/stale_mend_01.rst)
-kept them in flops: 1,784 um\ :sup:`2` of cells, which took the slice to 81.1%
-of the outline fixed at RTL freeze, where placement failed.
+Two further tests hold the slice to faults of an earlier form of the mend,
+which kept the lap bits in flops and held a queue at the first slot of each
+window, and both pass. ``stale_lane_reissue`` gives the single
+slice, with its input queue empty, one pair whose lane 0 is a reissue of a
+valid buffer and whose lane 1 an accepted issue of another buffer on slot 0
+of a second queue. That buffer was last issued on slot 256 of a first
+queue. Its completion must then be accepted, with the second queue's head
+taken to 1, and the counters must show one reissue, one issue and one
+completion accepted. A mend that writes the lap of the lane 0 record
+counts the completion as a duplicate. ``stale_lap_latency`` issues and
+completes slots 0 to 199 of queue 709 on port 1, one record a cycle, with
+``COAL_COUNT`` 1 and ``COAL_TIMER`` 50. Every slot must be passed by an
+update within 66 cycles of its completion, the 16 of the reclaim bound and
+the timer, and the last update must carry head 200. On the slice of run
+stale_mend_01, the first update of the queue came 681 cycles after the
+completion of slot 0, and 190 of the 200 slots were passed late.
+Both tests fail on that form (run stale_mend_02).
+
+Second buffers on one slot
+--------------------------
+
+``+test=doubles`` drives 31 reordered queues (13 in slice 4, 9 each in
+slices 1 and 6) and ordered queues in the other slices. About one issue in
+eight puts a second or third buffer on an issued slot of the same port, and
+those buffers complete first, within 8 slots after the head passes, more than
+256, 512 or 1,000 slots after it, or never; some pairs of issues arrive in
+falling order, and some issues jump to the window's far end and leave gaps
+that are filled later. The model predicts every outcome, the counters are
+checked at the end, a completed head slot may wait at most 8,000 cycles, and
+every head must reach its last issued slot within 3,000 cycles of the last
+completion.
+
+The run is a listed miss, outside sign-off's list and run by ``make
+bench-doubles``, which fails. Slice 4 holds more reordered queues than the
+passed list has entries, so queues wait for entries and for the sweep
+rounds (Alpamayo-TXC specification, Stale map entries). With both bounds
+raised in a copy outside the repository, seed 1 passed: every head reached
+its last slot 6,749 cycles after the last completion, and a completed head
+slot waited at most 10,096 cycles. On the slice with the lap bits in flops
+the same test passed with its own bounds and caught the RTL of release 1.1
+and the removed flag. It missed a lookup that never hits, a sweep that never
+marks and a low that moves at the round's start, which ``+test=stale_issued``
+catches for the last two.
+
+The pipeline model's counterexamples 15 to 21 (Alpamayo-TXC models) have no
+directed test of their own; the stale runs and ``+test=doubles`` reach the
+cases they name without the exact timing.
 
 Mutant survivors
 ----------------

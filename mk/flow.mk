@@ -120,6 +120,6 @@ endef
 
 check-floorplan-bad:
 	@mkdir -p $(FLOW)
-	$(call check_floorplan_bad,txc_slice,,scan: utilization: keep-out: orientation: "pins: .* edge" "pins: .* on M7" routing:)
+	$(call check_floorplan_bad,txc_slice,,scan: outline: utilization: keep-out: orientation: "pins: .* edge" "pins: .* on M7" routing:)
 	$(call check_floorplan_bad,txc_top,tests/cases/txc_slice_outline.lef,strip: utilization: orientation:)
 	@echo "check-floorplan-bad: every planted fault was found"

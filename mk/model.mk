@@ -10,16 +10,29 @@ PIPELINE_QUEUES := -e 's/^  QUEUES: .*/  QUEUES: 2;/' -e 's/^  WINDOW: .*/  WIND
   -e 's/^  MODULUS: .*/  MODULUS: 4;/' -e 's/^  BANKS: .*/  BANKS: 2;/' -e 's/^  SCAN_WIDTH: .*/  SCAN_WIDTH: 1;/' \
   -e 's/^  FAULTY_ISSUES: .*/  FAULTY_ISSUES: false;/' -e 's/^  EVENT_BACKPRESSURE: .*/  EVENT_BACKPRESSURE: false;/'
 
+# third pipeline configuration: slots issued on a second buffer, over four laps of a two-slot window, and
+# a sweep of three rows
+PIPELINE_LAPS := -e 's/^  WINDOW: .*/  WINDOW: 2;/' -e 's/^  MODULUS: .*/  MODULUS: 8;/' -e 's/^  GAPS: .*/  GAPS: 2;/' \
+  -e 's/^  SWEEP_ROWS: .*/  SWEEP_ROWS: 3;/' -e 's/^  FAULTY_ISSUES: .*/  FAULTY_ISSUES: false;/' \
+  -e 's/^  SECOND_ISSUES: .*/  SECOND_ISSUES: true;/' -e 's/^  EVENT_BACKPRESSURE: .*/  EVENT_BACKPRESSURE: false;/'
+
+# a copy missing its mark shows first with a one-slot scan and a one-row sweep
+LAPS_MARK_HELD_COPIES := -e 's/^  SCAN_WIDTH: .*/  SCAN_WIDTH: 1;/' -e 's/^  SWEEP_ROWS: .*/  SWEEP_ROWS: 1;/'
+
 PROTOCOL_FAULTS := HOLD_COMPLETION TAIL_FURTHEST REUSE_ON_SAME_PORT
+LAP_FAULTS := FLAG_BEHIND_TAIL LIST_AT_COMPLETION SKIP_WRITTEN LOW_AT_ROUND_END HOLD_AT_SPAN MARK_HELD_COPIES \
+  RELEASE_HELD_SCAN
 PIPELINE_FAULTS := WAIT_SAME_BUFFER TAIL_FURTHEST OPEN_WITH_TAIL ISSUE_ALONE ISSUE_BLOCK MERGE_AT_READ_EDGE \
-  DROP_COPY_ON_ISSUE REQUEST_STAYS_AT_START HEAD_AT_TAIL SCAN_AFTER_WRITEBACK SCAN_AGAIN_AT_WIDTH
+  DROP_COPY_ON_ISSUE REQUEST_STAYS_AT_START HEAD_AT_TAIL SCAN_AFTER_WRITEBACK SCAN_AGAIN_AT_WIDTH $(LAP_FAULTS)
 
 # SCHEME_1V1 false is release 1.0's front end
 REGISTER_FAULTS := SCHEME_1V1 LINK_OFF_REGISTER_RESET START_AFTER_HOLD_OFF START_AFTER_LINK \
   HOST_HALF_OFF_CORE_RESET REQUEST_WHILE_WAITING HELD_COMMAND ACK_UNTIL_RELEASE RDATA_WITH_ACK
 
-# the register model proves progress by its liveness property, which also covers deadlock
-register_flags = case $(1) in register*) echo --deadlock-detection off ;; esac
+# The register model proves progress by its liveness property, which also covers deadlock. The third
+# pipeline configuration does not finish in the time limit, so its normal run stops at LAPS_BOUND cycles.
+LAPS_BOUND := 50
+register_flags = case $(1) in register*) echo --deadlock-detection off ;; pipeline_laps) echo --bound $(LAPS_BOUND) ;; esac
 
 # generate, compile and run one verifier; status 0 no error, 1 error found, 124 time-out
 define verify
@@ -42,9 +55,10 @@ model: model-tools
 	@cp murphi/txc_protocol.m $(MODEL)/protocol.m
 	@cp murphi/txc_pipeline.m $(MODEL)/pipeline.m
 	@sed $(PIPELINE_QUEUES) murphi/txc_pipeline.m > $(MODEL)/pipeline_queues.m
+	@sed $(PIPELINE_LAPS) murphi/txc_pipeline.m > $(MODEL)/pipeline_laps.m
 	@cp murphi/txc_register.m $(MODEL)/register.m
 	@failed=0; \
-	for name in protocol pipeline pipeline_queues register; do \
+	for name in protocol pipeline pipeline_queues pipeline_laps register; do \
 	  flags=$$($(call register_flags,$$name)); \
 	  ( $(call verify,$$name,$(MODEL_THREADS),$$flags) ); status=$$?; \
 	  case $$status in \
@@ -59,15 +73,19 @@ model: model-tools
 	done; \
 	exit $$failed
 
-# each run leaves out one rule and must end with a counterexample
+# Each run leaves out one rule and must end with a counterexample. The rules of the mend run in the third
+# configuration.
 model-faults: model-tools
 	@mkdir -p $(MODEL)
 	@for rule in $(PROTOCOL_FAULTS); do \
 	  sed "s/^  $$rule: true;/  $$rule: false;/" murphi/txc_protocol.m > $(MODEL)/protocol_without_$$rule.m; \
 	done
-	@for rule in $(PIPELINE_FAULTS); do \
+	@for rule in $(filter-out $(LAP_FAULTS),$(PIPELINE_FAULTS)); do \
 	  sed "s/^  $$rule: true;/  $$rule: false;/" murphi/txc_pipeline.m > $(MODEL)/pipeline_without_$$rule.m; \
 	done
+	@$(foreach rule,$(filter $(LAP_FAULTS),$(PIPELINE_FAULTS)),sed $(PIPELINE_LAPS) $(LAPS_$(rule)) \
+	  -e 's/^  $(rule): true;/  $(rule): false;/' \
+	  murphi/txc_pipeline.m > $(MODEL)/pipeline_without_$(rule).m;)
 	@for rule in $(REGISTER_FAULTS); do \
 	  sed "s/^  $$rule: true;/  $$rule: false;/" murphi/txc_register.m > $(MODEL)/register_without_$$rule.m; \
 	done

@@ -7,6 +7,8 @@ rtl/slice_lookup.sv
 rtl/slice_retire.sv
 rtl/slice_scan_scheduler.sv
 rtl/slice_scanner.sv
+rtl/slice_lap_queue.sv
+rtl/slice_sweep.sv
 rtl/slice_counters.sv
 rtl/slice_bist.sv
 rtl/txc_slice.sv

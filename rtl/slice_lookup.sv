@@ -29,11 +29,19 @@ module slice_lookup (
   output logic [1:0][15:0] e4_slot,
   output logic [1:0][15:0] e4_entry,
   output logic [1:0]       e4_wait,
-  input  logic [1:0]       advance
+  input  logic [1:0]       advance,
+
+  input  logic             hold,
+  input  logic [1:0]       mark_write,
+  input  logic [6:0]       mark_row,
+  input  logic [3:0]       mark_entries
 );
 
-  // map entry: {valid, local queue, slot[7:0]}, four to a row; macro buffer[0], row buffer[9:3], entry buffer[2:1]
+  // map entry: {live, local queue, slot[7:0]}, four to a row; macro buffer[0], row buffer[9:3], entry buffer[2:1]
   logic [1:0]       landed;
+  logic [1:0]       marked;
+  logic [6:0]       marked_row;
+  logic [3:0]       marked_entries;
   logic [1:0][6:0]  landed_row;
   logic [1:0][1:0]  landed_index;
   logic [1:0][15:0] landed_entry;
@@ -73,11 +81,31 @@ module slice_lookup (
     landed_entry <= map_write_entry;
   end
 
+  // sweep marks that the macros captured at the last edge, laid over the copies held at e3 and e4
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      marked <= '0;
+    end else begin
+      marked <= mark_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    marked_row <= mark_row;
+    marked_entries <= mark_entries;
+  end
+
+  function automatic logic [15:0] with_mark(input logic [15:0] value, input logic [9:0] buffer);
+    logic hit;
+    hit = marked[buffer[0]] & (marked_row == buffer[9:3]) & marked_entries[buffer[2:1]];
+    with_mark = hit ? {1'b0, value[14:1], 1'b1} : value;
+  endfunction
+
   // e3 grant: in order, the two records on different map macros
   assign e4_stuck = |(e4_valid & ~advance);
   assign e3_free = ~|e3_valid | ~e4_stuck;
   assign e3_move = |e3_valid & ~e4_stuck;
-  assign take[0] = enable & head_valid[0] & e3_free;
+  assign take[0] = enable & ~hold & head_valid[0] & e3_free;
   assign take[1] = take[0] & head_valid[1] & (head_buffer[1][0] != head_buffer[0][0]);
 
   for (genvar macro = 0; macro < 2; macro++) begin : g_map_read
@@ -115,7 +143,8 @@ module slice_lookup (
     assign read_row = map_data[macro];
     assign read_entry[lane] = read_row[16 * e3_buffer[lane][2:1] +: 16];
     assign e3_hit[lane] = landed[macro] & (landed_row[macro] == e3_buffer[lane][9:3]) & (landed_index[macro] == e3_buffer[lane][2:1]);
-    assign e3_entry[lane] = e3_hit[lane] ? landed_entry[macro] : (e3_held[lane] ? e3_saved[lane] : read_entry[lane]);
+    assign e3_entry[lane] = with_mark(e3_hit[lane] ? landed_entry[macro] : (e3_held[lane] ? e3_saved[lane] : read_entry[lane]),
+                                      e3_buffer[lane]);
 
     // records of the same buffer ahead: e5 writes land at the coming edge, e4 ones a cycle later
     assign behind_e5[lane] = (e5_valid[0] & (e5_buffer[0] == e3_buffer[lane])) | (e5_valid[1] & (e5_buffer[1] == e3_buffer[lane]));
@@ -153,7 +182,8 @@ module slice_lookup (
     logic macro;
 
     assign macro = e4_buffer[lane][0];
-    assign e4_entry[lane] = (e4_forward[lane] & landed[macro]) ? landed_entry[macro] : e4_stored[lane];
+    assign e4_entry[lane] = with_mark((e4_forward[lane] & landed[macro]) ? landed_entry[macro] : e4_stored[lane],
+                                      e4_buffer[lane]);
   end
 
 endmodule

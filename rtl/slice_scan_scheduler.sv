@@ -6,6 +6,7 @@ module slice_scan_scheduler (
   input  logic [1:0][6:0] request_queue,
   input  logic            again_valid,
   input  logic [6:0]      again_queue,
+  input  logic [127:0]    release_queues,
 
   input  logic            gather_idle,
   input  logic            busy_valid,
@@ -71,7 +72,7 @@ module slice_scan_scheduler (
         excluded[scan_queue[stage]] = 1'b1;
       end
     end
-    arriving = '0;
+    arriving = release_queues;
     for (int lane = 0; lane < 2; lane++) begin
       if (request[lane]) begin
         arriving[request_queue[lane]] = 1'b1;

@@ -17,6 +17,7 @@ module slice_scanner #(
   input  logic [3:0][6:0]  bank_read_row,
   input  logic             state_read,
   input  logic [6:0]       state_read_row,
+  input  logic             sweep_state_read,
   output logic [3:0]       gather_read,
   output logic             gather_state_read,
   output logic [6:0]       gather_row,
@@ -34,6 +35,7 @@ module slice_scanner #(
 
   output logic [6:0]       write_queue,
   output logic             head_write,
+  output logic             head_planned,
   output logic [15:0]      head_value,
 
   output logic             again_valid,
@@ -42,7 +44,14 @@ module slice_scanner #(
   output logic             done_valid,
   output logic [6:0]       done_queue,
   output logic [15:0]      done_head,
-  output logic [8:0]       done_count
+  output logic [8:0]       done_count,
+
+  output logic             listed_valid,
+  output logic [6:0]       listed_queue,
+  output logic [8:0]       listed_from,
+  output logic [8:0]       listed_to,
+  input  logic             listed_hold,
+  input  logic             listed_again
 );
 
   localparam int WINDOW = 256;
@@ -140,7 +149,7 @@ module slice_scanner #(
   assign wanted = {4{start_valid | resident}} & (start_valid ? 4'hf : missing);
   assign wanted_state = start_valid | (resident & missing_state);
   assign gather_read = wanted & ~bank_read;
-  assign gather_state_read = wanted_state & ~state_read;
+  assign gather_state_read = wanted_state & ~state_read & ~sweep_state_read;
 
   for (genvar b = 0; b < 4; b++) begin : g_shared
     assign shared[b] = wanted[b] & bank_read[b] & (bank_read_row[b] == gather_row);
@@ -241,11 +250,14 @@ module slice_scanner #(
   // e8: a scan that moves the head writes the queue-state at its e9, so no issue reads in this cycle
   assign issue_block = e8_valid & e8_window[0] & (e8_room != '0);
 
+  // a scan whose head can move at e9, known a cycle early, so the queue-state port is chosen from a register
   always_ff @(posedge clk) begin
     if (rst) begin
       e9_valid <= 1'b0;
+      head_planned <= 1'b0;
     end else begin
       e9_valid <= e8_valid;
+      head_planned <= issue_block;
     end
   end
 
@@ -256,14 +268,19 @@ module slice_scanner #(
     e9_ones <= leading_ones(WINDOW'(e8_window));
   end
 
-  // e9: new head
+  // e9: new head, unless the passed slots cannot be listed yet; the queue then waits for the sweep
   assign count = (e9_ones < e9_room) ? e9_ones : e9_room;
-  assign reclaim = e9_valid & (count != '0);
+  assign listed_valid = e9_valid & (count != '0);
+  assign reclaim = listed_valid & ~listed_hold;
 
   assign write_queue = e9_queue;
   assign head_write = reclaim;
   assign head_value = e9_head + 16'(count);
-  assign again_valid = e9_valid & (count == 9'(SCAN_WIDTH));
+  assign again_valid = (e9_valid & (count == 9'(SCAN_WIDTH)) & ~listed_hold) | listed_again;
+
+  assign listed_queue = e9_queue;
+  assign listed_from = e9_head[8:0];
+  assign listed_to = head_value[8:0];
   assign again_queue = e9_queue;
 
   // a queue is not gathered again until its head is written

@@ -85,6 +85,8 @@ module txc_slice
   logic             tail_write;
   logic [6:0]       tail_row;
   logic [15:0]      tail_value;
+  logic             gaps_write;
+  logic [23:0]      gaps_value;
   logic             open_valid;
   logic [6:0]       open_queue;
   logic [7:0]       open_base;
@@ -109,6 +111,7 @@ module txc_slice
 
   logic [6:0]       write_queue;
   logic             head_write;
+  logic             head_planned;
   logic [15:0]      head_value;
   logic             again_valid;
   logic [6:0]       again_queue;
@@ -119,6 +122,40 @@ module txc_slice
 
   logic [1:0]       outcome_valid;
   logic [1:0][2:0]  outcome;
+
+  logic             lap_full;
+  logic             lap_push;
+  logic [9:0]       lap_buffer;
+  logic             lap_value;
+  logic             lap_write;
+  logic [6:0]       lap_row;
+  logic [7:0]       lap_mask;
+  logic [7:0]       lap_values;
+  logic [2:0]       lap_pending;
+  logic [1:0]       look_listed;
+  logic             sweep_state_read;
+  logic             flag_set;
+  logic             flag_clear;
+  logic [6:0]       flag_queue;
+  logic [1:0]       look_hit;
+  logic [1:0]       look_lap;
+  logic             listed_valid;
+  logic [6:0]       listed_queue;
+  logic [8:0]       listed_from;
+  logic [8:0]       listed_to;
+  logic             listed_hold;
+  logic             listed_again;
+  logic [127:0]     release_queues;
+  logic [1:0]       sweep_map_read;
+  logic [1:0]       mark_write;
+  logic [6:0]       sweep_row;
+  logic [3:0]       mark_entries;
+  logic             sweep_stall;
+  logic [1:0]       map_port_read;
+  logic [1:0][6:0]  map_port_read_row;
+  logic [1:0]       record_map_read;
+  logic [1:0]       record_map_write;
+  logic             issue_e5;
 
   logic             macro_bist;
   logic             macro_bist_write;
@@ -205,7 +242,11 @@ module txc_slice
     .e4_slot         (e4_slot),
     .e4_entry        (e4_entry),
     .e4_wait         (e4_wait),
-    .advance         (advance)
+    .advance         (advance),
+    .hold            (sweep_stall),
+    .mark_write      (mark_write),
+    .mark_row        (sweep_row),
+    .mark_entries    (mark_entries)
   );
 
   slice_retire u_retire (
@@ -219,14 +260,20 @@ module txc_slice
     .e4_entry        (e4_entry),
     .e4_wait         (e4_wait),
     .advance         (advance),
-    .record_block    (record_block),
+    .record_block    (record_block | sweep_stall),
     .issue_block     (issue_block),
+    .lap_full        (lap_full),
+    .look_listed     (look_listed),
+    .look_hit        (look_hit),
+    .look_lap        (look_lap),
+    .lap_pending     (lap_pending[1:0]),
+    .laps            (state_data[39:32]),
     .bank_read       (bank_read),
     .bank_read_row   (bank_read_row),
     .bank_data       (bank_data),
     .state_read      (state_read),
     .state_read_row  (state_read_row),
-    .state_data      (state_data[31:0]),
+    .state_data      ({state_data[63:40], state_data[31:0]}),
     .done_valid      (done_valid),
     .done_queue      (done_queue),
     .done_head       (done_head),
@@ -236,6 +283,8 @@ module txc_slice
     .tail_write      (tail_write),
     .tail_row        (tail_row),
     .tail_value      (tail_value),
+    .gaps_write      (gaps_write),
+    .gaps_value      (gaps_value),
     .open_valid      (open_valid),
     .open_queue      (open_queue),
     .open_base       (open_base),
@@ -246,8 +295,15 @@ module txc_slice
     .map_write_row   (map_write_row),
     .map_write_index (map_write_index),
     .map_write_entry (map_write_entry),
+    .lap_push        (lap_push),
+    .lap_buffer      (lap_buffer),
+    .lap_value       (lap_value),
+    .flag_set        (flag_set),
+    .flag_clear      (flag_clear),
+    .flag_queue      (flag_queue),
     .e5_valid        (e5_valid),
     .e5_buffer       (e5_buffer),
+    .issue_e5        (issue_e5),
     .request         (request),
     .request_queue   (request_queue),
     .outcome_valid   (outcome_valid),
@@ -255,19 +311,20 @@ module txc_slice
   );
 
   slice_scan_scheduler u_scheduler (
-    .clk           (slice_clk),
-    .rst           (rst),
-    .request       (request),
-    .request_queue (request_queue),
-    .again_valid   (again_valid),
-    .again_queue   (again_queue),
-    .gather_idle   (gather_idle),
-    .busy_valid    (busy_valid),
-    .busy_queue    (busy_queue),
-    .scan_valid    (scan_valid),
-    .scan_queue    (scan_queue),
-    .start_valid   (start_valid),
-    .start_queue   (start_queue)
+    .clk            (slice_clk),
+    .rst            (rst),
+    .request        (request),
+    .request_queue  (request_queue),
+    .again_valid    (again_valid),
+    .again_queue    (again_queue),
+    .release_queues (release_queues),
+    .gather_idle    (gather_idle),
+    .busy_valid     (busy_valid),
+    .busy_queue     (busy_queue),
+    .scan_valid     (scan_valid),
+    .scan_queue     (scan_queue),
+    .start_valid    (start_valid),
+    .start_queue    (start_queue)
   );
 
   slice_scanner #(
@@ -287,6 +344,7 @@ module txc_slice
     .bank_read_row     (bank_read_row),
     .state_read        (state_read),
     .state_read_row    (state_read_row),
+    .sweep_state_read  (sweep_state_read),
     .gather_read       (gather_read),
     .gather_state_read (gather_state_read),
     .gather_row        (gather_row),
@@ -301,13 +359,71 @@ module txc_slice
     .state_data        (state_data[31:0]),
     .write_queue       (write_queue),
     .head_write        (head_write),
+    .head_planned      (head_planned),
     .head_value        (head_value),
     .again_valid       (again_valid),
     .again_queue       (again_queue),
     .done_valid        (done_valid),
     .done_queue        (done_queue),
     .done_head         (done_head),
-    .done_count        (done_count)
+    .done_count        (done_count),
+    .listed_valid      (listed_valid),
+    .listed_queue      (listed_queue),
+    .listed_from       (listed_from),
+    .listed_to         (listed_to),
+    .listed_hold       (listed_hold),
+    .listed_again      (listed_again)
+  );
+
+  slice_sweep u_sweep (
+    .clk                (slice_clk),
+    .rst                (rst),
+    .flag_set           (flag_set),
+    .flag_clear         (flag_clear),
+    .flag_queue         (flag_queue),
+    .scan_valid         (listed_valid),
+    .scan_queue         (listed_queue),
+    .scan_from          (listed_from),
+    .scan_to            (listed_to),
+    .scan_hold          (listed_hold),
+    .scan_again         (listed_again),
+    .release_queues     (release_queues),
+    .look_queue         (e4_queue),
+    .look_index         ({e4_entry[1][7:0], e4_entry[0][7:0]}),
+    .look_listed        (look_listed),
+    .look_hit           (look_hit),
+    .look_lap           (look_lap),
+    .map_read_busy      (record_map_read & ~{2{sweep_stall}}),
+    .map_write_busy     (record_map_write | {2{clearing}}),
+    .record_write       (map_write),
+    .record_write_row   (map_write_row),
+    .record_write_index (map_write_index),
+    .map_data           (map_data),
+    .map_read           (sweep_map_read),
+    .mark_write         (mark_write),
+    .row                (sweep_row),
+    .mark_entries       (mark_entries),
+    .state_busy         (state_read),
+    .state_read         (sweep_state_read),
+    .lap_pending        (lap_pending[2]),
+    .laps               (state_data[39:32]),
+    .stall              (sweep_stall)
+  );
+
+  slice_lap_queue u_lap_queue (
+    .clk         (slice_clk),
+    .rst         (rst),
+    .push        (lap_push),
+    .push_buffer (lap_buffer),
+    .push_lap    (lap_value),
+    .full        (lap_full),
+    .port_busy   (clearing | head_planned | issue_e5),
+    .write       (lap_write),
+    .write_row   (lap_row),
+    .write_mask  (lap_mask),
+    .write_laps  (lap_values),
+    .check_row   ({sweep_row, e4_buffer[1][9:3], e4_buffer[0][9:3]}),
+    .check_pending (lap_pending)
   );
 
   assign rcl_valid = done_valid;
@@ -344,38 +460,59 @@ module txc_slice
     .read_data     ({state_data, bank_data, map_data})
   );
 
-  // buffer map ports: the memory clear, else e6 entry writes and invalidations
+  // Buffer map ports: the sweep takes a port that no record at the input queue's head or at e5 could use,
+  // so the address, data and mask are chosen from registers. The memory clear, else e6 entry writes and
+  // frees, else sweep marks, which set bit 0 and clear bit 15.
   for (genvar macro = 0; macro < 2; macro++) begin : g_map_port
-    assign map_entry_mask[macro] = map_write_entry[macro][15] ? 16'hffff : 16'h8000;
-    assign map_port_write[macro] = clearing | map_write[macro];
-    assign map_port_row[macro] = clearing ? clear_row : map_write_row[macro];
-    assign map_port_data[macro] = clearing ? '0 : {4{map_write_entry[macro]}};
-    assign map_port_mask[macro] = clearing ? '1 : 64'(map_entry_mask[macro]) << (16 * map_write_index[macro]);
+    logic [63:0] mark_mask;
+
+    for (genvar e = 0; e < 4; e++) begin : g_mark
+      assign mark_mask[16 * e +: 16] = mark_entries[e] ? 16'h8001 : 16'h0000;
+    end
+
+    assign record_map_read[macro] = (head_valid[0] & (head_buffer[0][0] == macro[0]))
+                                  | (head_valid[1] & (head_buffer[1][0] == macro[0]));
+    assign record_map_write[macro] = (e5_valid[0] & (e5_buffer[0][0] == macro[0])) | (e5_valid[1] & (e5_buffer[1][0] == macro[0]));
+    assign map_port_read[macro] = map_read[macro] | sweep_map_read[macro];
+    assign map_port_read_row[macro] = (record_map_read[macro] & ~sweep_stall) ? map_read_row[macro] : sweep_row;
+    assign map_entry_mask[macro] = map_write_entry[macro][15] ? 16'hffff : 16'h8001;
+    assign map_port_write[macro] = clearing | map_write[macro] | mark_write[macro];
+    assign map_port_row[macro] = clearing ? clear_row : (record_map_write[macro] ? map_write_row[macro] : sweep_row);
+    assign map_port_data[macro] = clearing ? '0 : (record_map_write[macro] ? {4{map_write_entry[macro]}} : {4{16'h0001}});
+    assign map_port_mask[macro] = clearing ? '1 : (record_map_write[macro] ? 64'(map_entry_mask[macro]) << (16 * map_write_index[macro])
+                                                                           : mark_mask);
   end
 
   // Bitmap bank ports: records read first and the gather takes the rest. The memory clear and sets write
-  // ones, an issue's open writes zeros, and an issue never shares a cycle with a set.
+  // ones, an issue's open writes zeros, and an issue never shares a cycle with a set, so row, data and
+  // mask follow whether an issue is at e5 and only the write enable waits for the outcome.
   for (genvar b = 0; b < 4; b++) begin : g_bank_port
     assign bank_port_read[b] = bank_read[b] | gather_read[b];
     assign bank_port_read_row[b] = bank_read[b] ? bank_read_row[b] : gather_row;
     assign bank_port_write[b] = clearing | set_write[b] | open_bank[b];
-    assign bank_port_row[b] = clearing ? clear_row : (open_bank[b] ? open_queue : set_row[b]);
-    assign bank_port_data[b] = {64{clearing | set_write[b]}};
-    assign bank_port_mask[b] = {64{clearing}} | (open_bank[b] ? open_mask[b] : '0) | (64'(set_write[b]) << set_bit[b]);
+    assign bank_port_row[b] = clearing ? clear_row : (issue_e5 ? open_queue : set_row[b]);
+    assign bank_port_data[b] = {64{clearing | ~issue_e5}};
+    assign bank_port_mask[b] = clearing ? '1 : (issue_e5 ? open_mask[b] : 64'(1) << set_bit[b]);
   end
 
-  // queue-state port: issues write the tail, scans the head, never in one cycle
-  assign state_port_read = state_read | gather_state_read;
-  assign state_port_read_row = state_read ? state_read_row : gather_row;
-  assign state_port_write = clearing | head_write | tail_write;
-  assign state_port_row = clearing ? clear_row : (head_write ? write_queue : tail_row);
-  assign state_port_data = clearing ? '0 : {32'b0, tail_value, head_value};
-  assign state_port_mask = {{32{clearing}}, {16{clearing | tail_write}}, {16{clearing | head_write}}};
+  // Queue-state port: records read first, then the sweep, then the gather. Row r holds {gaps, lap bits,
+  // posted tail, head}: the gaps, tail and head of queue r and the lap bits of buffers {r, 0} to {r, 7}.
+  // Scans at e9 write the head, issues at e5 the tail and gaps, never in one cycle, and the lap write
+  // queue takes a cycle with neither, so the row follows registers.
+  assign state_port_read = state_read | sweep_state_read | gather_state_read;
+  assign state_port_read_row = state_read ? state_read_row : (sweep_state_read ? sweep_row : gather_row);
+  assign state_port_write = clearing | head_write | tail_write | gaps_write | lap_write;
+  assign state_port_row = clearing ? clear_row : (head_planned ? write_queue : (issue_e5 ? tail_row : lap_row));
+  assign state_port_data = clearing ? '0 : {gaps_value, lap_values, tail_value, head_value};
+  assign state_port_mask = {{24{clearing | gaps_write}}, clearing ? 8'hff : (lap_write ? lap_mask : 8'h00),
+                            {16{clearing | tail_write}}, {16{clearing | head_write}}};
 
   always_ff @(posedge slice_clk) begin
     if (!rst) begin
-      assert (!(head_write && tail_write))
+      assert (!(head_write && (tail_write || gaps_write)))
         else $error("head of queue %0d and tail of queue %0d written in one cycle", write_queue, tail_row);
+      assert (!(head_planned && issue_e5) && !(head_write && !head_planned))
+        else $error("scan of queue %0d at e9 beside an issue of queue %0d at e5", write_queue, tail_row);
       assert (!(|(open_bank & set_write)))
         else $error("open of queue %0d and a set share a bank write port", open_queue);
     end
@@ -384,8 +521,8 @@ module txc_slice
   txc_sram u_map0 (
     .clk           (slice_clk),
     .scan_en       (scan_en),
-    .read_enable   (map_read[0]),
-    .read_address  (map_read_row[0]),
+    .read_enable   (map_port_read[0]),
+    .read_address  (map_port_read_row[0]),
     .read_data     (map_data[0]),
     .write_enable  (map_port_write[0]),
     .write_address (map_port_row[0]),
@@ -401,8 +538,8 @@ module txc_slice
   txc_sram u_map1 (
     .clk           (slice_clk),
     .scan_en       (scan_en),
-    .read_enable   (map_read[1]),
-    .read_address  (map_read_row[1]),
+    .read_enable   (map_port_read[1]),
+    .read_address  (map_port_read_row[1]),
     .read_data     (map_data[1]),
     .write_enable  (map_port_write[1]),
     .write_address (map_port_row[1]),

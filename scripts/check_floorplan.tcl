@@ -101,6 +101,16 @@ if {$scan_flops == 0} {
   fault "scan: no scan flops"
 }
 
+# the slice's outline as fixed at RTL freeze
+if {$design eq "txc_slice"} {
+  set core_width [um [expr {[$core xMax] - [$core xMin]}]]
+  set core_height [um [expr {[$core yMax] - [$core yMin]}]]
+  if {abs($core_width - $slice_pitches * 0.432) > 0.001 || abs($core_height - $slice_rows * 0.27) > 0.001} {
+    fault [format "outline: core %.3f x %.3f um, not the %.3f x %.3f um fixed at RTL freeze" $core_width $core_height \
+      [expr {$slice_pitches * 0.432}] [expr {$slice_rows * 0.27}]]
+  }
+}
+
 # starting utilization
 if {$design eq "txc_slice"} {
   set macro_area 0.0
@@ -120,11 +130,18 @@ if {$design eq "txc_slice"} {
     set utilization [expr {$cell_area / $mid_area}]
   }
 }
-puts [format "utilization %.1f%% (target %.0f%% within %.0f points)" [expr {100 * $utilization}] \
-  [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-  fault [format "utilization: %.1f%%, not within %.0f points of %.0f%%" [expr {100 * $utilization}] \
-    [expr {100 * $utilization_tolerance}] [expr {100 * $target_utilization}]]
+if {$design eq "txc_slice"} {
+  set lowest [expr {$target_utilization - $utilization_tolerance}]
+  set highest $slice_utilization_limit
+} else {
+  set lowest [expr {$target_utilization - $utilization_tolerance}]
+  set highest [expr {$target_utilization + $utilization_tolerance}]
+}
+puts [format "utilization %.1f%% (from %.0f%% to %.0f%%)" [expr {100 * $utilization}] [expr {100 * $lowest}] \
+  [expr {100 * $highest}]]
+if {$utilization < $lowest || $utilization > $highest} {
+  fault [format "utilization: %.1f%%, not from %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $lowest}] \
+    [expr {100 * $highest}]]
 }
 
 # strip outline

@@ -339,10 +339,15 @@ module txc_tb;
   int stuck_limit = 4000;
   bit stuck_reported [1024];
 
+  longint longest_wait = 0;
+
   function automatic void watch_stuck();
     longint since;
     for (int q = 0; q < 1024; q++) begin
       since = model.waiting_since(q);
+      if (since >= 0 && cycle - since > longest_wait) begin
+        longest_wait = cycle - since;
+      end
       if (since >= 0 && cycle - since > stuck_limit && !stuck_reported[q]) begin
         stuck_reported[q] = 1;
         fail($sformatf("queue %0d: slot %0d completed at edge %0d, and no update has moved the head past it since", q,
@@ -459,6 +464,9 @@ module txc_tb;
     if (item.record[47:46] == 1) begin
       completion_edge[slice_of(item.record[45:36])][item.record[35:26]] = edge_number;
     end
+    if (item.intended < 0 && item.record[47:46] == 1) begin
+      shared_outcomes[outcome] = shared_outcomes.exists(outcome) ? shared_outcomes[outcome] + 1 : 1;
+    end
     if (outcome == UNPREDICTABLE) begin
       fail({"bench stimulus outside the model's reach: ", model.reason});
     end else if (item.intended >= 0 && outcome != outcome_e'(item.intended)) begin
@@ -508,11 +516,44 @@ module txc_tb;
   int          free_buffers [32][$];
   bit          want_issue [4];
 
+  // second and third buffers on issued slots, for the doubles test
+  typedef struct {
+    descriptor_t descriptor;
+    int          port;
+    int          distance;
+  } late_t;
+
+  int          generator_double_percent = 0;
+  int          generator_swap_percent = 0;
+  int          generator_jump_percent = 0;
+  bit [15:0]   fill_slots [1024][$];
+  int          fills_left = 0;
+  int          fill_queues [$];
+  int          jumps_issued = 0;
+  bit          double_queue [1024];
+  int          shared_slot [bit [25:0]];
+  late_t       late_doubles [$];
+  descriptor_t never_doubles [$];
+  int          extras_issued = 0;
+  int          thirds_issued = 0;
+  int          swaps_issued = 0;
+  int          late_sent [4] = '{0, 0, 0, 0};
+  int          shared_outcomes [outcome_e];
+
   function automatic void generator_reset();
     for (int q = 0; q < 1024; q++) begin
       next_slot[q] = 0;
       stuck_reported[q] = 0;
+      double_queue[q] = 0;
     end
+    shared_slot.delete();
+    late_doubles.delete();
+    for (int q = 0; q < 1024; q++) begin
+      fill_slots[q].delete();
+    end
+    fills_left = 0;
+    fill_queues.delete();
+    never_doubles.delete();
     for (int p = 0; p < 4; p++) begin
       outstanding[p].delete();
       want_issue[p] = 1;
@@ -535,9 +576,62 @@ module txc_tb;
     int queue;
     int pool;
     bit [9:0] buffer;
+    bit [9:0] later;
+    if (generator_double_percent > 0 && random_below(100) < generator_double_percent && make_double(p, item)) begin
+      return 1;
+    end
     for (int attempt = 0; attempt < 6; attempt++) begin
       queue = generator_queues[random_below(generator_queues.size())];
+      while (fill_queues.size() > 0 && fill_slots[fill_queues[0]].size() == 0) begin
+        void'(fill_queues.pop_front());
+      end
+      if (fill_queues.size() > 0 && random_below(2) == 0) begin
+        queue = fill_queues[0];
+      end
       pool = 4 * slice_of(10'(queue)) + p;
+
+      // slots left open by a jump, in order
+      if (fill_slots[queue].size() > 0 && free_buffers[pool].size() > 0) begin
+        buffer = 10'(free_buffers[pool].pop_front());
+        outstanding[p].push_back('{queue: 10'(queue), buffer: buffer, slot: fill_slots[queue][0]});
+        item = '{idle: 0, cycles: 0, record: issue_record(10'(queue), buffer, fill_slots[queue].pop_front()), intended: ISSUE_ACCEPTED};
+        fills_left--;
+        return 1;
+      end
+
+      // A slot near the far end of the window, the slots before it opened as gaps. A stale entry's index then
+      // names an issued or opened slot a window on, where the bank bit alone cannot tell.
+      if (generator_jump_percent > 0 && double_queue[queue] && window_room(queue) > 32 && free_buffers[pool].size() > 0
+          && fills_left < 300 && random_below(100) < generator_jump_percent) begin
+        later = 10'(window_room(queue) - 1 - random_below(8));
+        for (int k = 0; k < int'(later); k++) begin
+          fill_slots[queue].push_back(next_slot[queue] + 16'(k));
+        end
+        fills_left += int'(later);
+        fill_queues.push_back(queue);
+        buffer = 10'(free_buffers[pool].pop_front());
+        item = '{idle: 0, cycles: 0, record: issue_record(10'(queue), buffer, next_slot[queue] + 16'(later)), intended: ISSUE_ACCEPTED};
+        outstanding[p].push_back('{queue: 10'(queue), buffer: buffer, slot: next_slot[queue] + 16'(later)});
+        next_slot[queue] += 16'(later) + 1;
+        jumps_issued++;
+        return 1;
+      end
+
+      // two slots issued in falling order on one port, so that the second fills a gap
+      if (generator_swap_percent > 0 && window_room(queue) > 1 && free_buffers[pool].size() > 1
+          && random_below(100) < generator_swap_percent) begin
+        buffer = 10'(free_buffers[pool].pop_front());
+        later = 10'(free_buffers[pool].pop_front());
+        item = '{idle: 0, cycles: 0, record: issue_record(10'(queue), later, next_slot[queue] + 1), intended: ISSUE_ACCEPTED};
+        send_gap(p, random_below(4));
+        send(p, issue_record(10'(queue), buffer, next_slot[queue]), ISSUE_ACCEPTED);
+        outstanding[p].push_back('{queue: 10'(queue), buffer: later, slot: next_slot[queue] + 1});
+        outstanding[p].push_back('{queue: 10'(queue), buffer: buffer, slot: next_slot[queue]});
+        next_slot[queue] += 2;
+        swaps_issued++;
+        return 1;
+      end
+
       if (window_room(queue) > 0 && free_buffers[pool].size() > 0) begin
         buffer = 10'(free_buffers[pool].pop_front());
         item = '{idle: 0, cycles: 0, record: issue_record(10'(queue), buffer, next_slot[queue]), intended: ISSUE_ACCEPTED};
@@ -561,6 +655,75 @@ module txc_tb;
     outstanding[p].delete(index);
     free_buffers[4 * slice_of(descriptor.queue) + p].push_back(descriptor.buffer);
     item = '{idle: 0, cycles: 0, record: completion_record(descriptor.queue, descriptor.buffer), intended: COMPLETION_ACCEPTED};
+
+    // a buffer of a shared slot is accepted only if it completes first, as the model decides
+    if (shared_slot.exists({descriptor.queue, descriptor.slot})) begin
+      item.intended = -1;
+    end
+  endfunction
+
+  // Another buffer on an outstanding slot of this port, while no buffer of the slot has completed. Every buffer of
+  // the slot stays on this port, so no record on another port can complete the slot or let the head pass it first.
+  function automatic bit make_double(int p, output item_t item);
+    descriptor_t first;
+    descriptor_t extra;
+    int          pool;
+    int          buffers;
+
+    if (outstanding[p].size() == 0) begin
+      return 0;
+    end
+    first = outstanding[p][random_below(outstanding[p].size())];
+    pool = 4 * slice_of(first.queue) + p;
+    if (!double_queue[first.queue] || 16'(first.slot - model.reported[first.queue]) >= 256
+        || model.done[first.queue][first.slot[8:0]] || free_buffers[pool].size() < 24) begin
+      return 0;
+    end
+    buffers = random_below(4) == 0 ? 2 : 1;
+    for (int k = 0; k < buffers; k++) begin
+      extra = '{queue: first.queue, buffer: 10'(free_buffers[pool].pop_front()), slot: first.slot};
+      if (k == 0) begin
+        item = '{idle: 0, cycles: 0, record: issue_record(extra.queue, extra.buffer, extra.slot), intended: ISSUE_ACCEPTED};
+      end else begin
+        send(p, issue_record(extra.queue, extra.buffer, extra.slot), ISSUE_ACCEPTED);
+        thirds_issued++;
+      end
+      extras_issued++;
+      shared_slot[{first.queue, first.slot}] = 1;
+
+      // completed in the usual order, right after the head passed the slot, a window or more after it, or never
+      case (random_below(10))
+        0, 1, 2, 3: outstanding[p].push_back(extra);
+        4: late_doubles.push_back('{descriptor: extra, port: p, distance: random_below(8)});
+        5, 6: late_doubles.push_back('{descriptor: extra, port: p, distance: 257 + random_below(200)});
+        7: late_doubles.push_back('{descriptor: extra, port: p, distance: 513 + random_below(400)});
+        8: late_doubles.push_back('{descriptor: extra, port: p, distance: 1000 + random_below(300)});
+        default: never_doubles.push_back(extra);
+      endcase
+    end
+    return 1;
+  endfunction
+
+  // slots that the reported head passed more than the chosen distance ago
+  function automatic int late_band(int distance);
+    return distance > 1000 ? 3 : distance > 512 ? 2 : distance > 256 ? 1 : 0;
+  endfunction
+
+  function automatic bit send_late(int p, output item_t item);
+    descriptor_t descriptor;
+    bit [15:0]   passed;
+    foreach (late_doubles[i]) begin
+      descriptor = late_doubles[i].descriptor;
+      passed = model.reported[descriptor.queue] - descriptor.slot;
+      if (late_doubles[i].port == p && passed < 16'h8000 && int'(passed) > late_doubles[i].distance) begin
+        item = '{idle: 0, cycles: 0, record: completion_record(descriptor.queue, descriptor.buffer), intended: DUPLICATE};
+        free_buffers[4 * slice_of(descriptor.queue) + p].push_back(descriptor.buffer);
+        late_sent[late_band(late_doubles[i].distance)]++;
+        late_doubles.delete(i);
+        return 1;
+      end
+    end
+    return 0;
   endfunction
 
   // records that the design must drop and count
@@ -613,6 +776,9 @@ module txc_tb;
     bit issue_first;
     if (!generator_on || generator_queues.size() == 0) begin
       return 0;
+    end
+    if (late_doubles.size() > 0 && send_late(p, item)) begin
+      return 1;
     end
     if (generator_draining) begin
       if (outstanding[p].size() == 0) begin
@@ -2131,6 +2297,56 @@ module txc_tb;
     expect_last_head(queue, since, 256, {label, ", slots 0 to 255 and 257 complete"});
     settle(500);
     check_counters(8'b1000_0000);
+  endtask
+
+  // Queue 709 (slice 6, local queue 88) from head 0, the first slot of a lap: slots 0 to 199, each issued on its own
+  // buffer and completed right after, one record a cycle on port 1. A scan may run at every completion, so each slot
+  // must reach an update within the 16-cycle reclaim bound plus the coalescer's timer, and the head must not wait
+  // at slot 0 for the issues to stop.
+  task automatic test_stale_lap_latency();
+    int     queue = queue_of(3'd6, 7'd88);
+    int     slots = 200;
+    int     timer = 50;
+    int     bound = 16 + timer;
+    int     worst = 0;
+    int     late = 0;
+    int     latency;
+    longint since;
+    longint covered;
+
+    start_up();
+    set_thresholds(1, timer);
+    since = cycle;
+    for (int slot = 0; slot < slots; slot++) begin
+      send(1, issue_record(10'(queue), 10'(100 + slot), 16'(slot)), ISSUE_ACCEPTED);
+      send(1, completion_record(10'(queue), 10'(100 + slot)), COMPLETION_ACCEPTED);
+    end
+    wait_ports_idle(4 * slots);
+    wait_cycles(bound + 20);
+
+    // the first update past each slot, against its completion's edge
+    for (int slot = 0; slot < slots; slot++) begin
+      covered = -1;
+      foreach (update_log[i]) begin
+        if (update_log[i].queue == queue && update_log[i].presented >= since && update_log[i].head > slot) begin
+          covered = update_log[i].presented;
+          break;
+        end
+      end
+      latency = covered < 0 ? 1 << 30 : int'(covered - completion_edge[6][100 + slot]);
+      if (latency > bound && late == 0) begin
+        fail($sformatf("lap's first slot: slot %0d of queue %0d completed at edge %0d on buffer %0d, and %s", slot, queue,
+                       completion_edge[6][100 + slot], 100 + slot,
+                       covered < 0 ? "no update has passed it" : $sformatf("the first update past it came %0d cycles later, over %0d", latency, bound)));
+      end
+      late += latency > bound ? 1 : 0;
+      worst = covered >= 0 && latency > worst ? latency : worst;
+    end
+    note($sformatf("lap's first slot: %0d updates for %0d slots, %0d slots passed later than %0d cycles after their completion, at most %0d cycles",
+                   updates_of(queue, since), slots, late, bound, worst));
+    expect_last_head(queue, since, slots, "lap's first slot, every slot complete");
+    settle(500);
+    check_counters(8'b0100_0000);
   endtask
 
   // seven slices keep the merge busy with events; the eighth slice's one event still passes within a few turns
@@ -3675,6 +3891,90 @@ module txc_tb;
     single_stop();
   endtask
 
+  // counters 0 to 7 of the single slice
+  task automatic single_read_all(output bit [31:0] values [8]);
+    for (int k = 0; k < 8; k++) begin
+      single_read(k, values[k]);
+    end
+  endtask
+
+  // Single slice. Local queue 1 completes slots 0 to 255 and then slot 256 on buffer 3, and local queue 2 holds buffer
+  // 10 on slot 5. One pair then carries a reissue of buffer 10 on lane 0 and an accepted issue of buffer 3 on slot 0 of
+  // queue 2 on lane 1. The completion of buffer 3 that follows is of slot 0 of queue 2, which its head has not passed,
+  // so it is accepted and takes the head to 1. The pair goes in with the input queue empty and the slice idle, so the
+  // two records are taken together, and the counters show that each had its own outcome.
+  task automatic test_stale_lane_reissue();
+    int         first = 1;
+    int         second = 2;
+    string      label = "single slice, reissue beside an issue";
+    lane_pair_t pairs [$];
+    bit [31:0]  start_counts [8];
+    bit [31:0]  end_counts [8];
+    int         change [8];
+    int         expected [8] = '{1, 1, 0, 1, 0, 0, 1, 0};
+    longint     reclaimed;
+    longint     events;
+
+    start_up();
+    single_start();
+
+    // slots 0 to 255 of the first queue on buffers 100 to 355
+    reclaimed = single_reclaimed;
+    events = single_event_total;
+    for (int slot = 0; slot < 256; slot += 2) begin
+      pairs.push_back('{lane0: lane_record(0, first, 100 + slot, 16'(slot)), lane1: lane_record(0, first, 101 + slot, 16'(slot + 1))});
+    end
+    for (int slot = 0; slot < 256; slot += 2) begin
+      pairs.push_back('{lane0: lane_record(1, first, 100 + slot, 0), lane1: lane_record(1, first, 101 + slot, 0)});
+    end
+    single_send(pairs, 2000);
+    single_wait_reclaimed(256, events, reclaimed, 400, "slots 0 to 255 of the first queue");
+
+    // slot 256 on buffer 3 and completed, buffer 10 on slot 5 of the second queue; buffer 12 was never issued
+    reclaimed = single_reclaimed;
+    events = single_event_total;
+    pairs.delete();
+    pairs.push_back('{lane0: lane_record(0, first, 3, 16'h0100), lane1: lane_record(0, second, 10, 16'h0005)});
+    pairs.push_back('{lane0: lane_record(1, first, 3, 0), lane1: lane_record(1, 127, 12, 0)});
+    single_send(pairs, 200);
+    single_wait_reclaimed(1, events, reclaimed, 200, "slot 256 of the first queue");
+    if (single_head[first] != 16'd257 || single_head[second] != 16'd0) begin
+      fail($sformatf("%s: local queues %0d and %0d at heads %0d and %0d, expected 257 and 0", label, first, second,
+                     single_head[first], single_head[second]));
+    end
+
+    // the pair, then the completion of buffer 3 on the second queue
+    single_read_all(start_counts);
+    reclaimed = single_reclaimed;
+    events = single_event_total;
+    if (single_credits != 8) begin
+      fail($sformatf("%s: %0d credits free before the pair, so the input queue is not empty", label, single_credits));
+    end
+    pairs.delete();
+    pairs.push_back('{lane0: lane_record(0, second, 10, 16'h0006), lane1: lane_record(0, second, 3, 16'h0000)});
+    single_send(pairs, 200);
+    wait_cycles(20);
+    pairs.delete();
+    pairs.push_back('{lane0: lane_record(1, second, 3, 0), lane1: lane_record(1, 127, 12, 0)});
+    single_send(pairs, 200);
+    single_wait_reclaimed(1, events, reclaimed, 200, "completion of buffer 3 on the second queue");
+    if (single_head[second] != 16'd1) begin
+      fail($sformatf("%s: the completion of buffer 3, issued on slot 0 of local queue %0d beside a reissue of buffer 10, must take its head to 1, but the head is %0d",
+                     label, second, single_head[second]));
+    end
+    single_read_all(end_counts);
+    for (int k = 0; k < 8; k++) begin
+      change[k] = int'(end_counts[k] - start_counts[k]);
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (change[k] != expected[k]) begin
+        fail($sformatf("%s: counter %0d rises by %0d, expected %0d (counters 0 to 6 rise by %0d %0d %0d %0d %0d %0d %0d)", label, k,
+                       change[k], expected[k], change[0], change[1], change[2], change[3], change[4], change[5], change[6]));
+      end
+    end
+    single_stop();
+  endtask
+
   // Runs of completed slots of many lengths, each ended by an incomplete slot, so that the first clear bit of a scan
   // lies at many offsets from the head. A queue's holes are then filled one at a time, and each fill must take the
   // head exactly to the next hole. The slices together take every odd length from 1 to 127. Slice 7 takes those of
@@ -3881,6 +4181,146 @@ module txc_tb;
     single_slice_rates();
   endtask
 
+  // Random traffic in which some issues put a second or third buffer on a slot already issued, so that the queues
+  // of slices 1, 4 and 6 are reordered, thirteen of them at once in slice 4. The extra buffers complete before or
+  // after the first, after the head has passed their slot by one to several windows, or never; pairs of issues
+  // arrive in falling order; runners take a few queues through several laps. Once traffic stops, every queue's
+  // head must reach its last issued slot within HEAD_BOUND cycles.
+  localparam int HEAD_BOUND = 3000;
+
+  // A queue that waits for a passed-list entry while more than eight are reordered may wait several sweep rounds of
+  // about 500 cycles each, so a completed head slot gets 16 rounds here instead of the usual 4,000 cycles.
+  localparam int DOUBLES_WAIT_BOUND = 8000;
+
+  task automatic test_doubles();
+    int     slices [3] = '{1, 4, 6};
+    int     queues [$];
+    int     runners [$];
+    int     used [$];
+    int     behind;
+    int     queue;
+    int     waited;
+    bit [9:0] other;
+    descriptor_t descriptor;
+
+    start_up();
+    set_thresholds(1 + random_below(6), 8 + random_below(40));
+    stuck_limit = DOUBLES_WAIT_BOUND;
+    longest_wait = 0;
+
+    // reordered queues in three slices, and ordered ones in the others
+    foreach (slices[i]) begin
+      for (int k = 0; k < (slices[i] == 4 ? 13 : 9); k++) begin
+        queue = queue_of(3'(slices[i]), 7'(3 + 9 * k));
+        queues.push_back(queue);
+        double_queue[queue] = 1;
+      end
+    end
+    for (int s = 0; s < 8; s += 1) begin
+      if (s != 1 && s != 4 && s != 6) begin
+        queues.push_back(queue_of(3'(s), 7'(20 + s)));
+        queues.push_back(queue_of(3'(s), 7'(90 + s)));
+      end
+    end
+    used = queues;
+    use_queues(queues);
+    generator_min_outstanding = 8;
+    generator_max_outstanding = 48;
+    generator_reorder = 16;
+    generator_double_percent = 12;
+    generator_swap_percent = 8;
+    generator_jump_percent = 2;
+    generator_on = 1;
+    wait_cycles(5000);
+
+    // two runners a slice, their holes left open for long
+    foreach (slices[i]) begin
+      runners.push_back(queue_of(3'(slices[i]), 7'd3));
+      runners.push_back(queue_of(3'(slices[i]), 7'd12));
+    end
+    use_queues(runners);
+    generator_max_outstanding = 96;
+    generator_reorder = 64;
+    generator_double_percent = 4;
+    wait_cycles(5000);
+
+    // thirteen other queues of slice 4, while the first ones still hold late and unfinished buffers
+    queues.delete();
+    for (int k = 0; k < 13; k++) begin
+      queue = queue_of(3'd4, 7'(7 + 9 * k));
+      queues.push_back(queue);
+      used.push_back(queue);
+      double_queue[queue] = 1;
+    end
+    queues.push_back(queue_of(3'd1, 7'd3));
+    queues.push_back(queue_of(3'd6, 7'd12));
+    use_queues(queues);
+    generator_max_outstanding = 48;
+    generator_reorder = 16;
+    generator_double_percent = 15;
+    wait_cycles(3000);
+
+    // the open slots are issued before the generator drains
+    generator_jump_percent = 0;
+    use_queues(used);
+    waited = 0;
+    while (fills_left > 0 && waited < 6000) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    if (fills_left > 0) begin
+      fail($sformatf("doubles: %0d opened slots not issued in 6,000 cycles", fills_left));
+    end
+
+    // every head reaches the slot after its last issue
+    drain_generator(6000);
+    waited = 0;
+    do begin
+      behind = 0;
+      foreach (used[i]) begin
+        behind += model.reported[used[i]] != next_slot[used[i]] ? 1 : 0;
+      end
+      if (behind > 0) begin
+        wait_cycles(1);
+        waited++;
+      end
+    end while (behind > 0 && waited < HEAD_BOUND);
+    foreach (used[i]) begin
+      queue = used[i];
+      if (model.reported[queue] != next_slot[queue]) begin
+        fail($sformatf("doubles: queue %0d rests at head %0d, %0d cycles after its last completion was taken, but every slot before %0d is complete",
+                       queue, model.reported[queue], HEAD_BOUND, next_slot[queue]));
+      end
+    end
+    note($sformatf("doubles: every head at its last issued slot %0d cycles after the last completion was taken", waited));
+
+    // the late buffers that are left complete now, each a duplicate, since every slot has been passed
+    foreach (late_doubles[i]) begin
+      descriptor = late_doubles[i].descriptor;
+      send(late_doubles[i].port, completion_record(descriptor.queue, descriptor.buffer), DUPLICATE);
+    end
+    late_doubles.delete();
+
+    // an unfinished buffer is still mapped: another issue of it is a reissue, and its queue's neighbour's completion a mismatch
+    for (int i = 0; i < never_doubles.size() && i < 8; i++) begin
+      descriptor = never_doubles[i];
+      other = queue_of(slice_of(descriptor.queue), 7'(descriptor.queue[9:3] + 1));
+      send(descriptor.buffer % 4, issue_record(descriptor.queue, descriptor.buffer, next_slot[descriptor.queue]), REISSUE);
+      send(descriptor.buffer % 4, completion_record(other, descriptor.buffer), QUEUE_MISMATCH);
+    end
+    settle(2000);
+    check_counters();
+
+    note($sformatf("doubles: %0d extra buffers (%0d third), %0d shared-slot completions accepted and %0d duplicates, %0d completed fewer than 8 slots after the head passed, %0d over 256, %0d over 512, %0d over 1000, %0d never completed; %0d pairs issued in falling order, %0d jumps to the window's far end",
+                   extras_issued, thirds_issued, shared_outcomes.exists(COMPLETION_ACCEPTED) ? shared_outcomes[COMPLETION_ACCEPTED] : 0,
+                   shared_outcomes.exists(DUPLICATE) ? shared_outcomes[DUPLICATE] : 0, late_sent[0], late_sent[1], late_sent[2], late_sent[3],
+                   never_doubles.size(), swaps_issued, jumps_issued));
+    foreach (runners[i]) begin
+      note($sformatf("doubles: runner queue %0d ends at head %0d", runners[i], model.reported[runners[i]]));
+    end
+    note($sformatf("doubles: a completed slot waited at most %0d cycles at its queue's head", longest_wait));
+  endtask
+
   // a run on a slowed core clock gets its limit in proportion
   realtime watchdog_end = 0;
 
@@ -3902,27 +4342,12 @@ module txc_tb;
     finish_bench();
   endtask
 
-  initial begin
-    int  seed;
-    real period;
-    int  clear_wait;
+  function automatic int watchdog_share(string name);
+    return name == "review" || name == "latency" ? 80 : name == "errors" ? 60 : 40;
+  endfunction
 
-    seed = 1;
-    void'($value$plusargs("test=%s", test_name));
-
-    // reg_ack waits for the memory clear, which a slowed core clock stretches
-    period = SPECIFIED_CORE_PERIOD;
-    void'($value$plusargs("period_ns=%f", period));
-    clear_wait = int'($ceil(2.0 * (CLEAR_CYCLES + 200) * period / reg_period));
-    reg_timeout = clear_wait > REG_TIMEOUT_CYCLES ? clear_wait : REG_TIMEOUT_CYCLES;
-    fork
-      watchdog(test_name == "review" || test_name == "latency" ? 80 : test_name == "errors" ? 60 : 40);
-    join_none
-    void'($value$plusargs("seed=%d", seed));
-    random_state ^= 64'(seed) * 64'h2545F4914F6CDD1D;
-    void'(random_below(2));
-    note($sformatf("test %s, seed %0d, core clock %0.3f ns, register clock %0.1f ns", test_name, seed, core_period, reg_period));
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "random": test_random();
@@ -3935,8 +4360,89 @@ module txc_tb;
       "review": test_review();
       "stale_issued": test_stale_issued();
       "stale_opened": test_stale_opened();
-      default: fail({"no test named ", test_name});
+      "stale_lane_reissue": test_stale_lane_reissue();
+      "stale_lap_latency": test_stale_lap_latency();
+      "doubles": test_doubles();
+      default: fail({"no test named ", name});
     endcase
+  endtask
+
+  // the settings that tests change, as a run starts with them
+  function automatic void bench_defaults();
+    ready_percent = 100;
+    stuck_limit = 4000;
+    reg_hold_cycles = 0;
+    generator_on = 0;
+    generator_draining = 0;
+    generator_queues.delete();
+    generator_min_outstanding = 8;
+    generator_max_outstanding = 48;
+    generator_reorder = 8;
+    generator_adjacent_percent = 0;
+    generator_error_percent = 0;
+    generator_double_percent = 0;
+    generator_swap_percent = 0;
+    generator_jump_percent = 0;
+  endfunction
+
+  // +then=NAME,NAME runs further tests after the first, each after a core reset. Each starts from the run's first
+  // random state, so that its stimulus does not move when the tests before it change.
+  task automatic run_further(string names [$], longint unsigned random_start);
+    foreach (names[i]) begin
+      note($sformatf("test %s follows, after a core reset", names[i]));
+      core_reset(8);
+      bench_defaults();
+      random_state = random_start;
+      run_test(names[i]);
+    end
+  endtask
+
+  function automatic void split_names(string text, ref string names [$]);
+    int start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i > start) begin
+          names.push_back(text.substr(start, i - 1));
+        end
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  initial begin
+    int              seed;
+    real             period;
+    int              clear_wait;
+    int              limit_us;
+    string           further;
+    string           further_names [$];
+    longint unsigned random_start;
+
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("then=%s", further)) begin
+      split_names(further, further_names);
+    end
+
+    // reg_ack waits for the memory clear, which a slowed core clock stretches
+    period = SPECIFIED_CORE_PERIOD;
+    void'($value$plusargs("period_ns=%f", period));
+    clear_wait = int'($ceil(2.0 * (CLEAR_CYCLES + 200) * period / reg_period));
+    reg_timeout = clear_wait > REG_TIMEOUT_CYCLES ? clear_wait : REG_TIMEOUT_CYCLES;
+    limit_us = watchdog_share(test_name);
+    foreach (further_names[i]) begin
+      limit_us += watchdog_share(further_names[i]);
+    end
+    fork
+      watchdog(limit_us);
+    join_none
+    void'($value$plusargs("seed=%d", seed));
+    random_state ^= 64'(seed) * 64'h2545F4914F6CDD1D;
+    void'(random_below(2));
+    random_start = random_state;
+    note($sformatf("test %s, seed %0d, core clock %0.3f ns, register clock %0.1f ns", test_name, seed, core_period, reg_period));
+    run_test(test_name);
+    run_further(further_names, random_start);
     if ($test$plusargs("reset_sweep")) begin
       test_reset_sweep();
     end

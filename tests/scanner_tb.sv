@@ -40,6 +40,9 @@ module scanner_tb #(
   logic [15:0]      tail_value = '0;
   logic [3:0][63:0] bank_data = '0;
   logic [31:0]      state_data = '0;
+  logic             listed_hold = 1'b0;
+  logic             sweep_state_read = 1'b0;
+  logic             listed_again = 1'b0;
 
   logic             gather_idle;
   logic             busy_valid;
@@ -53,6 +56,7 @@ module scanner_tb #(
   logic             issue_block;
   logic [6:0]       write_queue;
   logic             head_write;
+  logic             head_planned;
   logic [15:0]      head_value;
   logic             again_valid;
   logic [6:0]       again_queue;
@@ -60,6 +64,10 @@ module scanner_tb #(
   logic [6:0]       done_queue;
   logic [15:0]      done_head;
   logic [8:0]       done_count;
+  logic             listed_valid;
+  logic [6:0]       listed_queue;
+  logic [8:0]       listed_from;
+  logic [8:0]       listed_to;
 
   slice_scanner #(
     .SCAN_WIDTH (SCAN_WIDTH)
@@ -78,6 +86,7 @@ module scanner_tb #(
     .bank_read_row     (claim_row),
     .state_read        (state_read),
     .state_read_row    (claim_state_row),
+    .sweep_state_read  (sweep_state_read),
     .gather_read       (gather_read),
     .gather_state_read (gather_state_read),
     .gather_row        (gather_row),
@@ -92,13 +101,20 @@ module scanner_tb #(
     .state_data        (state_data),
     .write_queue       (write_queue),
     .head_write        (head_write),
+    .head_planned      (head_planned),
     .head_value        (head_value),
     .again_valid       (again_valid),
     .again_queue       (again_queue),
     .done_valid        (done_valid),
     .done_queue        (done_queue),
     .done_head         (done_head),
-    .done_count        (done_count)
+    .done_count        (done_count),
+    .listed_valid      (listed_valid),
+    .listed_queue      (listed_queue),
+    .listed_from       (listed_from),
+    .listed_to         (listed_to),
+    .listed_hold       (listed_hold),
+    .listed_again      (listed_again)
   );
 
   // bitmap rows, heads and posted tails as the macros hold them
@@ -143,6 +159,7 @@ module scanner_tb #(
     int          room;
     int          ones;
     int          count;
+    logic        held;
   } scan_t;
 
   // launched scans, [1] in e8, [2] in e9, [3] in e10
@@ -165,6 +182,11 @@ module scanner_tb #(
   int          ready_low_run = 0;
   int          ready_hold = 0;
   int          in_order_percent = 70;
+  int          hold_percent = 0;
+  int          sweep_percent = 0;
+  int          seen_sweep_read = 0;
+  bit          sweep_read_last = 1'b0;
+  int          seen_hold = 0;
 
   int          cycle = 0;
   int          events_by_queue [QUEUES];
@@ -376,6 +398,9 @@ module scanner_tb #(
     issue_read = plan_issue && !record_block && !issue_block;
     state_read = !record_block && (plan_claim_state || issue_read);
     claim_state_row = issue_read ? plan_issue_queue : plan_claim_state_row;
+    listed_hold = hold_percent != 0 && chance(hold_percent);
+    listed_again = listed_hold && chance(50);
+    sweep_state_read = !state_read && sweep_percent != 0 && chance(sweep_percent);
 
     // an issue writes its tail and opens its slots in a cycle of its own
     open_valid = 1'b0;
@@ -419,6 +444,10 @@ module scanner_tb #(
     launch = busy_valid && gather_idle;
     check((gather_read & bank_read) == '0, $sformatf("gather read banks %b that the bench claimed", gather_read & bank_read));
     check(!(gather_state_read && state_read), "gather read the queue-state port that the bench claimed");
+    check(!(gather_state_read && sweep_state_read), "gather read the queue-state port that the sweep took");
+    if (sweep_state_read && gather_valid && !gather_got_state) begin
+      seen_sweep_read++;
+    end
     if (gather_read != '0 || gather_state_read) begin
       check(start_valid || gather_valid, "gather read without a gather");
       check_value("gather_row", int'(gather_row), int'(7'(start_valid ? start_queue : gather_queue)));
@@ -438,7 +467,7 @@ module scanner_tb #(
           $sformatf("record_block %0d after %0d cycles short of a port", record_block, gather_short));
     // an issue of the queue that lands just before the held edge drops rows that were read before it
     if (blocked_last && gather_valid) begin
-      check(complete || issue_landed || issue_landed_before, "gather incomplete after record_block");
+      check(complete || issue_landed || issue_landed_before || sweep_read_last, "gather incomplete after record_block");
     end
 
     // scan stages
@@ -452,9 +481,21 @@ module scanner_tb #(
     end
     check(issue_block == (stage[1].valid && stage[1].count != 0), $sformatf("issue_block is %0d", issue_block));
 
-    // e9 head write and request again
-    check(head_write == (stage[2].valid && stage[2].count != 0),
+    // e9 head write and request again; a held scan lists nothing and writes nothing
+    check(listed_valid == (stage[2].valid && stage[2].count != 0),
+          $sformatf("listed_valid is %0d, expected count %0d", listed_valid, stage[2].valid ? stage[2].count : -1));
+    if (listed_valid && stage[2].valid) begin
+      check_value("listed_queue", int'(listed_queue), int'(stage[2].queue));
+      check_value("listed_from", int'(listed_from), int'(stage[2].head[8:0]));
+      check_value("listed_to", int'(listed_to), int'(9'(stage[2].head + 16'(stage[2].count))));
+    end
+    stage[2].held = stage[2].valid && stage[2].count != 0 && listed_hold;
+    if (stage[2].held) begin
+      seen_hold++;
+    end
+    check(head_write == (stage[2].valid && stage[2].count != 0 && !stage[2].held),
           $sformatf("head_write is %0d, expected count %0d", head_write, stage[2].valid ? stage[2].count : -1));
+    check(head_planned == issue_block_last, $sformatf("head_planned is %0d, issue_block was %0d", head_planned, issue_block_last));
     if (head_write) begin
       check(issue_block_last, "head write without issue_block in the cycle before");
       check(!tail_write, "head write and an issue's tail write in one cycle");
@@ -464,16 +505,16 @@ module scanner_tb #(
       check_value($sformatf("head_value of queue %0d from head %0d", stage[2].queue, stage[2].head),
                   int'(head_value), int'(16'(stage[2].head + 16'(stage[2].count))));
     end
-    check(again_valid == (stage[2].valid && stage[2].count == SCAN_WIDTH),
+    check(again_valid == ((stage[2].valid && stage[2].count == SCAN_WIDTH && !stage[2].held) || listed_again),
           $sformatf("again_valid is %0d, expected count %0d", again_valid, stage[2].valid ? stage[2].count : -1));
-    if (again_valid && stage[2].valid) begin
+    if (again_valid && stage[2].valid && !listed_again) begin
       check_value("again_queue", int'(again_queue), int'(stage[2].queue));
       agains_by_queue[again_queue]++;
       seen_again++;
     end
 
     // e10 reclaim event
-    check(done_valid == (stage[3].valid && stage[3].count != 0),
+    check(done_valid == (stage[3].valid && stage[3].count != 0 && !stage[3].held),
           $sformatf("done_valid is %0d, expected count %0d", done_valid, stage[3].valid ? stage[3].count : -1));
     if (done_valid && stage[3].valid) begin
       check_value("done_queue", int'(done_queue), int'(stage[3].queue));
@@ -498,6 +539,7 @@ module scanner_tb #(
 
     // launch
     fresh.valid = 1'b0;
+    fresh.held = 1'b0;
     if (launch) begin
       fresh = expect_scan(gather_valid ? gather_queue : busy_queue);
       launch_cycle = cycle;
@@ -629,6 +671,7 @@ module scanner_tb #(
       plan_issue = 1'b0;
     end
     blocked_last = record_block;
+    sweep_read_last = sweep_state_read;
     issue_block_last = issue_block;
     ready_registered = rcl_ready;
     plan_start = 1'b0;
@@ -1125,6 +1168,7 @@ module scanner_tb #(
     phase_issue = '{10, 10, 8, 30, 10, 15};
     phase_start = '{80, 80, 90, 2, 80, 30};
     phase_cycles = '{0, 0, 0, 0, 0, 0};
+    sweep_percent = 10;
     begin
       int phase;
       int left;
@@ -1170,6 +1214,33 @@ module scanner_tb #(
           "issues around the gather not all seen");
     check(seen_record_block > 0 && seen_ready_hold > 0 && seen_restart > 0 && seen_event_after_fall > 0,
           "port and rcl_ready cases not all seen");
+    check(seen_sweep_read > 0, "no gather waited for a sweep read");
+    sweep_percent = 0;
+    end_test();
+
+    // a scan whose passed slots cannot be listed writes neither head nor event and asks again
+    begin_test("listed_hold");
+    seen_hold = 0;
+    hold_percent = 60;
+    for (int q = 0; q < 48; q++) begin
+      queue = 7'(q);
+      first = 16'(random());
+      count = 1 + below(WINDOW);
+      prepare(queue, first, count, '1);
+      events = events_by_queue[queue];
+      scans = 0;
+      do begin
+        start(queue);
+        step();
+        drain();
+        scans++;
+      end while (head[queue] != first + 16'(count) && scans < 64);
+      expect_head(queue, first + 16'(count), "every passed slot listed in the end");
+      check(events_by_queue[queue] - events >= 1 && events_by_queue[queue] - events <= (count + SCAN_WIDTH - 1) / SCAN_WIDTH,
+            $sformatf("queue %0d: %0d events for %0d slots", queue, events_by_queue[queue] - events, count));
+    end
+    hold_percent = 0;
+    check(seen_hold > 0, "no scan held");
     end_test();
 
     $display("scanner SCAN_WIDTH=%0d: %0d passed, %0d failed", SCAN_WIDTH, tests_passed, tests_failed);

@@ -31,10 +31,9 @@ set memory_area [expr {$memory_area / $dbu2}]
 # outline: 356 rows, the height at which eight slices, the channels and the mid region make a
 # 6:1 strip with the corridors, and 185 placement pitches, the width that the starting utilization
 # gave at RTL freeze
-set rows 356
-set height [expr {$rows * 0.27}]
+set height [expr {$slice_rows * 0.27}]
 set pitch 0.432
-set width [expr {185 * $pitch}]
+set width [expr {$slice_pitches * $pitch}]
 puts [format "slice cells %.1f um2 with scan, memories %.1f um2, outline %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $memory_area $width $height [expr {100 * ($cell_area + $memory_area) / ($width * $height)}]]
 

@@ -4,6 +4,14 @@
 set target_utilization 0.54
 set utilization_tolerance 0.03
 
+# The slice's outline was fixed at RTL freeze by the target above. The slice that tells stale map entries
+# apart places 65.1% in that outline, where global placement fills 81.4% of the area that the memories and
+# their halos leave (run stale_mend_02). It is held to the outline and to at most 70%, where that fill
+# would reach about 90%.
+set slice_utilization_limit 0.70
+set slice_rows 356
+set slice_pitches 185
+
 set routing_layer(txc_slice) M6
 set routing_layer(txc_top) M7
 set min_routing_layer M2

@@ -15,21 +15,35 @@ The picture is release 1.1's top (run route_top_14).
 
 ## State
 
-Release 1.1 is signed off at both levels (run route_top_14). It mends
-three faults of release 1.0 in the RTL and lays both levels out anew
-(`doc/release_1_1.rst`):
+The RTL now mends the stale map entries that release 1.1 left open: a
+completion of a slot that the head has passed is a duplicate also after the
+slot one window on has been issued or opened by a later issue, and the head
+stops at that slot until its own completion (Alpamayo-TXC specification,
+Stale map entries; design review S1 and T1 to T8; run stale_mend_02). Every
+run of sign-off's bench passes, `+test=stale_issued` and
+`+test=stale_opened` among them, with two tests of the faults of the earlier
+recorded mend. The mended slice starts at 65.1% in the outline fixed at RTL
+freeze, against the 54% that fixed it (`signoff/pending`, row
+`starting_utilization`).
+
+The present RTL has no finished layout. The last finished layout of both
+levels is release 1.1's, run route_top_14, of the RTL at commit cbcdccb; the
+layout figures below are that run's unless they name run stale_mend_02. That
+run routed the mended slice of commit LAIDCOMMIT, at 65.1% in its outline,
+with no violation, and its sign-off passed every check of the layout; the
+commit after it changes the sweep's port use and the order in which queues
+take list entries, and has not been laid out. The top has not been laid out
+with the mended slice.
+
+Release 1.1 (`doc/release_1_1.rst`) mended three faults of release 1.0:
 
 - the register port's handshake with the core runs to its end through a
   register reset, which ends the register-reset erratum (the bench's reset
   sweep found 10 errors on 1.0 and finds none now);
 - the bits of slots from the posted tail on stay set until an issue opens
   them and the head stops at the posted tail, so a completion of a slot
-  that the head has passed is a duplicate (`+test=errors`); once the slot
-  256 on has been issued or opened as a gap, the slice takes it as that
-  slot's completion, an open fault (`+test=stale_issued` and
-  `+test=stale_opened` fail); a mend that keeps each buffer's lap and each
-  queue's head in flops took the slice to 81.1% of its frozen outline, where
-  placement failed (runs/stale_mend_01.rst);
+  that the head has passed is a duplicate until the slot one window on is
+  opened (`+test=errors`);
 - a scan gathers its rows on the ports that records leave, so a slice fed
   two records a cycle retires 1.9656 completions a cycle of different banks
   (1.214 in release 1.0); the slices are built at `SCAN_WIDTH` 128.
@@ -40,33 +54,32 @@ second round, on a copy of route_top_13's build up to the top's swap ECO,
 whose stages have the same inputs. Both levels read SIGNOFF PASS, in
 `make signoff` and with `--release`, and every own script passed. The slice
 reads setup +24.6 ps at SS, hold +18.9 ps at FF and IR 0.31%, the top setup
-+20.3 ps, hold +4.18 ps at FF and IR 1.24%. The open fault of stale map
-entries above is not mended and stays listed in `signoff/pending` (row
-`stale_issued`), so the design's function is not complete.
++20.3 ps, hold +4.18 ps at FF and IR 1.24%.
 
 CI (`.ci/run`) passed 12 of 12 steps in 700 s on commit e7d64eb, which has
-the RTL, bench and flow of this state. `signoff/pending` lists the
-open items.
+the RTL, bench and flow of release 1.1. `signoff/pending` lists the open
+items.
 
 ## Targets and results
 
-Release 1.1: the RTL figures are sign-off's bench and mutant checks on the
-present RTL, the layout figures are route_top_14's (sign-off, the flow's
-logs and the own scripts of `make signoff`).
+The RTL figures are sign-off's bench and mutant checks on the present RTL.
+The layout figures are route_top_14's, of release 1.1's RTL (sign-off, the
+flow's logs and the own scripts of `make signoff`), unless they name run
+stale_mend_02, which lays out the mended slice.
 
 | target | specification | measured |
 |---|---|---|
-| sustained throughput (records a cycle, 64 queues) | at least 3.5 | 3.93 (sign-off's bench, RTL) |
+| sustained throughput (records a cycle, 64 queues) | at least 3.5 | 3.9253 (sign-off's bench, RTL; 3.9293 before the mend of stale map entries) |
 | slice rate, completions of different banks | two a cycle | 1.9656 at a slice fed two records a cycle, 800 completions of 100 queues in 407 cycles; the bench's bound, two less 8 cycles of fill and drain, is 1.9608 (`+test=review`, RTL) |
 | reclaim latency, port to update output | at most 16 cycles | 15 (sign-off's bench, RTL) |
-| slice cells (plan) | 23,000 | 18,721 at synthesis, `SCAN_WIDTH` 128; 21,482 placed |
+| slice cells (plan) | 23,000 | 24,851 at synthesis, `SCAN_WIDTH` 128 (18,721 in release 1.1); 28,258 after global route (stale_mend_02) |
 | top cells (plan) | 14,000 | 17,262 at synthesis; 25,402 placed |
-| starting utilization | 54% | slice 54.3% in the outline fixed at RTL freeze, top 53.5% (`make own-utilization`) |
+| starting utilization | 54% | not met at the slice: 65.1% in the outline that 54.3% fixed at RTL freeze (stale_mend_02); top 53.5% (`make own-utilization`) |
 | strip | 6:1 | 734.4 x 119.3 um, 6.15:1 |
 | sign-off, each level | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks, and 29 with `--release`; top SIGNOFF PASS, 30 checks, and 31 with `--release` |
-| setup, every mode | closed at SS | slice +24.6 ps, top +20.3 ps (sign-off) |
-| hold, every mode | closed at FF | slice +18.9 ps at FF, +47.0 ps at SS; top +4.18 ps at FF, +19.9 ps at SS (sign-off) |
-| IR drop (sign-off) | slice share at most 0.6%, top at most 1.8% | slice 0.31%, top 1.24% |
+| setup, every mode | closed at SS | slice +24.6 ps, top +20.3 ps (sign-off); mended slice +2.4 ps (stale_mend_02) |
+| hold, every mode | closed at FF | slice +18.9 ps at FF, +47.0 ps at SS; top +4.18 ps at FF, +19.9 ps at SS (sign-off); mended slice +11.6 ps at FF (stale_mend_02) |
+| IR drop (sign-off) | slice share at most 0.6%, top at most 1.8% | slice 0.31%, top 1.24%; mended slice 0.27% (stale_mend_02) |
 | DRC, LVS, equivalence, crossings, gate simulation | clean | both levels pass (sign-off) |
 | core clock skew, slices and top | within 100 ps | 84.3 ps at SS and 87.9 ps at FF over all core-clock registers, flat (`make own-clock-skew`) |
 | register clock slew | at most 60 ps at TT | slice 17.6 ps, top 43.1 ps (sign-off) |
@@ -130,17 +143,28 @@ within the outlines fixed there.
   lost the slice's sign-off to a lack of memory (runs/route_top_14.rst). No
   run of `make release` has gone from an empty build folder to its end on
   this commit.
-- `+test=stale_issued` and `+test=stale_opened` fail, listed misses: a
-  completion of a slot that the head has passed, once the slot 256 on has
-  been issued or opened as a gap by a later issue, is taken as that slot's
-  completion, so the head can pass that slot before its completion or
-  without its issue, against the requirements' invariant. The map entry
-  keeps `slot[7:0]`, and the slice's other state does not tell the laps
-  apart. Keeping each buffer's `slot[8]` and each queue's head bits in flops
-  does (runs/stale_mend_01.rst, patch `runs/stale_mend_01.patch`), but adds
-  1,784 um2 of cells, 81.1% of the outline fixed at RTL freeze, and global
-  placement fails (`doc/verification.rst`, Stale map entries;
-  `make bench-stale`).
+- The mended slice starts at 65.1% in the outline fixed at RTL freeze by
+  54%, since the lap bits' queue, the gap windows, the reordered flags, the
+  passed list and the sweep add 784 um2 of cells (design review T7).
+- A queue after a second buffer on one of its slots, or after an issue that
+  fills a gap more than 24 slots behind its tail, is listed, and a scan that
+  would take its head more than 256 slots past its list entry's low, or that
+  finds the passed list's four entries taken, waits for a sweep round to end
+  (each at least 512 cycles, two a map row, more when records take the
+  ports). The 16-cycle latency does not hold for such a queue then (design
+  review T5). `+test=doubles`, with 13 reordered queues in one slice, fails
+  its bounds of 8,000 cycles for a completed head slot and 3,000 for the
+  heads after the traffic ends, a listed miss (`make bench-doubles`); with
+  the bounds raised outside the repository, seed 1 waited at most 10,096 and
+  6,749 cycles. The workload and the bench's other runs never list a queue.
+
+- Issues of a slice whose lap bits fill the eight rows of the lap write queue
+  wait at E4; the queue writes a row only on a cycle when neither a scan nor
+  an issue writes the queue-state, so a long run of issues on buffers of
+  different rows takes at most one issue in two cycles. The workload lost
+  0.1% (3.9253 records a cycle against 3.9293).
+- The limit at 256 slots past low was reasoned for `SCAN_WIDTH` 256 and not
+  run there (design review T4).
 - A slice fed two completions a cycle loses up to one cycle in 65 when
   records use the same two banks for long stretches, since a scan's gather
   then holds the records for a cycle after 64 cycles short of a port: 1.9656
@@ -238,8 +262,9 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 |---|---|
 | `make ci` | the landing checks (run by `.ci/run`): bench with mutants and coverage at both levels, scanner unit test, slice synthesis and placement, floorplan check and its failing case, early sign-off of both levels, scan and reset simulations |
 | `make bench` | `signoff run --only lock,design,bench,mutants,coverage` at both levels |
+| `make bench-doubles` | `+test=doubles` at two seeds, the listed miss of second buffers on one slot; it fails |
 | `make test` | scanner unit test at `SCAN_WIDTH` 128 and 256 |
-| `make model` | the Murphi models of the protocol, the slice pipeline with the scan's gather and the register port's reset handshake (`make model-faults`: each with one rule broken, and the register port with release 1.0's scheme) |
+| `make model` | the Murphi models of the protocol, the slice pipeline with the scan's gather and with the stale entries' lap bits, passed list and sweep (to 50 steps), and the register port's reset handshake (`make model-faults`: each with one rule broken, and the register port with release 1.0's scheme) |
 | `make synth` | synthesis of both levels |
 | `make place-slice`, `make place-top` | floorplan, grid, scan swap and placement |
 | `make stitch`, `make scan-sim` | scan chains and the shift simulation |
@@ -249,7 +274,6 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each, then the own scripts (`make own`); `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make handoff` | after `make signoff`, the hand-off views of each level in `build/handoff/`: database, GDS, netlist, SPEF, LEF, Liberty at three corners (the top's written here), the SDC of every mode and corner written out and read back against sign-off's figures, timing and IR reports and a manifest (`doc/integration.rst`, Hand-off files); `HANDOFF_RUN` names the run in the manifest |
 | `make release RELEASE_RUN=NAME` | the release from a clean checkout: `make signoff` with `--record`, sign-off's `--release` run of each level in a folder of its own, then `make handoff` (`doc/release_1_1.rst`) |
-| `make bench-stale` | the listed misses `+test=stale_issued` and `+test=stale_opened`; it fails (`doc/verification.rst`, Stale map entries) |
 | `make own`, `make own-bad` | the own sign-off scripts, and each on its failing input; `make own-macro-power` gives the memories' access rates and their power by the specification's rule |
 
 Build outputs go to `build/`. The top reads the routed slice's views;
