@@ -55,6 +55,9 @@ module slice_sweep (
   logic [ENTRIES-1:0][8:0]   high;
   logic [ENTRIES-1:0][8:0]   span;
   logic [ENTRIES-1:0]        parked;
+  logic [127:0]              waiting_queues;
+  logic [127:0]              starving;
+  logic                      allocate_ok;
   logic                      crowded;
 
   logic [ENTRIES-1:0]        match;
@@ -166,11 +169,11 @@ module slice_sweep (
 
   assign listed = scan_valid & (flagged | (|match));
   assign reach = 10'(9'(scan_from - match_low)) + 10'(9'(scan_to - scan_from));
-  assign scan_hold = listed & ((|match) ? ((reach > 10'd256) | crowded) : ~free_exists);
+  assign scan_hold = listed & ((|match) ? ((reach > 10'd256) | crowded) : ~allocate_ok);
   assign add = listed & ~scan_hold;
 
-  // A held queue with an entry waits for the round's end. One without, or one held in the round's last
-  // cycle, whose release has already been decided, asks again at once.
+  // A held queue waits for the round's end, so held scans do not keep the scanner and the issues' port
+  // busy. One held in the round's last cycle, whose release has already been decided, asks again at once.
   function automatic logic [127:0] decoded_parked();
     decoded_parked = '0;
     for (int k = 0; k < ENTRIES; k++) begin
@@ -180,8 +183,29 @@ module slice_sweep (
     end
   endfunction
 
-  assign scan_again = scan_hold & (~(|match) | round_end);
-  assign release_queues = round_end ? decoded_parked() : '0;
+  assign scan_again = scan_hold & round_end;
+  assign release_queues = round_end ? (decoded_parked() | waiting_queues) : '0;
+
+  // Queues that waited for a free entry in the last round take the entries freed at its end before queues
+  // that come later. With the list empty anyone may take one, so the rounds go on.
+  assign allocate_ok = free_exists & (~(|starving) | starving[scan_queue] | ~(|valid));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting_queues <= '0;
+      starving <= '0;
+    end else begin
+      if (round_end) begin
+        waiting_queues <= '0;
+        starving <= waiting_queues;
+      end else if (scan_hold && !(|match)) begin
+        waiting_queues[scan_queue] <= 1'b1;
+      end
+      if (add && !(|match)) begin
+        starving[scan_queue] <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

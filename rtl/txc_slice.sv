@@ -153,7 +153,6 @@ module txc_slice
   logic             sweep_stall;
   logic [1:0]       map_port_read;
   logic [1:0][6:0]  map_port_read_row;
-  logic [1:0]       record_map_read;
   logic [1:0]       record_map_write;
   logic             issue_e5;
 
@@ -393,7 +392,7 @@ module txc_slice
     .look_listed        (look_listed),
     .look_hit           (look_hit),
     .look_lap           (look_lap),
-    .map_read_busy      (record_map_read & ~{2{sweep_stall}}),
+    .map_read_busy      (map_read),
     .map_write_busy     (record_map_write | {2{clearing}}),
     .record_write       (map_write),
     .record_write_row   (map_write_row),
@@ -460,9 +459,9 @@ module txc_slice
     .read_data     ({state_data, bank_data, map_data})
   );
 
-  // Buffer map ports: the sweep takes a port that no record at the input queue's head or at e5 could use,
-  // so the address, data and mask are chosen from registers. The memory clear, else e6 entry writes and
-  // frees, else sweep marks, which set bit 0 and clear bit 15.
+  // Buffer map ports: the sweep reads a macro that no record reads and writes one that no record at e5
+  // could write, so the write's row, data and mask follow registers. The memory clear, else e6 entry
+  // writes and frees, else sweep marks, which set bit 0 and clear bit 15.
   for (genvar macro = 0; macro < 2; macro++) begin : g_map_port
     logic [63:0] mark_mask;
 
@@ -470,11 +469,9 @@ module txc_slice
       assign mark_mask[16 * e +: 16] = mark_entries[e] ? 16'h8001 : 16'h0000;
     end
 
-    assign record_map_read[macro] = (head_valid[0] & (head_buffer[0][0] == macro[0]))
-                                  | (head_valid[1] & (head_buffer[1][0] == macro[0]));
     assign record_map_write[macro] = (e5_valid[0] & (e5_buffer[0][0] == macro[0])) | (e5_valid[1] & (e5_buffer[1][0] == macro[0]));
     assign map_port_read[macro] = map_read[macro] | sweep_map_read[macro];
-    assign map_port_read_row[macro] = (record_map_read[macro] & ~sweep_stall) ? map_read_row[macro] : sweep_row;
+    assign map_port_read_row[macro] = map_read[macro] ? map_read_row[macro] : sweep_row;
     assign map_entry_mask[macro] = map_write_entry[macro][15] ? 16'hffff : 16'h8001;
     assign map_port_write[macro] = clearing | map_write[macro] | mark_write[macro];
     assign map_port_row[macro] = clearing ? clear_row : (record_map_write[macro] ? map_write_row[macro] : sweep_row);

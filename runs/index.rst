@@ -340,7 +340,7 @@ marks a figure that the run did not reach.
      - -
      - -
    * - :doc:`stale_mend_02`
-     - slice that tells stale map entries apart (gap windows, lap bits in the queue-state, passed list, sweep), commit LAIDCOMMIT: 65.1% starting utilization in the frozen outline, routed clean, sign-off passes every layout check; the top not laid out
+     - slice that tells stale map entries apart (gap windows, lap bits in the queue-state, passed list, sweep), commit de61a34: 65.1% starting utilization in the frozen outline, routed clean, sign-off passes every layout check; the top not laid out
      - +2.4
      - 0
      - +11.6

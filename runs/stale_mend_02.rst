@@ -84,7 +84,7 @@ distance).
 Layout
 ------
 
-The slice of commit LAIDCOMMIT was laid out by ``make signoff-slice`` on
+The slice of commit de61a34 was laid out by ``make signoff-slice`` on
 twelve threads, from synthesis to GDS in 36 minutes, and signed off. Its
 sign-off passed every check of the layout and failed only those that run
 the bench, since its list then chained the first form of ``+test=doubles``
@@ -141,7 +141,7 @@ The last changes
 After the layout, ``+test=doubles`` in its later form found queues of slice
 4, which has 13 reordered queues for four list entries, with a completed head
 slot unreturned for more than 8,000 cycles. Three causes were found and mended in the RTL of the commit
-after LAIDCOMMIT, which has no layout:
+after de61a34, which has no layout:
 
 - The sweep read a map macro only when no record at the input queue's head
   named it, a condition chosen for timing, which under load left it only the

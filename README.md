@@ -29,7 +29,7 @@ freeze, against the 54% that fixed it (`signoff/pending`, row
 The present RTL has no finished layout. The last finished layout of both
 levels is release 1.1's, run route_top_14, of the RTL at commit cbcdccb; the
 layout figures below are that run's unless they name run stale_mend_02. That
-run routed the mended slice of commit LAIDCOMMIT, at 65.1% in its outline,
+run routed the mended slice of commit de61a34, at 65.1% in its outline,
 with no violation, and its sign-off passed every check of the layout; the
 commit after it changes the sweep's port use and the order in which queues
 take list entries, and has not been laid out. The top has not been laid out
