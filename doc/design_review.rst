@@ -399,7 +399,7 @@ Stale entry review
 The slice that tells a stale map entry from an entry of the next window
 (Alpamayo-TXC specification, Stale map entries) changes the slice's
 architecture, and its rules were reviewed in the same way before the sweep
-was final. Rows T1 to T8 hold the cases. The first form that the review read
+was final. Rows T1 to T8 hold the cases; row T9 is a fault that a later test found. The first form that the review read
 kept a reordered flag for every issue behind the posted tail, held only
 reordered queues at the 256-slot limit, and let the sweep read the queue-state
 only after the scan's gather.
@@ -494,4 +494,15 @@ only after the scan's gather.
        completion, or after an update has passed its slot.
      - None.
      - Rule of the source.
+   * - T9
+     - ``+test=doubles_few`` after ``+test=stale_opened``: buffer 321 of
+       slice 1 was issued on slot index 93 and its completion accepted, and
+       the sweep then marked its entry stale with a value read before that
+       issue, so its next issue (slot 1141 of queue 26) was dropped as a
+       reissue and the queue's head stopped at 1141 for good.
+     - high
+     - None yet. The sweep's capture and its skip of entries written since
+       its read are the suspects; the cause was not found.
+     - ``make bench-doubles``.
+     - Open: listed miss.
 

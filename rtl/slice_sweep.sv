@@ -80,6 +80,7 @@ module slice_sweep (
   logic                      laps_pending;
   logic [3:0][15:0]          entry;
   logic [3:0]                of_listed;
+  logic [63:0]               map_row;
   logic [3:0]                listed_seen;
   logic [3:0]                entry_laps;
   logic [3:0]                dirty;
@@ -280,13 +281,15 @@ module slice_sweep (
   assign map_read[1] = running & ~have_map & ~map_pending & macro & ~map_read_busy[1];
 
   // a row with no live entry of a listed queue is done in the cycle its data arrives
+  assign map_row = macro ? map_data[1] : map_data[0];
+
   for (genvar e = 0; e < 4; e++) begin : g_entry
     always_comb begin
       of_listed[e] = 1'b0;
       for (int k = 0; k < ENTRIES; k++) begin
-        of_listed[e] = of_listed[e] | (valid[k] & (queue[k] == map_data[macro][16 * e + 8 +: 7]));
+        of_listed[e] = of_listed[e] | (valid[k] & (queue[k] == map_row[16 * e + 8 +: 7]));
       end
-      of_listed[e] = of_listed[e] & map_data[macro][16 * e + 15];
+      of_listed[e] = of_listed[e] & map_row[16 * e + 15];
     end
 
     assign {listed_entry[e], passed[e]} = lookup(entry[e][14:8], entry[e][7:0], valid, queue, low, span)
@@ -343,7 +346,7 @@ module slice_sweep (
   // A record that writes an entry at or after the sweep's read has changed it, so its mark is dropped.
   always_ff @(posedge clk) begin
     if (map_pending) begin
-      entry <= map_data[macro];
+      entry <= map_row;
     end
     if (have_map) begin
       listed_seen <= listed_entry;

@@ -161,6 +161,16 @@ its last slot 6,749 cycles after the last completion and a completed head
 slot waiting at most 10,096 cycles. It is a listed miss (``make
 bench-doubles``).
 
+``+test=doubles_few``, the same traffic with three reordered queues in each
+of the three slices, passes alone at two seeds but fails after
+``+test=stale_opened``: in slice 1 buffer 321 was issued on slot index 93 at
+18,162 ns and its completion accepted at 18,170 ns, and at 18,850 ns the
+sweep marked the entry stale from a captured value ``83a1`` (a live entry of
+local queue 3 at index 161, not the entry's value since 18,162 ns). The
+buffer's next issue, of slot 1141 of queue 26, was dropped as a reissue and
+the head stopped there (design review T9). The cause was not found in the
+time of this run; it is a listed miss with ``+test=doubles``.
+
 The pipeline model, extended for the change, found one more fault in the
 RTL then standing (its counterexample 15): a scan held in the last cycle of
 a round was parked after the round had released its parked queues, and the

@@ -4192,6 +4192,9 @@ module txc_tb;
   // about 500 cycles each, so a completed head slot gets 16 rounds here instead of the usual 4,000 cycles.
   localparam int DOUBLES_WAIT_BOUND = 8000;
 
+  // doubles_few keeps each slice's reordered queues within the passed list's four entries
+  bit doubles_few = 0;
+
   task automatic test_doubles();
     int     slices [3] = '{1, 4, 6};
     int     queues [$];
@@ -4210,7 +4213,7 @@ module txc_tb;
 
     // reordered queues in three slices, and ordered ones in the others
     foreach (slices[i]) begin
-      for (int k = 0; k < (slices[i] == 4 ? 13 : 9); k++) begin
+      for (int k = 0; k < (doubles_few ? 3 : (slices[i] == 4 ? 13 : 9)); k++) begin
         queue = queue_of(3'(slices[i]), 7'(3 + 9 * k));
         queues.push_back(queue);
         double_queue[queue] = 1;
@@ -4246,7 +4249,7 @@ module txc_tb;
 
     // thirteen other queues of slice 4, while the first ones still hold late and unfinished buffers
     queues.delete();
-    for (int k = 0; k < 13; k++) begin
+    for (int k = 0; k < (doubles_few ? 1 : 13); k++) begin
       queue = queue_of(3'd4, 7'(7 + 9 * k));
       queues.push_back(queue);
       used.push_back(queue);
@@ -4363,6 +4366,11 @@ module txc_tb;
       "stale_lane_reissue": test_stale_lane_reissue();
       "stale_lap_latency": test_stale_lap_latency();
       "doubles": test_doubles();
+      "doubles_few": begin
+        doubles_few = 1;
+        test_doubles();
+        doubles_few = 0;
+      end
       default: fail({"no test named ", name});
     endcase
   endtask
