@@ -64,9 +64,9 @@ whose stages have the same inputs. Both levels read SIGNOFF PASS, in
 reads setup +24.6 ps at SS, hold +18.9 ps at FF and IR 0.31%, the top setup
 +20.3 ps, hold +4.18 ps at FF and IR 1.24%.
 
-CI (`.ci/run`) passed 12 of 12 steps in 700 s on commit e7d64eb, which has
-the RTL, bench and flow of release 1.1. `signoff/pending` lists the open
-items.
+CI (`.ci/run`) passed 12 of 12 steps in 913 s on commit ceca6cc, from a
+clean checkout with an empty HOME; its bench reads SIGNOFF PARTIAL at both
+levels with the mutant bars open. `signoff/pending` lists the open items.
 
 ## Targets and results
 
@@ -98,8 +98,8 @@ stale_mend_02, which lays out the mended slice.
 | memory power by the rate rule (design review R9) | about 2.3 mW a slice (estimate) | 2.467 mW a slice with leakage (`make own-macro-power`) |
 | memory BIST on each slice's final netlist | passes | the clean run and 8 planted faults, one in each slice, pass; sign-off's gate simulation passes |
 | scan shift through every chain | one group per scan edge | slice and top shift simulations on the routed netlists pass, every chain intact |
-| mutants caught | 26 of 30 | slice 26 of 30 and 19 of 20 in control logic, top 26 of 30 and 18 of 20 (sign-off); every survivor answered in `doc/verification.rst` |
-| coverage, lines and branches | 90% | slice 99.5% and 99.0%, top 99.5% and 98.9% |
+| mutants caught | 26 of 30 | not met: slice 25 of 30 and 13 of 20 in control logic, top 23 of 30 and 14 of 20 (sign-off in CI on ceca6cc, listed in `signoff/pending`); the survivors of release 1.1's draw are answered in `doc/verification.rst`, the new ones, mostly in the sweep and the lap write queue, are not |
+| coverage, lines and branches | 90% | both levels pass (sign-off in CI on ceca6cc); release 1.1's RTL read slice 99.5% and 99.0%, top 99.5% and 98.9% |
 
 The earlier full sign-offs (route_top_08 and route_top_09 from clean
 checkouts, route_top_10 on route_top_09's routed top) and the run that
