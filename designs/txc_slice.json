@@ -67,7 +67,7 @@
       "+test=bist +mbist_fault=u_slice_6.u_qstate.u_macro",
       "+test=review",
       "+test=stale_issued",
-      "+test=stale_opened"
+      "+test=stale_opened +then=doubles_few"
     ]
   },
   "spec": "doc/interface.rst",

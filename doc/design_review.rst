@@ -501,8 +501,12 @@ only after the scan's gather.
        issue, so its next issue (slot 1141 of queue 26) was dropped as a
        reissue and the queue's head stopped at 1141 for good.
      - high
-     - None yet. The sweep's capture and its skip of entries written since
-       its read are the suspects; the cause was not found.
-     - ``make bench-doubles``.
-     - Open: listed miss.
+     - A lap read that the sweep issued in the cycle in which it finished a
+       row, because a record had just written the row's only listed entry,
+       set the next row's lap flag, and that row was marked from the
+       previous row's entries. The sweep now asks for lap bits only while an
+       entry is still listed, drops a lap read in flight when it finishes a
+       row, and takes lap bits only for the row it holds.
+     - ``+test=stale_opened +then=doubles_few``.
+     - Passed.
 

@@ -239,12 +239,12 @@ marks and a low that moves at the round's start, which ``+test=stale_issued``
 catches for the last two.
 
 ``+test=doubles_few`` runs the same traffic with three reordered queues in
-each of the three slices, within the passed list's four entries. Alone it
-passes at seeds 1 and 2, a completed head slot waiting at most 499 and 1,117
-cycles. After ``+test=stale_opened`` in one run it fails: the sweep marks a
-freed buffer's entry stale, its next issue is dropped as a reissue, and its
-queue's head stops for good (design review T9). Both forms are run by
-``make bench-doubles``.
+each of the three slices, within the passed list's four entries, and is in
+sign-off's list after ``+test=stale_opened``. Alone it passes at seeds 1 and
+2, a completed head slot waiting at most 499 and 1,117 cycles. It found the
+sweep marking a freed buffer's entry stale from another row's entries, so
+that buffer's next issue was dropped as a reissue and its queue's head
+stopped for good (design review T9, now mended).
 
 The pipeline model's counterexamples 15 to 21 (Alpamayo-TXC models) have no
 directed test of their own; the stale runs and ``+test=doubles`` reach the

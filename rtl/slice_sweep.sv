@@ -298,13 +298,14 @@ module slice_sweep (
     assign written_now[e] = record_write[macro] & (record_write_row[macro] == row) & (record_write_index[macro] == 2'(e));
   end
 
-  assign want_laps = have_map & (|listed_seen) & ~have_laps & ~laps_pending;
+  assign want_laps = have_map & (|listed_seen) & (|listed_entry) & ~have_laps & ~laps_pending;
   assign state_read = want_laps & ~state_busy & ~lap_pending;
   assign want_write = have_laps & (|marks);
   assign mark_write[0] = want_write & ~macro & ~map_write_busy[0];
   assign mark_write[1] = want_write & macro & ~map_write_busy[1];
   assign mark_entries = marks;
-  assign unit_done = (map_pending & ~(|of_listed)) | (have_map & ~(|listed_entry)) | (have_laps & (~want_write | (|mark_write)));
+  assign unit_done = (map_pending & ~(|of_listed)) | (have_map & ~(|listed_entry))
+                   | (have_map & have_laps & (~want_write | (|mark_write)));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -328,12 +329,14 @@ module slice_sweep (
       if (map_pending && (|of_listed)) begin
         have_map <= 1'b1;
       end
-      if (laps_pending) begin
+      if (laps_pending && have_map) begin
         have_laps <= 1'b1;
       end
+      // a lap read still in flight belongs to the row just finished
       if (unit_done) begin
         have_map <= 1'b0;
         have_laps <= 1'b0;
+        laps_pending <= 1'b0;
         unit <= unit + 8'd1;
         if (unit == 8'd255) begin
           running <= 1'b0;

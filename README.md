@@ -26,14 +26,6 @@ recorded mend. The mended slice starts at 65.1% in the outline fixed at RTL
 freeze, against the 54% that fixed it (`signoff/pending`, row
 `starting_utilization`).
 
-The mend is not complete. Under heavy traffic with second buffers the sweep
-has been seen to mark a freed buffer's entry stale, so that buffer's next
-issue is dropped as a reissue and its queue's head stops for good
-(`+test=doubles_few` after `+test=stale_opened`, design review T9, a listed
-miss with `+test=doubles` in `make bench-doubles`); the cause was not found.
-The mutant bars at both levels are listed as missed, since only those runs
-exercise the sweep at length.
-
 The present RTL has no finished layout. The last finished layout of both
 levels is release 1.1's, run route_top_14, of the RTL at commit cbcdccb; the
 layout figures below are that run's unless they name run stale_mend_02. That
@@ -173,9 +165,6 @@ within the outlines fixed there.
   0.1% (3.9253 records a cycle against 3.9293).
 - The limit at 256 slots past low was reasoned for `SCAN_WIDTH` 256 and not
   run there (design review T4).
-- The sweep can mark a freed buffer's entry stale (design review T9, open):
-  its next issue is dropped as a reissue and its queue's head stops for
-  good. Sign-off's mutant bars are missed at both levels (`signoff/pending`).
 - The Murphi pipeline model of the change covers one queue with two buffers
   and one list entry to a depth of 50 steps; more queues, a full list and
   the crowded hold are left out (`doc/models.rst`).
