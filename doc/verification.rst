@@ -58,9 +58,11 @@ period when a run slows the core clock.
      - the directed cases of the design review, a slice fed two records a
        cycle and every slice of the top at the credit bound, all four ports
        sending to one slice
-   * - ``+test=stale_issued``, ``+test=stale_opened``
+   * - ``+test=stale_issued``, ``+test=stale_opened +then=doubles_few``
      - a completion of a slot that the head has passed, once the slot 256 on
-       has been issued or opened as a gap (Stale map entries)
+       has been issued or opened as a gap (Stale map entries); second
+       buffers on slots of reordered queues within the passed list (Second
+       buffers on one slot)
 
 Two checks run in every test. ``reg_ack`` and ``reg_rdata`` may change only
 at a rising edge of ``reg_clk``, which the bench checks by sampling

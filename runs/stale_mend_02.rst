@@ -168,8 +168,13 @@ of the three slices, passes alone at two seeds but fails after
 sweep marked the entry stale from a captured value ``83a1`` (a live entry of
 local queue 3 at index 161, not the entry's value since 18,162 ns). The
 buffer's next issue, of slot 1141 of queue 26, was dropped as a reissue and
-the head stopped there (design review T9). The cause was not found in the
-time of this run; it is a listed miss with ``+test=doubles``.
+the head stopped there (design review T9). A trace of the sweep showed the
+cause: it had asked for row 40's lap bits in the cycle in which a record's
+write left that row with no listed entry, finished the row while the read
+was in flight, and the read then set the lap flag of row 40 in the next
+round, which was marked from the previous row's captured entries. The
+commit after ceca6cc mends it; ``+test=doubles_few`` then passes after
+``+test=stale_opened`` and joins sign-off's list there.
 
 The pipeline model, extended for the change, found one more fault in the
 RTL then standing (its counterexample 15): a scan held in the last cycle of

@@ -19,12 +19,12 @@ The RTL now mends the stale map entries that release 1.1 left open: a
 completion of a slot that the head has passed is a duplicate also after the
 slot one window on has been issued or opened by a later issue, and the head
 stops at that slot until its own completion (Alpamayo-TXC specification,
-Stale map entries; design review S1 and T1 to T8; run stale_mend_02). Every
+Stale map entries; design review S1 and T1 to T9; run stale_mend_02). Every
 run of sign-off's bench passes, `+test=stale_issued` and
 `+test=stale_opened` among them, with two tests of the faults of the earlier
-recorded mend. The mended slice starts at 65.1% in the outline fixed at RTL
-freeze, against the 54% that fixed it (`signoff/pending`, row
-`starting_utilization`).
+recorded mend and `+test=doubles_few`, random traffic with second buffers.
+The mended slice starts at 65.1% in the outline fixed at RTL freeze, against
+the 54% that fixed it (`signoff/pending`, row `starting_utilization`).
 
 The present RTL has no finished layout. The last finished layout of both
 levels is release 1.1's, run route_top_14, of the RTL at commit cbcdccb; the
@@ -57,8 +57,10 @@ reads setup +24.6 ps at SS, hold +18.9 ps at FF and IR 0.31%, the top setup
 +20.3 ps, hold +4.18 ps at FF and IR 1.24%.
 
 CI (`.ci/run`) passed 12 of 12 steps in 913 s on commit ceca6cc, from a
-clean checkout with an empty HOME; its bench reads SIGNOFF PARTIAL at both
-levels with the mutant bars open. `signoff/pending` lists the open items.
+clean checkout with an empty HOME, with both levels' mutant bars then listed
+open; on a311b69, which adds `+test=doubles_few` to sign-off's list, the
+slice's bars pass and the top's stay open. `signoff/pending` lists the open
+items.
 
 ## Targets and results
 
@@ -90,8 +92,8 @@ stale_mend_02, which lays out the mended slice.
 | memory power by the rate rule (design review R9) | about 2.3 mW a slice (estimate) | 2.467 mW a slice with leakage (`make own-macro-power`) |
 | memory BIST on each slice's final netlist | passes | the clean run and 8 planted faults, one in each slice, pass; sign-off's gate simulation passes |
 | scan shift through every chain | one group per scan edge | slice and top shift simulations on the routed netlists pass, every chain intact |
-| mutants caught | 26 of 30 | not met: slice 25 of 30 and 13 of 20 in control logic, top 23 of 30 and 14 of 20 (sign-off in CI on ceca6cc, listed in `signoff/pending`); the survivors of release 1.1's draw are answered in `doc/verification.rst`, the new ones, mostly in the sweep and the lap write queue, are not |
-| coverage, lines and branches | 90% | both levels pass (sign-off in CI on ceca6cc); release 1.1's RTL read slice 99.5% and 99.0%, top 99.5% and 98.9% |
+| mutants caught | 26 of 30 | slice 26 of 30 and 14 of 20 in control logic (sign-off in CI on a311b69); not met at the top: 23 of 30 and 14 of 20 (sign-off on a311b69, listed in `signoff/pending`); the survivors of release 1.1's draw are answered in `doc/verification.rst`, the new ones, mostly in the sweep and the lap write queue, are not |
+| coverage, lines and branches | 90% | both levels pass (sign-off on a311b69); release 1.1's RTL read slice 99.5% and 99.0%, top 99.5% and 98.9% |
 
 The earlier full sign-offs (route_top_08 and route_top_09 from clean
 checkouts, route_top_10 on route_top_09's routed top) and the run that
