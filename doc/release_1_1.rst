@@ -52,7 +52,7 @@ Such a completion finds its bit set and is counted as a duplicate
 (``+test=errors``). Release 1.1's slice keeps no state that tells the stale
 entry from an entry of the slot 256 on once the posted tail has passed that
 slot. The RTL after release 1.1 does (Alpamayo-TXC specification, Stale map
-entries; design review S1 and T1 to T8), and it has not been laid out as a
+entries; design review S1 and T1 to T9), and it has not been laid out as a
 release.
 
 Slice rate

@@ -4,7 +4,7 @@ stale_mend_02: the slice tells stale map entries apart, and its layout
 This run mends the stale map entries of Alpamayo-TXC verification, Stale
 map entries, in the RTL and lays the mended slice out in the outline fixed
 at RTL freeze. The mechanism is given in Alpamayo-TXC specification, Stale
-map entries, and its review in the design review's rows T1 to T8.
+map entries, and its review in the design review's rows T1 to T9.
 
 The recorded mend and its faults
 --------------------------------
