@@ -69,6 +69,16 @@ at a rising edge of ``reg_clk``, which the bench checks by sampling
 ``reg_clk`` whenever either of them changes. A completed slot at a queue's
 head must reach the update stream within 4,000 core cycles.
 
+The slice's RTL holds five assertions: a head and a tail or gaps written in
+one cycle, a head write without its planned cycle or beside an issue at E5,
+an open and a set on one bank write port, the posted tail moving back
+towards the head, and an overflow of the lap write queue. Each judges only
+after the slice's reset has acted on a clock edge: the top's gate-level runs
+keep the slices as RTL and begin from random and all-ones register states,
+which no assertion may judge before the reset. A flag that only the
+assertions read starts clear and sets on the first edge in reset; synthesis
+ignores assertions, so the flag leaves no register.
+
 Port rotation
 -------------
 

@@ -100,8 +100,16 @@ module slice_lap_queue (
     end
   end
 
+  // Assertions judge only once the reset has acted: from a random start, as gate-level simulation begins,
+  // every register holds any value until then. Only assertions read this flag and synthesis ignores them,
+  // so it leaves no register in the netlist.
+  logic reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(taken && !merged && count_after_pop == 4'(DEPTH)))
         else $error("lap write queue overflows");
     end

@@ -261,9 +261,17 @@ module slice_retire (
     end
   end
 
+  // Assertions judge only once the reset has acted: from a random start, as gate-level simulation begins,
+  // every register holds any value until then. Only assertions read this flag and synthesis ignores them,
+  // so it leaves no register in the netlist.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
   // posted tail only moves away from the head
   always_ff @(posedge clk) begin
-    if (!rst && tail_write) begin
+    if (!rst && reset_seen && tail_write) begin
       assert (16'(tail_value - head) > 16'(tail - head))
         else $error("posted tail of queue %0d moves back from %0d to %0d, head %0d", tail_row, tail, tail_value, head);
     end

@@ -504,8 +504,16 @@ module txc_slice
   assign state_port_mask = {{24{clearing | gaps_write}}, clearing ? 8'hff : (lap_write ? lap_mask : 8'h00),
                             {16{clearing | tail_write}}, {16{clearing | head_write}}};
 
+  // Assertions judge only once the reset has acted: from a random start, as gate-level simulation begins,
+  // every register holds any value until then. Only assertions read this flag and synthesis ignores them,
+  // so it leaves no register in the netlist.
+  logic reset_seen = 1'b0;
   always_ff @(posedge slice_clk) begin
-    if (!rst) begin
+    if (rst) reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge slice_clk) begin
+    if (!rst && reset_seen) begin
       assert (!(head_write && (tail_write || gaps_write)))
         else $error("head of queue %0d and tail of queue %0d written in one cycle", write_queue, tail_row);
       assert (!(head_planned && issue_e5) && !(head_write && !head_planned))
