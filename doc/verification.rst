@@ -78,6 +78,9 @@ keep the slices as RTL and begin from random and all-ones register states,
 which no assertion may judge before the reset. A flag that only the
 assertions read starts clear and sets on the first edge in reset; synthesis
 ignores assertions, so the flag leaves no register.
+With the retire stage's hold of issues behind a scan's head write removed
+in a copy, every run of the bench fails on the first two of them, the
+workload's at 265 ns.
 
 Port rotation
 -------------

@@ -1,5 +1,5 @@
 name,figure,value
-txc_slice,bench_completions_per_cycle,3.9293
+txc_slice,bench_completions_per_cycle,3.9253
 txc_slice,bench_reclaim_latency_cycles,15
 txc_slice,bench_slice_completions_per_cycle,1.9656
 txc_slice,bench_slice_completions_per_cycle_one_queue,1.9389
@@ -7,18 +7,18 @@ txc_slice,bench_slice_completions_per_cycle_through_top,1.5987
 txc_slice,bench_slice_completions_per_cycle_two_queues,1.969
 txc_slice,bench_workload_end_ns,5520.1
 txc_slice,bench_workload_start_ns,816.1
-txc_slice,cell_area_um2,2492.19
+txc_slice,cell_area_um2,3634.56
 txc_slice,core_area_um2,7681.91
 txc_slice,die_area_um2,7852.2
 txc_slice,excepted_endpoints,0
 txc_slice,exceptions,5
-txc_slice,hold_slack_ns,0.018874
+txc_slice,hold_slack_ns,0.012
 txc_slice,period_ns,1.176
-txc_slice,power_mw,13.1721
-txc_slice,setup_slack_ns,0.024567
-txc_slice,synth_cells,18721
-txc_slice,timed_endpoints,16620
-txc_slice,wire_length_um,143474
+txc_slice,power_mw,15.8436
+txc_slice,setup_slack_ns,0.009005
+txc_slice,synth_cells,26796
+txc_slice,timed_endpoints,23596
+txc_slice,wire_length_um,184017
 txc_top,bench_completions_per_cycle,3.9293
 txc_top,bench_reclaim_latency_cycles,15
 txc_top,bench_slice_completions_per_cycle,1.9656
