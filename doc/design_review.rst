@@ -482,8 +482,8 @@ only after the scan's gather.
      - The added state takes the slice well past 57% of its outline.
      - medium
      - None within the outline: the lap bits moved into the queue-state's
-       unused bits, and the slice places 65.1%.
-     - Run stale_mend_02.
+       unused bits, and the slice starts at 68.2%.
+     - Run stale_mend_03.
      - Open; listed in the README.
    * - T8
      - A reissue of a stale buffer on another port can overtake its

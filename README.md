@@ -19,21 +19,26 @@ The RTL now mends the stale map entries that release 1.1 left open: a
 completion of a slot that the head has passed is a duplicate also after the
 slot one window on has been issued or opened by a later issue, and the head
 stops at that slot until its own completion (Alpamayo-TXC specification,
-Stale map entries; design review S1 and T1 to T9; run stale_mend_02). Every
+Stale map entries; design review S1 and T1 to T9; runs stale_mend_02 and
+stale_mend_03). Every
 run of sign-off's bench passes, `+test=stale_issued` and
 `+test=stale_opened` among them, with two tests of the faults of the earlier
 recorded mend and `+test=doubles_few`, random traffic with second buffers.
-The mended slice starts at 65.1% in the outline fixed at RTL freeze, against
+The mended slice starts at 68.2% in the outline fixed at RTL freeze, against
 the 54% that fixed it (`signoff/pending`, row `starting_utilization`).
+Sign-off's gate simulation of the top's synthesized netlist, whose slices
+stand as RTL, passes every run from its three random starts and from all
+ones (`signoff run --only gatesim`, commit c7b2fe9).
 
-The present RTL has no finished layout. The last finished layout of both
-levels is release 1.1's, run route_top_14, of the RTL at commit cbcdccb; the
-layout figures below are that run's unless they name run stale_mend_02. That
-run routed the mended slice of commit de61a34, at 65.1% in its outline,
-with no violation, and its sign-off passed every check of the layout; the
-commit after it changes the sweep's port use and the order in which queues
-take list entries, and has not been laid out. The top has not been laid out
-with the mended slice.
+The slice of the present RTL is laid out and signed off: run stale_mend_03
+routed it with no violation in the outline fixed at RTL freeze, and
+`make signoff-slice` read SIGNOFF PASS, 28 checks, with setup +9.0 ps at
+SS, hold +12.0 ps at FF and IR 0.30%. The top's layout with that slice
+reached the cell ECO's second round in that run, its first round routed
+with no violation, and was stopped unfinished for lack of time. The top has
+no finished layout, sign-off run or record on the present RTL
+(`signoff/pending`, rows `layout` and `txc_top:record`); its last finished
+layout is release 1.1's, run route_top_14, of the RTL at commit cbcdccb.
 
 Release 1.1 (`doc/release_1_1.rst`) mended three faults of release 1.0:
 
@@ -67,24 +72,24 @@ items.
 The RTL figures are sign-off's bench and mutant checks on the present RTL.
 The layout figures are route_top_14's, of release 1.1's RTL (sign-off, the
 flow's logs and the own scripts of `make signoff`), unless they name run
-stale_mend_02, which lays out the mended slice.
+stale_mend_03, which lays out and signs off the slice of the present RTL.
 
 | target | specification | measured |
 |---|---|---|
 | sustained throughput (records a cycle, 64 queues) | at least 3.5 | 3.9253 (sign-off's bench, RTL; 3.9293 before the mend of stale map entries) |
 | slice rate, completions of different banks | two a cycle | 1.9656 at a slice fed two records a cycle, 800 completions of 100 queues in 407 cycles; the bench's bound, two less 8 cycles of fill and drain, is 1.9608 (`+test=review`, RTL) |
 | reclaim latency, port to update output | at most 16 cycles | 15 (sign-off's bench, RTL) |
-| slice cells (plan) | 23,000 | 24,851 at synthesis, `SCAN_WIDTH` 128 (18,721 in release 1.1); 28,258 after global route (stale_mend_02) |
+| slice cells (plan) | 23,000 | 26,796 at synthesis, `SCAN_WIDTH` 128 (18,721 in release 1.1); 30,330 after global route (stale_mend_03) |
 | top cells (plan) | 14,000 | 17,262 at synthesis; 25,402 placed |
-| starting utilization | 54% | not met at the slice: 65.1% in the outline that 54.3% fixed at RTL freeze (stale_mend_02); top 53.5% (`make own-utilization`) |
+| starting utilization | 54% | not met at the slice: 68.2% in the outline that 54.3% fixed at RTL freeze (stale_mend_03); top 53.5% (`make own-utilization`) |
 | strip | 6:1 | 734.4 x 119.3 um, 6.15:1 |
-| sign-off, each level | SIGNOFF PASS | slice SIGNOFF PASS, 28 checks, and 29 with `--release`; top SIGNOFF PASS, 30 checks, and 31 with `--release` |
-| setup, every mode | closed at SS | slice +24.6 ps, top +20.3 ps (sign-off); mended slice +2.4 ps (stale_mend_02) |
-| hold, every mode | closed at FF | slice +18.9 ps at FF, +47.0 ps at SS; top +4.18 ps at FF, +19.9 ps at SS (sign-off); mended slice +11.6 ps at FF (stale_mend_02) |
-| IR drop (sign-off) | slice share at most 0.6%, top at most 1.8% | slice 0.31%, top 1.24%; mended slice 0.27% (stale_mend_02) |
-| DRC, LVS, equivalence, crossings, gate simulation | clean | both levels pass (sign-off) |
+| sign-off, each level | SIGNOFF PASS | present RTL: slice SIGNOFF PASS, 28 checks (stale_mend_03); top not run, no layout. Release 1.1: slice 28 checks and 29 with `--release`, top 30 and 31 with `--release` |
+| setup, every mode | closed at SS | slice +24.6 ps, top +20.3 ps (sign-off); mended slice +9.0 ps (stale_mend_03) |
+| hold, every mode | closed at FF | slice +18.9 ps at FF, +47.0 ps at SS; top +4.18 ps at FF, +19.9 ps at SS (sign-off); mended slice +12.0 ps at FF, +50.5 ps at SS (stale_mend_03) |
+| IR drop (sign-off) | slice share at most 0.6%, top at most 1.8% | slice 0.31%, top 1.24%; mended slice 0.30% (stale_mend_03) |
+| DRC, LVS, equivalence, crossings, gate simulation | clean | both levels pass (sign-off); mended slice passes (stale_mend_03) |
 | core clock skew, slices and top | within 100 ps | 84.3 ps at SS and 87.9 ps at FF over all core-clock registers, flat (`make own-clock-skew`) |
-| register clock slew | at most 60 ps at TT | slice 17.6 ps, top 43.1 ps (sign-off) |
+| register clock slew | at most 60 ps at TT | slice 17.6 ps, top 43.1 ps (sign-off); mended slice 16.0 ps (stale_mend_03) |
 | SLVT share | at most 28% of cells | slice 0.89%, top 1.02%, 0.91% overall (`make own-slvt`) |
 | hold buffers | under 10% of cell area | slice 6.06%, top 9.46% (`make own-hold-buffers`) |
 | static IR drop, workload and shift | within 3% per rail | 1.14% (VDD) and 1.23% (VSS) at 1.25 times the workload, 0.36% and 0.37% in shift, slice and top together |
@@ -92,8 +97,8 @@ stale_mend_02, which lays out the mended slice.
 | memory power by the rate rule (design review R9) | about 2.3 mW a slice (estimate) | 2.467 mW a slice with leakage (`make own-macro-power`) |
 | memory BIST on each slice's final netlist | passes | the clean run and 8 planted faults, one in each slice, pass; sign-off's gate simulation passes |
 | scan shift through every chain | one group per scan edge | slice and top shift simulations on the routed netlists pass, every chain intact |
-| mutants caught | 26 of 30 | slice 26 of 30 and 14 of 20 in control logic (sign-off in CI on a311b69); not met at the top: 23 of 30 and 14 of 20 (sign-off on a311b69, listed in `signoff/pending`); the survivors of release 1.1's draw are answered in `doc/verification.rst`, the new ones, mostly in the sweep and the lap write queue, are not |
-| coverage, lines and branches | 90% | both levels pass (sign-off on a311b69); release 1.1's RTL read slice 99.5% and 99.0%, top 99.5% and 98.9% |
+| mutants caught | 26 of 30 | slice 26 of 30 and 14 of 20 in control logic (sign-off, stale_mend_03); not met at the top: 23 of 30 and 14 of 20 (sign-off on a311b69, listed in `signoff/pending`); the survivors of release 1.1's draw are answered in `doc/verification.rst`, the new ones, mostly in the sweep and the lap write queue, are not |
+| coverage, lines and branches | 90% | both levels pass (sign-off on a311b69); slice 99.0% and 98.4% (stale_mend_03); release 1.1's RTL read slice 99.5% and 99.0%, top 99.5% and 98.9% |
 
 The earlier full sign-offs (route_top_08 and route_top_09 from clean
 checkouts, route_top_10 on route_top_09's routed top) and the run that
@@ -145,9 +150,10 @@ within the outlines fixed there.
   lost the slice's sign-off to a lack of memory (runs/route_top_14.rst). No
   run of `make release` has gone from an empty build folder to its end on
   this commit.
-- The mended slice starts at 65.1% in the outline fixed at RTL freeze by
+- The mended slice starts at 68.2% in the outline fixed at RTL freeze by
   54%, since the lap bits' queue, the gap windows, the reordered flags, the
-  passed list and the sweep add 784 um2 of cells (design review T7).
+  passed list and the sweep add 1,063 um2 of cells with scan (design
+  review T7; stale_mend_03).
 - A queue after a second buffer on one of its slots, or after an issue that
   fills a gap more than 24 slots behind its tail, is listed, and a scan that
   would take its head more than 256 slots past its list entry's low, or that
