@@ -61,10 +61,10 @@ whose stages have the same inputs. Both levels read SIGNOFF PASS, in
 reads setup +24.6 ps at SS, hold +18.9 ps at FF and IR 0.31%, the top setup
 +20.3 ps, hold +4.18 ps at FF and IR 1.24%.
 
-CI (`.ci/run`) passed 12 of 12 steps in 913 s on commit ceca6cc, from a
-clean checkout with an empty HOME, with both levels' mutant bars then listed
-open; on a311b69, which adds `+test=doubles_few` to sign-off's list, the
-slice's bars pass and the top's stay open. `signoff/pending` lists the open
+CI (`.ci/run`) passed 12 of 12 steps in 1,378 s on commit 35700cd, from a
+clean checkout with an empty HOME, beside the top's cell ECO, with the top's
+mutant bars listed open (23 of 30; 14 of 20 in control logic passes) and the
+slice's passing. `signoff/pending` lists the open
 items.
 
 ## Targets and results
@@ -97,7 +97,7 @@ stale_mend_03, which lays out and signs off the slice of the present RTL.
 | memory power by the rate rule (design review R9) | about 2.3 mW a slice (estimate) | 2.467 mW a slice with leakage (`make own-macro-power`) |
 | memory BIST on each slice's final netlist | passes | the clean run and 8 planted faults, one in each slice, pass; sign-off's gate simulation passes |
 | scan shift through every chain | one group per scan edge | slice and top shift simulations on the routed netlists pass, every chain intact |
-| mutants caught | 26 of 30 | slice 26 of 30 and 14 of 20 in control logic (sign-off, stale_mend_03); not met at the top: 23 of 30 and 14 of 20 (sign-off on a311b69, listed in `signoff/pending`); the survivors of release 1.1's draw are answered in `doc/verification.rst`, the new ones, mostly in the sweep and the lap write queue, are not |
+| mutants caught | 26 of 30 | slice 26 of 30 and 14 of 20 in control logic (sign-off, stale_mend_03); not met at the top: 23 of 30 and 14 of 20 (sign-off in CI on 35700cd, as on a311b69; listed in `signoff/pending`); the survivors of release 1.1's draw are answered in `doc/verification.rst`, the new ones, mostly in the sweep and the lap write queue, are not |
 | coverage, lines and branches | 90% | both levels pass (sign-off on a311b69); slice 99.0% and 98.4% (stale_mend_03); release 1.1's RTL read slice 99.5% and 99.0%, top 99.5% and 98.9% |
 
 The earlier full sign-offs (route_top_08 and route_top_09 from clean
