@@ -348,7 +348,7 @@ marks a figure that the run did not reach.
      - 0
      - 3,371.7
    * - :doc:`stale_mend_03`
-     - slice of commit c7b2fe9 (the mended slice with the assertions' reset flag): 68.2% starting utilization in the frozen outline, routed clean, SIGNOFF PASS, 28 checks; the top stopped in the cell ECO's second round
+     - slice of commit c7b2fe9 (the mended slice with the assertions' reset flag): 68.2% starting utilization in the frozen outline, routed clean, SIGNOFF PASS, 28 checks; the top stopped in the cell ECO's third round
      - +9.0
      - 0
      - +12.0

@@ -7,8 +7,10 @@ assertions judge only after the slice's reset has acted, at both levels
 from an empty build folder, on twelve threads a level, under sign-off 1.6d.
 The slice was built by ``make final-slice views-slice`` and signed off by
 ``make signoff-slice SIGNOFF_RECORD=--record``; the top by ``make final-top
-power-sources-top`` and ``make signoff-top SIGNOFF_RECORD=--record``; then
-the own scripts and the shift simulations on the routed netlists.
+power-sources-top``, which was stopped in the cell ECO (below). The slice's
+shift simulation ran on its routed netlist; the top's sign-off, the top's
+shift simulation and the own scripts, which read the top's final database,
+were not run.
 
 Gate simulation from random starts
 ----------------------------------
@@ -97,11 +99,11 @@ measured.
      - 5.2%, 1.5%
    * - power at the workload
      - 13.17 mW
-     - not recorded
+     - not in its record
      - 15.84 mW
    * - mutants, all and control
      - 26 of 30, 19 of 20
-     - not run on the layout
+     - failed, with the bench's chained run
      - 26 of 30, 14 of 20
 
 The top
@@ -127,9 +129,13 @@ flow's logs:
    05:14  round 1, detailed route: 0 violations
           round 2: core-clock span 86.3 ps at SS, 79.1 ps at FF, flat; 14 hold endpoints under the
           margin, none below 0 ps; 14 cells placed, the top routed again from its guides
+   06:26  round 2, detailed route: 0 violations
+          round 3: core-clock span 86.2 ps at SS, 79.1 ps at FF, flat; 9 hold endpoints under the
+          margin, none below 0 ps, no slew pin, no setup path short of 10.0 ps
 
-The run was stopped in the second round's detailed route, for lack of time,
-so the top has no final database, GDS, sign-off run or record on this RTL.
+The run was stopped at 06:38 in the third round, before its hold buffers
+were placed, for lack of time, so the top has no final database, GDS,
+sign-off run or record on this RTL.
 The top's hold buffers after the global route's repair take 9.0% of its
 cell area, against the limit of 10%, before the cell ECO adds its own (300
 in route_top_14's first round, 148 cells of all kinds in this run's).

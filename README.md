@@ -34,8 +34,8 @@ The slice of the present RTL is laid out and signed off: run stale_mend_03
 routed it with no violation in the outline fixed at RTL freeze, and
 `make signoff-slice` read SIGNOFF PASS, 28 checks, with setup +9.0 ps at
 SS, hold +12.0 ps at FF and IR 0.30%. The top's layout with that slice
-reached the cell ECO's second round in that run, its first round routed
-with no violation, and was stopped unfinished for lack of time. The top has
+reached the cell ECO's third round in that run, its first two rounds
+routed with no violation, and was stopped unfinished for lack of time. The top has
 no finished layout, sign-off run or record on the present RTL
 (`signoff/pending`, rows `layout` and `txc_top:record`); its last finished
 layout is release 1.1's, run route_top_14, of the RTL at commit cbcdccb.
