@@ -1,10 +1,11 @@
-stale_mend_03: both levels laid out with the mended slice
-=========================================================
+stale_mend_03: the mended slice signed off, the top stopped in its cell ECO
+==========================================================================
 
 This run lays out the RTL of commit c7b2fe9, which tells stale map entries
 apart (Alpamayo-TXC specification, Stale map entries) and whose slice
-assertions judge only after the slice's reset has acted, at both levels
-from an empty build folder, on twelve threads a level, under sign-off 1.6d.
+assertions judge only after the slice's reset has acted, from an empty
+build folder, on twelve threads a level, under sign-off 1.6d: the slice to
+its sign-off and the top to the third round of its cell ECO.
 The slice was built by ``make final-slice views-slice`` and signed off by
 ``make signoff-slice SIGNOFF_RECORD=--record``; the top by ``make final-top
 power-sources-top``, which was stopped in the cell ECO (below). The slice's
