@@ -1,5 +1,5 @@
 stale_mend_03: the mended slice signed off, the top stopped in its cell ECO
-==========================================================================
+===========================================================================
 
 This run lays out the RTL of commit c7b2fe9, which tells stale map entries
 apart (Alpamayo-TXC specification, Stale map entries) and whose slice
