@@ -1,5 +1,24 @@
 source flow/pnr/settings.tcl
-read_db $::env(OUT)/5_4_eco.odb
+# A round that was routed and extracted leaves a resume file beside its database, holding the
+# stage's input hash (5_5_eco_cells.hash, written by mk/back_top.mk). A session that finds the
+# last such round whose resume file matches the present hash goes on from that round's database
+# instead of routing the earlier rounds again; each round reroutes for about 40 minutes.
+set eco_key [read [open $::env(OUT)/5_5_eco_cells.hash]]
+set resume_round 0
+foreach round {3 2 1} {
+  set base $::env(OUT)/5_5_eco_cells.round$round
+  if {[file exists $base.resume] && [file exists $base.odb] && [file exists $base.spef]
+      && [read [open $base.resume]] eq $eco_key} {
+    set resume_round $round
+    break
+  }
+}
+if {$resume_round} {
+  read_db $::env(OUT)/5_5_eco_cells.round$resume_round.odb
+  puts "stage eco cells: resumed after round $resume_round from its routed database"
+} else {
+  read_db $::env(OUT)/5_4_eco.odb
+}
 set ::clock_tree_built 1
 source flow/pnr/platform.tcl
 source flow/pnr/checks.tcl
@@ -749,11 +768,23 @@ proc edited_views {label} {
 set_routing_layers -signal $min_routing_layer-$routing_layer($design) -clock M3-$routing_layer($design)
 set_global_routing_layer_adjustment $min_routing_layer-$routing_layer($design) 0.25
 if {![grt::have_routes]} {
-  error "5_4_eco.odb holds no global route"
+  error "the starting database holds no global route"
 }
 set db $::env(OUT)/5_4_eco.odb
 set spef $::env(OUT)/5_4_eco.spef
 set all_added {}
+set first_round 1
+if {$resume_round} {
+  set db $eco.round$resume_round.odb
+  set spef $eco.round$resume_round.spef
+  set first_round [expr {$resume_round + 1}]
+  # the cells that the rounds before added, by the names that the three kinds of buffer take
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(skew|hold|slew)_eco_} [$inst getName]]} {
+      lappend all_added [$inst getName]
+    }
+  }
+}
 set moved {}
 set branches [skew_items]
 puts "stage eco cells: skew items: [join [lmap {head pins} $branches {string cat $head " " [llength $pins]}] {, }]"
@@ -764,7 +795,7 @@ puts "stage eco cells: slices headed by [join [lmap {slice head} $::slice_heads 
 # (1.1 and 3.7 ps), since a second round then followed only hold below zero; its route of 472
 # cells took 24 minutes. route_top_10's second round left one endpoint 0.003 ps short.
 set edit_rounds 3
-for {set round 1} {1} {incr round} {
+for {set round $first_round} {1} {incr round} {
   set netlist $eco.round$round.v
   write_verilog -remove_cells $physical $netlist
   set flat_spef $eco.round$round.flat.spef
@@ -883,6 +914,9 @@ for {set round 1} {1} {incr round} {
   write_db $db
   set spef $eco.round$round.spef
   extract $db $spef
+  set out [open $eco.round$round.resume w]
+  puts -nonewline $out $eco_key
+  close $out
 }
 puts "stage eco cells: [llength $all_added] cells added"
 foreach name $all_added {
