@@ -348,13 +348,21 @@ marks a figure that the run did not reach.
      - 0
      - 3,371.7
    * - :doc:`stale_mend_03`
-     - slice of commit c7b2fe9 (the mended slice with the assertions' reset flag): 68.2% starting utilization in the frozen outline, routed clean, SIGNOFF PASS, 28 checks; the top stopped in the cell ECO's third round
+     - slice of commit c7b2fe9 (the mended slice with the assertions' reset flag): 68.2% starting utilization in the frozen outline, routed clean, SIGNOFF PASS, 28 checks
      - +9.0
      - 0
      - +12.0
      - 0
      - 0
      - 3,634.6
+   * - :doc:`stale_mend_03` (top)
+     - top of commit c7b2fe9, its cell ECO finished from round 2 of a stopped session: routed clean, 29 sign-off checks pass, mutants open (23 of 30), gate simulation 24 of 24; own skew 84.3 ps at SS, 77.5 at FF; hold buffers 9.24%
+     - +24.3
+     - 0
+     - +4.59
+     - 0
+     - 0
+     - 66,589
 
 The slice runs differ in their netlists as well as in the flow: the RTL
 changed between runs 01, 02, 03, 04 and 05.
@@ -373,5 +381,5 @@ that its cell ECO changed, and :doc:`route_top_06`, :doc:`route_top_07` and :doc
 scripts on their databases. From route_top_05 on, the top's hold is sign-off's figure over all modes
 at FF. :doc:`macro_power_01` gives the memories' access rates
 and their power by the specification's rate rule. :doc:`handoff_01` gives the hand-off views of route_top_09 and :doc:`handoff_02` those of route_top_12, their
-constraints read back against sign-off and the models' clock-to-output arcs. :doc:`route_top_13` lays out release 1.1 and :doc:`route_top_14` finishes it. :doc:`hold_margin_01` counts where the top's hold buffers go. :doc:`stale_mend_01` tries a mend of stale map entries that does not fit the slice's outline, and :doc:`stale_mend_02` mends them and lays the slice out, and :doc:`stale_mend_03` lays out and signs off the slice of the present RTL. :doc:`eco_resets_01` is the bench's register-reset sweep on release 1.0's RTL and on release 1.1's patch. From route_top_01 on, a top's area counts its cells and the
+constraints read back against sign-off and the models' clock-to-output arcs. :doc:`route_top_13` lays out release 1.1 and :doc:`route_top_14` finishes it. :doc:`hold_margin_01` counts where the top's hold buffers go. :doc:`stale_mend_01` tries a mend of stale map entries that does not fit the slice's outline, and :doc:`stale_mend_02` mends them and lays the slice out, and :doc:`stale_mend_03` lays out and signs off both levels of the present RTL. :doc:`eco_resets_01` is the bench's register-reset sweep on release 1.0's RTL and on release 1.1's patch. From route_top_01 on, a top's area counts its cells and the
 eight slice dies.

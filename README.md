@@ -9,9 +9,9 @@ um, and eight copies of the hardened partition `txc_slice` (80.8 x 97.2 um),
 with 56 `fakeregfile_128x64` macros, staggered-shift full scan and memory
 BIST.
 
-<img src="runs/route_top_14.png" width="720" alt="routed top of run route_top_14, its eight slices as abstracts">
+<img src="runs/stale_mend_03_top.png" width="720" alt="routed top of run stale_mend_03, its eight slices as abstracts">
 
-The picture is release 1.1's top (run route_top_14).
+The picture is the top of the present RTL (run stale_mend_03).
 
 ## State
 
@@ -25,20 +25,23 @@ run of sign-off's bench passes, `+test=stale_issued` and
 `+test=stale_opened` among them, with two tests of the faults of the earlier
 recorded mend and `+test=doubles_few`, random traffic with second buffers.
 The mended slice starts at 68.2% in the outline fixed at RTL freeze, against
-the 54% that fixed it (`signoff/pending`, row `starting_utilization`).
-Sign-off's gate simulation of the top's synthesized netlist, whose slices
-stand as RTL, passes every run from its three random starts and from all
-ones (`signoff run --only gatesim`, commit c7b2fe9).
+the 54% that fixed it (`signoff/pending`, row `starting_utilization`). The
+mend's sweep leaves three misses open, listed under Weaknesses: a listed
+queue's completion can wait for a sweep round, issues wait behind the held
+scans that a round's end releases, and the slice rate falls to 1.891
+completions a cycle while a queue of the slice is listed.
 
-The slice of the present RTL is laid out and signed off: run stale_mend_03
-routed it with no violation in the outline fixed at RTL freeze, and
-`make signoff-slice` read SIGNOFF PASS, 28 checks, with setup +9.0 ps at
-SS, hold +12.0 ps at FF and IR 0.30%. The top's layout with that slice
-reached the cell ECO's third round in that run, its first two rounds
-routed with no violation, and was stopped unfinished for lack of time. The top has
-no finished layout, sign-off run or record on the present RTL
-(`signoff/pending`, rows `layout` and `txc_top:record`); its last finished
-layout is release 1.1's, run route_top_14, of the RTL at commit cbcdccb.
+Both levels of the present RTL are laid out and signed off with
+`--record` (run stale_mend_03). The slice, routed with no violation in the
+outline fixed at RTL freeze, reads SIGNOFF PASS, 28 checks, with setup
++9.0 ps at SS, hold +12.0 ps at FF and IR 0.30%. The top, whose cell ECO
+took three routed rounds (171 cells), passes 30 checks with setup +24.3 ps
+at SS, hold +4.59 ps at FF, IR 1.49% and 136.83 mW at the workload; its
+mutant bar stays open (`signoff/pending`, row `txc_top:mutants`), so its
+verdict is SIGNOFF OPEN, not PASS. Sign-off's gate simulation passes all 24
+runs at the top, on the synthesized and on the final netlist, from three
+random starts and from all ones. Release 1.1's layout is run route_top_14,
+of the RTL at commit cbcdccb.
 
 Release 1.1 (`doc/release_1_1.rst`) mended three faults of release 1.0:
 
@@ -70,9 +73,9 @@ items.
 ## Targets and results
 
 The RTL figures are sign-off's bench and mutant checks on the present RTL.
-The layout figures are route_top_14's, of release 1.1's RTL (sign-off, the
-flow's logs and the own scripts of `make signoff`), unless they name run
-stale_mend_03, which lays out and signs off the slice of the present RTL.
+The layout figures are run stale_mend_03's, of the present RTL (sign-off,
+the flow's logs and the own scripts), unless they name release 1.1's run
+route_top_14.
 
 | target | specification | measured |
 |---|---|---|
@@ -80,25 +83,25 @@ stale_mend_03, which lays out and signs off the slice of the present RTL.
 | slice rate, completions of different banks | two a cycle | 1.9656 at a slice fed two records a cycle, 800 completions of 100 queues in 407 cycles; the bench's bound, two less 8 cycles of fill and drain, is 1.9608 (`+test=review`, RTL) |
 | reclaim latency, port to update output | at most 16 cycles | 15 (sign-off's bench, RTL) |
 | slice cells (plan) | 23,000 | 26,796 at synthesis, `SCAN_WIDTH` 128 (18,721 in release 1.1); 30,330 after global route (stale_mend_03) |
-| top cells (plan) | 14,000 | 17,262 at synthesis; 25,402 placed |
+| top cells (plan) | 14,000 | 17,262 at synthesis; 25,163 placed (stale_mend_03); 216,398 over all levels |
 | starting utilization | 54% | not met at the slice: 68.2% in the outline that 54.3% fixed at RTL freeze (stale_mend_03); top 53.5% (`make own-utilization`) |
 | strip | 6:1 | 734.4 x 119.3 um, 6.15:1 |
-| sign-off, each level | SIGNOFF PASS | present RTL: slice SIGNOFF PASS, 28 checks (stale_mend_03); top not run, no layout. Release 1.1: slice 28 checks and 29 with `--release`, top 30 and 31 with `--release` |
-| setup, every mode | closed at SS | slice +24.6 ps, top +20.3 ps (sign-off); mended slice +9.0 ps (stale_mend_03) |
-| hold, every mode | closed at FF | slice +18.9 ps at FF, +47.0 ps at SS; top +4.18 ps at FF, +19.9 ps at SS (sign-off); mended slice +12.0 ps at FF, +50.5 ps at SS (stale_mend_03) |
-| IR drop (sign-off) | slice share at most 0.6%, top at most 1.8% | slice 0.31%, top 1.24%; mended slice 0.30% (stale_mend_03) |
-| DRC, LVS, equivalence, crossings, gate simulation | clean | both levels pass (sign-off); mended slice passes (stale_mend_03) |
-| core clock skew, slices and top | within 100 ps | 84.3 ps at SS and 87.9 ps at FF over all core-clock registers, flat (`make own-clock-skew`) |
-| register clock slew | at most 60 ps at TT | slice 17.6 ps, top 43.1 ps (sign-off); mended slice 16.0 ps (stale_mend_03) |
-| SLVT share | at most 28% of cells | slice 0.89%, top 1.02%, 0.91% overall (`make own-slvt`) |
-| hold buffers | under 10% of cell area | slice 6.06%, top 9.46% (`make own-hold-buffers`) |
-| static IR drop, workload and shift | within 3% per rail | 1.14% (VDD) and 1.23% (VSS) at 1.25 times the workload, 0.36% and 0.37% in shift, slice and top together |
-| shift-edge spacing between groups | at least 2 ns at SS and FF | 9.856 ns at SS, 9.881 ns at FF |
-| memory power by the rate rule (design review R9) | about 2.3 mW a slice (estimate) | 2.467 mW a slice with leakage (`make own-macro-power`) |
+| sign-off, each level | SIGNOFF PASS | present RTL (stale_mend_03): slice SIGNOFF PASS, 28 checks; not met at the top: SIGNOFF OPEN, 30 checks pass and the mutant bar is open. Release 1.1: slice 28 checks and 29 with `--release`, top 30 and 31 with `--release` |
+| setup, every mode | closed at SS | slice +9.0 ps, top +24.3 ps (sign-off) |
+| hold, every mode | closed at FF | slice +12.0 ps at FF, +50.5 ps at SS; top +4.59 ps at FF, +11.2 ps at SS (sign-off) |
+| IR drop (sign-off) | slice share at most 0.6%, top at most 1.8% | slice 0.30%, top 1.49% (VDD; 1.41% VSS) |
+| DRC, LVS, equivalence, crossings, gate simulation | clean | both levels pass (sign-off) |
+| core clock skew, slices and top | within 100 ps | 84.3 ps at SS and 77.5 ps at FF over all core-clock registers, flat (`make own-clock-skew`) |
+| register clock slew | at most 60 ps at TT | slice 16.0 ps, top 40.0 ps (sign-off) |
+| SLVT share | at most 28% of cells | slice 1.48%, top 0.87%, 1.42% overall (`make own-slvt`) |
+| hold buffers | under 10% of cell area | slice 5.24%, top 9.24% (`make own-hold-buffers`) |
+| static IR drop, workload and shift | within 3% per rail | 1.46% (VDD) and 1.38% (VSS) at 1.25 times the workload, 0.45% and 0.46% in shift, slice and top together (`make own-ir-workload`, `make own-ir-shift`) |
+| shift-edge spacing between groups | at least 2 ns at SS and FF | 9.868 ns at SS, 9.898 ns at FF (`make own-shift-spacing`) |
+| memory power by the rate rule (design review R9) | about 2.3 mW a slice (estimate) | 2.584 mW a slice with leakage (`make own-macro-power`) |
 | memory BIST on each slice's final netlist | passes | the clean run and 8 planted faults, one in each slice, pass; sign-off's gate simulation passes |
-| scan shift through every chain | one group per scan edge | slice and top shift simulations on the routed netlists pass, every chain intact |
-| mutants caught | 26 of 30 | slice 26 of 30 and 14 of 20 in control logic (sign-off, stale_mend_03); not met at the top: 23 of 30 and 14 of 20 (sign-off in CI on 35700cd, as on a311b69; listed in `signoff/pending`); the survivors of release 1.1's draw are answered in `doc/verification.rst`, the new ones, mostly in the sweep and the lap write queue, are not |
-| coverage, lines and branches | 90% | both levels pass (sign-off on a311b69); slice 99.0% and 98.4% (stale_mend_03); release 1.1's RTL read slice 99.5% and 99.0%, top 99.5% and 98.9% |
+| scan shift through every chain | one group per scan edge | slice and top shift simulations on the routed netlists pass, every chain intact (top: 5,075 cycles, 5,073 shifts) |
+| mutants caught | 26 of 30 | slice 26 of 30 and 14 of 20 in control logic (sign-off, stale_mend_03); not met at the top: 23 of 30 and 14 of 20 (sign-off, stale_mend_03, as on a311b69; listed in `signoff/pending`); the survivors of release 1.1's draw are answered in `doc/verification.rst`, the new ones, mostly in the sweep and the lap write queue, are not |
+| coverage, lines and branches | 90% | slice 99.0% and 98.4%, top 99.2% and 98.6% (sign-off) |
 
 The earlier full sign-offs (route_top_08 and route_top_09 from clean
 checkouts, route_top_10 on route_top_09's routed top) and the run that
@@ -124,7 +127,12 @@ changed nets alone had stopped on a pin without access point and ended with
 89 faster cells and 300 hold buffers, then 12 faster cells and 2 hold
 buffers, and a third round that found nothing to mend; its first start
 stopped in the second round on a fault of the stage's own parasitics, which
-commit ac434b8 mends.
+commit ac434b8 mends. In stale_mend_03 it routed three rounds: 148 cells
+with 15 delay buffers and 65 faster cells, then 14 and 9 hold buffers, and
+a fourth round found nothing to mend. Each routed and extracted round
+leaves a resume file with the stage's input hash, and a new session goes on
+from the last round whose file matches; stale_mend_03's top went on so from
+round 2.
 
 Five attempts at a clock tree that meets the skew target before the cell
 ECO (runs/cts_top_01.rst) did not reach 85 ps out of global route, since
@@ -135,21 +143,29 @@ within the outlines fixed there.
 
 ## Weaknesses
 
-- The top's hold buffers take 9.46% of its cell area, against the limit of
-  10%. Of the 4,204 that the tree's repair inserts, about 3,300 end at scan
+- The top's hold buffers take 9.24% of its cell area, against the limit of
+  10% (stale_mend_03). Of the 4,204 that the tree's repair inserted in route_top_14, about 3,300 end at scan
   inputs whose slack lies under the repair's 15 ps margin but mostly above
   zero. A 5 ps margin there left 3.4% at placement (runs/hold_margin_01.rst),
   which was not routed and is not in the flow.
 - The top's global route reads -420.9 ps of setup before its repair
   buffers 280 long nets, then hold -30.3 ps at 405 endpoints
-  (runs/route_top_13.rst), and the top's setup at sign-off is +20.3 ps at
-  SS, against +33.8 ps in release 1.0.
+  (runs/route_top_13.rst), and the top's setup at sign-off is +24.3 ps at
+  SS (stale_mend_03), against +33.8 ps in release 1.0.
 - Release 1.1's layout was made on a copy of route_top_13's build up to the
   top's swap ECO, and the slice's sign-off with `--record`, both
   `--release` runs and the hand-off were run by hand after `make signoff`
   lost the slice's sign-off to a lack of memory (runs/route_top_14.rst). No
   run of `make release` has gone from an empty build folder to its end on
   this commit.
+- The front-end stages of `mk/flow.mk` (floorplan to detailed placement)
+  follow file dates, not content hashes, so a fresh checkout over a kept
+  build folder runs them again.
+- Run stale_mend_03's top was finished by a second session of its cell ECO
+  from round 2's routed database of a stopped session (runs/stale_mend_03.rst).
+  Rounds 1 and 2 were not routed again with the present script, and no
+  build from an empty folder has reached the top's sign-off on the present
+  RTL in one session.
 - The mended slice starts at 68.2% in the outline fixed at RTL freeze by
   54%, since the lap bits' queue, the gap windows, the reordered flags, the
   passed list and the sweep add 1,063 um2 of cells with scan (design
@@ -165,6 +181,23 @@ within the outlines fixed there.
   heads after the traffic ends, a listed miss (`make bench-doubles`); with
   the bounds raised outside the repository, seed 1 waited at most 10,096 and
   6,749 cycles. The workload and the bench's other runs never list a queue.
+  A probe at the top with five reordered queues of one slice saw the fifth
+  queue's lone completion updated 306 cycles after it was accepted, the
+  other four after 15.
+- At a sweep round's end every parked queue is released and scanned again,
+  one a cycle, and each such scan blocks issues at E8 although E9 then holds
+  it and it writes no head. A probe at the top with forty reordered queues
+  in one slice saw a completion of an in-order queue of that slice updated
+  23 to 54 cycles after it was accepted once a round (about every 530
+  cycles), against the 16 cycles of the specification; in longer random
+  traffic an issue waited 90 cycles. No test of the project's bench runs
+  this case.
+- While a queue of a slice is listed, the sweep reads the map in rounds and
+  holds the records after 16 cycles without a free map port, so a stream
+  that uses both map macros every cycle loses about one cycle in 17 to 20:
+  a probe at the slice's ports read 1.891 completions a cycle with one
+  listed queue and 1.985 without, at `SCAN_WIDTH` 128 and 256. No test of
+  the project's bench runs this case.
 
 - Issues of a slice whose lap bits fill the eight rows of the lap write queue
   wait at E4; the queue writes a row only on a cycle when neither a scan nor
@@ -205,9 +238,9 @@ within the outlines fixed there.
   picoseconds with its layer choice, and it takes one layer range for all
   clock nets.
 - `flow/back/top_eco_cells.tcl` was not reduced to hold and slew repair: it
-  keeps 891 lines and 26 procedures, and its three routes take 89 minutes
-  of the run.
-- The top's hold at FF, +4.18 ps in every mode, lies 0.18 ps above the cell
+  keeps 928 lines and 26 procedures, and its three rounds took 77, 72 and
+  56 minutes from their timing to their routed database in stale_mend_03.
+- The top's hold at FF, +4.59 ps in every mode, lies 0.59 ps above the cell
   ECO's own margin.
 - Every stage after the tree reads the constraints again after its
   parasitics, but the tree, repair, global route and swap ECO sessions keep
@@ -235,8 +268,8 @@ within the outlines fixed there.
   edge through a gate whose enable is held at 1.
 - Design review R9: sign-off's power and IR checks count the memories'
   Liberty power, which its `macro_mw` setting can add to but not replace.
-  The specification's rate rule gives 2.467 mW a slice in route_top_14
-  (`make own-macro-power`; the view gives 8.104 mW; method in
+  The specification's rate rule gives 2.584 mW a slice in stale_mend_03
+  (`make own-macro-power`; the view gives 8.639 mW; method in
   runs/macro_power_01.rst); the own workload IR check counts by the rule.
 - Timing, power and IR through the memories rest on a typical-only model
   and are estimates.
