@@ -64,11 +64,10 @@ whose stages have the same inputs. Both levels read SIGNOFF PASS, in
 reads setup +24.6 ps at SS, hold +18.9 ps at FF and IR 0.31%, the top setup
 +20.3 ps, hold +4.18 ps at FF and IR 1.24%.
 
-CI (`.ci/run`) passed 12 of 12 steps in 1,378 s on commit 35700cd, from a
-clean checkout with an empty HOME, beside the top's cell ECO, with the top's
-mutant bars listed open (23 of 30; 14 of 20 in control logic passes) and the
-slice's passing. `signoff/pending` lists the open
-items.
+CI (`.ci/run`) passed 12 of 12 steps in 1,075 s on commit fa88217, from a
+clean checkout with an empty HOME and nothing else running, with the top's
+mutant bar listed open (23 of 30; 14 of 20 in control logic passes) and the
+slice's passing. `signoff/pending` lists the open items.
 
 ## Targets and results
 
